@@ -1,0 +1,29 @@
+# Chickweed-ROP slice partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 90000   # twice the estimate of 45,000 cells
+
+[limits]
+ir_drop_pct = 0.4   # 0.5% at 1.25 times peak power, the slice's share of 3%
+
+[timing]
+max_delay_ns = 0.7407
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.7407
+uncertainty_ns = [0.008, 0.022]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.022]
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw = { fakeram_256x64 = 3.5, fakeregfile_128x64 = 3.0 }
