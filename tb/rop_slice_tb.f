@@ -1,0 +1,6 @@
+tb/models/ICGx2_ASAP7_75t_R.sv
+tb/models/fakeram_256x64.sv
+tb/models/fakeregfile_128x64.sv
+-f rtl/rop_slice.f
+tb/rop_model_pkg.sv
+tb/rop_slice_tb.sv
