@@ -133,10 +133,9 @@ control port is timed against it. The AXI master, which has only the core
 clock, learns the phase from ``ctl_phase``, a core-clock register output: it
 is high during exactly the core cycles whose closing rising edge of ``clk``
 is also a rising edge of ``ctl_clk``. The master launches and samples AXI
-signals on those edges alone. While ``ctl_rst_n`` is low, ``ctl_clk`` runs
-at the core rate and ``ctl_phase`` is high in every cycle. The second core
-edge after the synchronized control reset is released is the first with a
-low ``ctl_phase`` before it, and the alternation is regular from then on.
+signals on those edges alone. During a control reset ``ctl_clk`` runs at the
+core rate and ``ctl_phase`` is high in every cycle (see Resets), and after it
+the two alternate regularly.
 
 Fragment beats
 --------------
@@ -239,7 +238,11 @@ functions of the depth and stencil registers:
    ``z`` is written if depth writes are enabled.
 
 A stencil operation changes only the bits of ``write_mask``. A disabled test
-passes. Functions are coded 0 never, 1 less, 2 equal, 3 less-or-equal,
+passes, and the stencil operations still apply, so with the default
+operations (keep) a disabled stencil test leaves the stencil alone. A sample
+counts as written once its depth is written or a stencil operation other than
+keep is applied to it. Both fields are then stored, and a field that the
+fragment did not change takes the clear value of that moment. Functions are coded 0 never, 1 less, 2 equal, 3 less-or-equal,
 4 greater, 5 not equal, 6 greater-or-equal, 7 always. Operations are coded
 0 keep, 1 zero, 2 replace with ref, 3 increment and clamp, 4 decrement and
 clamp, 5 invert, 6 increment and wrap, 7 decrement and wrap. Uncovered samples
@@ -274,6 +277,10 @@ free, if its pixel is not in the entry's quad, or if that pixel is already
 settled. A fine fragment whose epoch is not the current one is discarded at
 the router and counted in ``STAT_STALE_FINE``.
 
+The tracker takes the lowest free entry. A request carries the coverage of
+its flag. Requests that wait for the slice's request register leave it lowest
+entry first.
+
 If a flag finds all 32 entries busy, the flag is dropped, the fragment writes
 its color as if unflagged, and ``STAT_DROPPED_FLAGS`` counts it. A source
 that keeps the credit rule below never causes this.
@@ -306,8 +313,8 @@ ports the order is free, and the outcomes below hold for any order.
      - the first writes, the second is discarded and counted
    * - a fine fragment in the cycle after its own coarse fragment's last
        pixel
-     - handled like any later arrival; the pipeline forwards in-flight depth
-       and coverage, so no order in time changes the result
+     - handled like any later arrival; the slice processes fragments in
+       arrival order, so no spacing in time changes the result
 
 Tiles, credits and the source's rules
 -------------------------------------
@@ -392,7 +399,8 @@ Each channel of a resolved pixel is the exact mean of the channel's four
 samples, rounded once to the nearest FP16 value, ties to even. A sample that
 was not written in the tile counts as the clear color. If any of the four is a
 NaN, or they hold both infinities, the result is 0x7E00. Otherwise an infinity
-among them gives that infinity. Subnormal inputs and results are kept.
+among them gives that infinity. Subnormal inputs and results are kept. An exact zero is +0 unless all four
+samples are -0, and a negative mean that rounds to zero gives -0 (0x8000).
 
 Registers
 ---------
@@ -496,8 +504,12 @@ configuration between tiles.
 Resets
 ------
 
-``rst_n`` and ``ctl_rst_n`` are asynchronous inputs, synchronized inside. The
-cluster must see each low for at least four core cycles.
+``rst_n`` and ``ctl_rst_n`` are asynchronous inputs. Each passes a two-stage
+synchronizer and one register, so it acts from the third rising edge of
+``clk`` after its pin falls and ends at the third edge after its pin rises.
+Edge n below is the n-th rising edge of ``clk`` after the pin changes. The
+cluster must see each reset low for at least four core cycles. At power-up
+both are asserted together.
 
 .. list-table::
    :header-rows: 1
@@ -507,26 +519,33 @@ cluster must see each low for at least four core cycles.
    * - ``rst_n`` low alone
      - router, spine and slices are cleared: open tiles, stored samples,
        tracker entries and credits are discarded. Registers and status
-       counters keep their values. The epoch advances by one (modulo 4) when
-       the reset ends. ``frag*_ready``, ``req_valid`` and ``res_valid`` are
-       low throughout.
+       counters keep their values. From edge 3, ``frag*_ready``, ``req_valid``
+       and ``res_valid`` are low until the reset has ended. A beat taken
+       before edge 3 is discarded with the rest of the traffic.
    * - after ``rst_n`` rises
-     - every register value is written to the slices again. The fragment
-       ports stay not ready until that is done, and are ready at most 40 core
-       cycles after ``rst_n`` rises. The first ``req_*`` message is a new
-       epoch message, on which the source drops all its unretired tiles and
-       their credits and starts afresh.
+     - the core leaves reset at edge 3, and the epoch advances by one
+       (modulo 4) unless the control reset was asserted during the core
+       reset. Every register value is written to the slices again. The
+       fragment ports stay not ready until that is done, and are ready at
+       most 40 core cycles after ``rst_n`` rises. The first ``req_*``
+       message is a new-epoch message, on which the source drops all its
+       unretired tiles and their credits and starts afresh.
    * - ``ctl_rst_n`` low alone
      - the AXI slave and the registers return to their reset values, status
        counters clear, and the control-clock phase restarts. Traffic keeps
        running. The default configuration reaches the slices as a
-       configuration write would. The epoch is unchanged. ``axi_awready``,
-       ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are
-       low throughout.
+       configuration write would. The epoch is unchanged. From edge 3,
+       ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+       ``axi_rvalid`` are low until the reset has ended, ``ctl_clk`` runs at
+       the core rate and ``ctl_phase`` is high. An AXI transfer taken before
+       edge 3 is lost.
    * - after ``ctl_rst_n`` rises
-     - the AXI slave takes a transfer at most 8 core cycles later.
+     - the control logic leaves reset at edge 3, edge 4 is a rising edge of
+       ``ctl_clk``, ``ctl_phase`` is low before edge 5, and the AXI slave
+       takes a transfer at most 8 core cycles after the pin rises.
    * - both low together
-     - as both of the above, and the epoch returns to 0.
+     - as both of the above, and the epoch returns to 0. The first message
+       after the reset is a new-epoch message with epoch 0.
 
 Throughput
 ----------
@@ -575,7 +594,7 @@ does not know its tile coordinates or its own index, which the top adds.
    * - ``req_done``
      - out
      - 2
-     - credits returned in this cycle (0 to 2)
+     - credits returned in this cycle (0 to 2; this slice gives at most 1)
    * - ``res_valid``, ``res_ready``, ``res_data``
      - out, in, out
      - 1, 1, 512
