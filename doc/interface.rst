@@ -275,7 +275,10 @@ owed pixel is settled, the entry is free and the quad's credit returns. A fine
 fragment is discarded, and counted in ``STAT_FINE_DISCARDED``, if its entry is
 free, if its pixel is not in the entry's quad, or if that pixel is already
 settled. A fine fragment whose epoch is not the current one is discarded at
-the router and counted in ``STAT_STALE_FINE``.
+the router and counted in ``STAT_STALE_FINE``. One that names slice 6 or 7,
+or a slice with no tile, is discarded and counted in
+``STAT_FINE_DISCARDED``. The tile coordinates of a fine fragment are not
+checked.
 
 The tracker takes the lowest free entry. A request carries the coverage of
 its flag. Requests that wait for the slice's request register leave it lowest
@@ -346,7 +349,10 @@ cluster, which every slice returns in bounded time, and a flag always finds a
 free tracker entry. The router counts a breach of rule 1 (a new tile with six
 tiles unretired, which then waits at its port until a slice is free) and of
 rule 3 (the beat is discarded) in ``STAT_TILE_VIOLATIONS``, and a breach of
-rule 2 (the beat is processed) in ``STAT_PORT_VIOLATIONS``. Beats with an old
+rule 2 (the beat is processed) in ``STAT_PORT_VIOLATIONS``, each once per
+beat. A new tile that waits under rule 1 has already been taken by its port.
+A discarded coarse beat returns no credit of its own; the tile-retired
+message returns it. Beats with an old
 epoch are discarded and counted (``STAT_STALE_FINE`` for fine fragments,
 ``STAT_TILE_VIOLATIONS`` for coarse ones).
 
@@ -492,12 +498,16 @@ or after a write returns the written value.
      - 0
      - 1:0 epoch, 13:8 busy slices, 16 fragment ports enabled
 
-The reset values give a less-or-equal depth test with depth writes, and the
-stencil test off. A write to a status counter clears it; an event in the same
-core cycle as the clear is lost. Counters saturate at 0xFFFF.
+The reset values give a less-or-equal depth test with depth writes off, and
+the stencil test off. With the depth test disabled every covered sample passes
+the depth step, and its depth is written if depth writes are enabled. A write to a status counter clears it, whatever its strobes; an
+event in the same core cycle as the clear is lost. Counters saturate at 0xFFFF.
 
 A configuration write reaches every slice within 16 core cycles after its
-write response. Fragments taken at the ports after that see the new value.
+write response, and the defaults reach every slice within 16 core cycles
+after a control reset ends. ``STATUS`` shows a slice busy from the opening of
+its tile until its tile-retired message is sent, and bit 16 is low from the
+start of a core reset until the rewrite after it is done. Fragments taken at the ports after that see the new value.
 For fragments already inside, either value may apply, so software changes
 configuration between tiles.
 

@@ -35,10 +35,9 @@
 //                                              64-bit pixel, 512-bit beat of eight pixels
 //
 // Readings where the specification is silent (kept as one choice here):
-//   stencil operations apply whether the stencil test is enabled or not, and depth is written on a pass
-//   whenever depth writes are enabled, as the per-sample test is worded; a fine fragment for a pixel of
-//   the entry's quad that the entry never owed is discarded like a settled one; a mean that is exactly
-//   zero is +0 unless all four samples are -0, and a nonzero mean that rounds to zero keeps its sign.
+//   depth is written on a pass whenever depth writes are enabled, also with the depth test disabled, as the
+//   per-sample test is worded; a fine fragment for a pixel of the entry's quad that the entry never owed is
+//   discarded like a settled one.
 package rop_model_pkg;
 
   // sizes
