@@ -1,0 +1,330 @@
+// Request port: the column-0 stage of the two-slot request lane and the skid buffer to req_*.
+// Each cycle it fills the two slots with through requests from column 1 first, then the requests
+// of slices 0 and 3, then one message in a slot left free: the new-epoch message after a core
+// reset, a tile-retired message, or a credit return from the per-slice accumulators, in turn.
+// The beat goes to the output register, or to the skid register while the output is held, and the
+// stage takes traffic only while the skid register is empty, so req_ready drives nothing else.
+// A tile-retired message carries the tile's outstanding credits, so it clears the accumulator and
+// the router frees the tile's slice in the next cycle.
+module rop_req_merge (
+  input  logic               clk,
+  input  logic               reset,
+  input  logic               test_enable,
+  input  logic [1:0]         epoch,
+
+  // through traffic from column 1
+  input  logic [1:0]         up_valid,
+  input  logic [1:0][45:0]   up_slot,
+  output logic               up_ready,
+
+  // slices 0 and 3
+  input  logic [1:0]         slice_req_valid,
+  output logic [1:0]         slice_req_ready,
+  input  logic [1:0][42:0]   slice_req_slot,
+
+  // credits returned and last beats taken, per slice
+  input  logic [5:0][1:0]    done,
+  input  logic [5:0]         notice,
+  input  logic [5:0][13:0]   tile_coord,
+  output logic [5:0]         retire,
+  output logic               busy,
+
+  // port
+  output logic               req_valid,
+  input  logic               req_ready,
+  output logic [127:0]       req_data
+);
+
+  localparam logic [1:0] TYPE_REQUEST = 2'b01;
+  localparam logic [1:0] TYPE_CREDIT  = 2'b10;
+  localparam logic [1:0] TYPE_CONTROL = 2'b11;
+
+  // a slot before formatting: type, new-epoch flag, slice, payload
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic        new_epoch;
+    logic [2:0]  slice;
+    logic [42:0] payload;
+  } slot_t;
+
+  logic              out_valid;
+  logic              skid_valid;
+  logic [127:0]      skid_data;
+  logic [1:0]        hold_valid;
+  logic [1:0][42:0]  hold_slot;
+  logic [1:0]        local_ready;
+  logic [5:0][5:0]   credit;
+  logic [5:0]        retire_pending;
+  logic              epoch_pending;
+  logic [2:0]        credit_turn;
+
+  logic              accept;
+  logic              drain;
+  logic              load;
+  logic              output_load;
+  logic              skid_load;
+  logic              output_clk;
+  logic              skid_clk;
+  logic [1:0]        through;
+  logic [127:0]      beat;
+  logic [1:0]        taken;
+  logic [1:0]        local_valid;
+  logic [1:0][45:0]  local_slot;
+  logic [5:0]        credit_pending;
+  logic [5:0]        retire_pick;
+  logic [5:0]        credit_pick;
+  logic [5:0]        credit_after;
+  logic [2:0]        credit_index;
+  logic [5:0]        credit_count;
+  logic [1:0][13:0]  slot_coord;
+  logic              message_valid;
+  slot_t             message;
+  logic [1:0]        fill_valid;
+  slot_t [1:0]       fill;
+  logic [1:0]        placed;
+  logic              message_placed;
+  logic [5:0]        retire_placed;
+  logic [5:0]        credit_placed;
+  logic [1:0][63:0]  formatted;
+
+  assign accept   = !skid_valid;
+  assign up_ready = accept;
+  assign through  = up_valid & {2{accept}};
+
+  // slices 0 and 3
+  for (genvar k = 0; k < 2; k++) begin : gen_local
+    assign taken[k]       = slice_req_valid[k] & local_ready[k];
+    assign local_valid[k] = hold_valid[k] | taken[k];
+    assign local_slot[k]  = {3'(k * 3), hold_valid[k] ? hold_slot[k] : slice_req_slot[k]};
+  end
+
+  // message choice: new epoch, then the lowest retiring slice, then credits in turn
+  assign credit_pending = {
+    credit[5] != 6'd0, credit[4] != 6'd0, credit[3] != 6'd0,
+    credit[2] != 6'd0, credit[1] != 6'd0, credit[0] != 6'd0
+  } & ~retire_pending;
+
+  function automatic logic [5:0] lowest(input logic [5:0] bits);
+    logic [5:0] pick;
+    pick = '0;
+    for (int s = 5; s >= 0; s--) begin
+      if (bits[s]) begin
+        pick = 6'b1 << s;
+      end
+    end
+    return pick;
+  endfunction
+
+  function automatic logic [2:0] index_of(input logic [5:0] one_hot);
+    logic [2:0] index;
+    index = 3'd0;
+    for (int s = 0; s < 6; s++) begin
+      if (one_hot[s]) begin
+        index = 3'(s);
+      end
+    end
+    return index;
+  endfunction
+
+  // credits start the search at the slice after the last one served
+  assign credit_after = credit_pending & ~((6'b1 << credit_turn) - 6'd1);
+  assign retire_pick  = lowest(retire_pending);
+  assign credit_pick  = |credit_after ? lowest(credit_after) : lowest(credit_pending);
+  assign credit_index = index_of(credit_pick);
+
+  always_comb begin
+    credit_count = 6'd0;
+    for (int s = 0; s < 6; s++) begin
+      if (credit_pick[s]) begin
+        credit_count = credit[s];
+      end
+    end
+  end
+
+  always_comb begin
+    message_valid = 1'b1;
+    message       = '0;
+    if (epoch_pending) begin
+      message.kind      = TYPE_CONTROL;
+      message.new_epoch = 1'b1;
+      message.payload   = 43'd1;
+    end else if (|retire_pending) begin
+      message.kind  = TYPE_CONTROL;
+      message.slice = index_of(retire_pick);
+    end else if (|credit_pending) begin
+      message.kind    = TYPE_CREDIT;
+      message.slice   = credit_index;
+      message.payload = 43'(credit_count);
+    end else begin
+      message_valid = 1'b0;
+    end
+  end
+
+  // fill the two slots: through, slice 0, slice 3, message
+  function automatic slot_t request_slot(input logic [45:0] slot);
+    slot_t result;
+    result.kind      = TYPE_REQUEST;
+    result.new_epoch = 1'b0;
+    result.slice     = slot[45:43];
+    result.payload   = slot[42:0];
+    return result;
+  endfunction
+
+  always_comb begin
+    logic [1:0] used;
+    fill_valid     = through;
+    fill[0]        = request_slot(up_slot[0]);
+    fill[1]        = request_slot(up_slot[1]);
+    placed         = '0;
+    message_placed = 1'b0;
+    used           = 2'(through[0]) + 2'(through[1]);
+    for (int k = 0; k < 2; k++) begin
+      if (local_valid[k] & used < 2'd2) begin
+        fill_valid[used[0]] = 1'b1;
+        fill[used[0]]       = request_slot(local_slot[k]);
+        placed[k]           = 1'b1;
+        used                = used + 2'd1;
+      end
+    end
+    if (message_valid & used < 2'd2) begin
+      fill_valid[used[0]] = 1'b1;
+      fill[used[0]]       = message;
+      message_placed      = 1'b1;
+    end
+  end
+
+  assign retire_placed = {6{accept & message_placed & !epoch_pending}} & retire_pick;
+  assign credit_placed = {6{accept & message_placed & !epoch_pending & !(|retire_pending)}}
+                       & credit_pick;
+
+  // tile coordinates and epoch go in at the port
+  for (genvar j = 0; j < 2; j++) begin : gen_format
+    always_comb begin
+      slot_coord[j] = 14'd0;
+      for (int s = 0; s < 6; s++) begin
+        if (!fill[j].new_epoch & (fill[j].slice == 3'(s))) begin
+          slot_coord[j] = tile_coord[s];
+        end
+      end
+    end
+
+    assign formatted[j] = {
+      fill[j].kind,
+      slot_coord[j],
+      epoch,
+      fill[j].slice,
+      fill[j].payload
+    };
+  end
+
+  assign beat = {
+    fill_valid[1] ? formatted[1] : 64'd0,
+    fill_valid[0] ? formatted[0] : 64'd0
+  };
+
+  // slices wait in their hold registers for a free slot
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_valid  <= '0;
+      local_ready <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        hold_valid[k]  <= local_valid[k] & !(accept & placed[k]);
+        local_ready[k] <= !(local_valid[k] & !(accept & placed[k]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (taken[k]) begin
+        hold_slot[k] <= slice_req_slot[k];
+      end
+    end
+  end
+
+  // Skid buffer to the port. Both data registers sit behind clock gates and the data select is the
+  // skid valid register, so req_ready reaches only the output gate's enable and two registers.
+  assign drain       = out_valid & req_ready;
+  assign load        = !out_valid | drain;
+  assign output_load = load & (skid_valid | fill_valid[0]);
+  assign skid_load   = accept & fill_valid[0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (load) begin
+        out_valid <= skid_valid | fill_valid[0];
+      end
+      if (skid_valid) begin
+        skid_valid <= !load;
+      end else begin
+        skid_valid <= !load & fill_valid[0];
+      end
+    end
+  end
+
+  rop_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  rop_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (skid_valid) begin
+      req_data <= skid_data;
+    end else begin
+      req_data <= beat;
+    end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= beat;
+  end
+
+  // credit accumulators, retire and new-epoch messages
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit         <= '0;
+      retire_pending <= '0;
+      epoch_pending  <= 1'b1;
+      credit_turn    <= 3'd0;
+      retire         <= '0;
+    end else begin
+      for (int s = 0; s < 6; s++) begin
+        if (retire_placed[s] | credit_placed[s]) begin
+          credit[s] <= 6'(done[s]);
+        end else begin
+          credit[s] <= credit[s] + 6'(done[s]);
+        end
+        if (retire_placed[s]) begin
+          retire_pending[s] <= 1'b0;
+        end else if (notice[s]) begin
+          retire_pending[s] <= 1'b1;
+        end
+      end
+      if (accept & message_placed) begin
+        epoch_pending <= 1'b0;
+      end
+      if (|credit_placed) begin
+        credit_turn <= credit_index == 3'd5 ? 3'd0 : credit_index + 3'd1;
+      end
+      retire <= retire_placed;
+    end
+  end
+
+  assign req_valid       = out_valid;
+  assign slice_req_ready = local_ready;
+  assign busy            = out_valid | epoch_pending | |retire_pending;
+
+endmodule
