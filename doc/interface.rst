@@ -531,7 +531,7 @@ both are asserted together.
        tracker entries and credits are discarded. Registers and status
        counters keep their values. From edge 3, ``frag*_ready``, ``req_valid``
        and ``res_valid`` are low until the reset has ended. A beat taken
-       before edge 3 is discarded with the rest of the traffic.
+       at or before edge 3 is discarded with the rest of the traffic.
    * - after ``rst_n`` rises
      - the core leaves reset at edge 3, and the epoch advances by one
        (modulo 4) unless the control reset was asserted during the core
@@ -544,11 +544,12 @@ both are asserted together.
      - the AXI slave and the registers return to their reset values, status
        counters clear, and the control-clock phase restarts. Traffic keeps
        running. The default configuration reaches the slices as a
-       configuration write would. The epoch is unchanged. From edge 3,
-       ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
-       ``axi_rvalid`` are low until the reset has ended, ``ctl_clk`` runs at
-       the core rate and ``ctl_phase`` is high. An AXI transfer taken before
-       edge 3 is lost.
+       configuration write would. The epoch is unchanged. ``ctl_phase`` is
+       high from edge 3, so every core edge from edge 4 on is a rising edge
+       of ``ctl_clk``. From the first rising edge of ``ctl_clk`` at or after
+       edge 3 (edge 3 or 4), ``axi_awready``, ``axi_wready``,
+       ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low until the
+       reset has ended. An AXI transfer at or before that edge is lost.
    * - after ``ctl_rst_n`` rises
      - the control logic leaves reset at edge 3, edge 4 is a rising edge of
        ``ctl_clk``, ``ctl_phase`` is low before edge 5, and the AXI slave

@@ -242,11 +242,11 @@ Clocks, resets and modes
      - 10 ns
      - scan shift
 
-``ctl_clk`` is made by a clock gate whose enable toggles every core cycle, so
-its edges fall on core edges and the two clocks are timed together. The
-divider's toggle flop is cleared by the synchronized control reset, and while
-that reset is asserted the gate is held open, because synchronous resets need
-clock edges. The phase leaves the cluster on ``ctl_phase``, a core-clock
+``ctl_clk`` is made by a clock gate whose enable register toggles every core
+cycle, so its edges fall on core edges and the two clocks are timed together.
+The synchronized control reset holds that register high, so the gate stays
+open during the reset, because synchronous resets need clock edges, and the
+phase restarts when the reset ends. The phase leaves the cluster on ``ctl_phase``, a core-clock
 register, so the AXI master, which has only the core clock, can find the
 control-clock edges. A control-clock register would not serve there: with 600
 ps outside the block, its transition could land on either side of a core edge

@@ -196,6 +196,7 @@ module rop_cluster_tb;
   int          ctl_release_cycle;
   int          core_fall_cycle;
   int          ctl_fall_cycle;
+  bit          ctl_edge3;
   int          ctl_reset_align;
   bit          ctl_edge_now;
   bit          fall_was_ctl_edge;
@@ -550,16 +551,20 @@ module rop_cluster_tb;
     logic [41:0] axi_out_now;
     bit          core_window;
     bit          ctl_window;
+    bit          axi_window;
     core_window = cycle >= core_fall_cycle + 4 &&
                   (!rst_n || (core_release_cycle > core_fall_cycle && cycle <= core_release_cycle + 3));
     ctl_window = cycle >= ctl_fall_cycle + 4 &&
                  (!ctl_rst_n || (ctl_release_cycle > ctl_fall_cycle && cycle <= ctl_release_cycle + 3));
+    if (cycle == ctl_fall_cycle + 3) ctl_edge3 = ctl_edge_now;
+    // the AXI side is on ctl_clk, so its reset takes hold at the first control edge at or after edge 3
+    axi_window = ctl_window && (ctl_edge3 || cycle >= ctl_fall_cycle + 5);
     if (core_window) begin
       if (frag0_ready !== 1'b0 || frag1_ready !== 1'b0) fail("fragment port ready in a core reset");
       if (req_valid !== 1'b0) fail("req_valid in a core reset");
       if (res_valid !== 1'b0) fail("res_valid in a core reset");
     end
-    if (ctl_window) begin
+    if (axi_window) begin
       if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 || axi_bvalid !== 1'b0 ||
           axi_rvalid !== 1'b0)
         fail("AXI ready or valid in a control reset");
