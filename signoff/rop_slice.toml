@@ -4,8 +4,33 @@ design = "designs/rop_slice.json"
 
 [files]
 synth = "build/rop_slice/1_synth.v"
-def = "build/rop_slice/6_final.def"
+def = "build/rop_slice/6_route.def"
 gds = "build/rop_slice/6_final.gds"
+
+# slice port budgets, derived in the plan (section Timing budgets); rst_n
+# feeds the root clock gate and has the tighter budget
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.02, 0.200]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.02, 0.400]
+output_ns = [0.0, 0.340]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
 
 [[mode]]
 name = "func"

@@ -1,0 +1,120 @@
+# Chickweed-ROP: make targets by level and stage
+#
+#   make LEVEL=rop_slice place      one stage and all that it needs
+#   make rop_slice-place            the same
+#   make rop_slice                  every stage of the level
+#
+# A stage runs again when the content of one of its inputs changes: each stage
+# depends on a file of checksums that is rewritten only when a sum differs.
+
+LEVEL ?= rop_slice
+
+-include tools/tools.mk
+-include tools/sim.mk
+-include model/model.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+export FLOW_HOME ?= /opt/orfs/flow
+
+BUILD    := build/$(LEVEL)
+REPORTS  := $(BUILD)/reports
+LOGS     := $(BUILD)/logs
+VIEWS    := build/views
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+RTL_FILELIST ?= rtl/$(LEVEL).f
+SDC_FUNC     := constraints/$(LEVEL).func.sdc
+SETUP        := flow/$(LEVEL)/setup.tcl
+MACROS       := fakeram_256x64 fakeregfile_128x64
+MACRO_VIEWS  := $(MACROS:%=$(VIEWS)/%.lib)
+
+export LEVEL FLOW_THREADS RTL_FILELIST
+
+.DEFAULT_GOAL := all
+STAGES := synth floorplan pdn place cts route
+
+.PHONY: all $(STAGES) eco abstract ir image views clean-level FORCE
+all: route
+
+# level-stage aliases: make rop_slice-place, rop_cluster-synth
+rop_slice-% rop_cluster-%:
+	$(MAKE) LEVEL=$(firstword $(subst -, ,$@)) $*
+rop_slice rop_cluster:
+	$(MAKE) LEVEL=$@ all
+
+# checksums of a stage's inputs; the file changes only when they do
+define checksum
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@echo "$(2)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# memory views without power tables
+views: $(MACRO_VIEWS)
+$(VIEWS)/%.lib: $(PLATFORM)/lib/NLDM/%.lib flow/lib/strip_power.tcl
+	tclsh flow/lib/strip_power.tcl $< $@
+
+# synthesis
+RTL_FILES = $(shell tclsh flow/lib/filelist.tcl $(RTL_FILELIST))
+
+synth: $(BUILD)/1_synth.v
+$(BUILD)/1_synth.sum: $(RTL_FILELIST) $(MACRO_VIEWS) FORCE
+	$(call checksum,$(RTL_FILELIST) $(RTL_FILES) $(SDC_FUNC) $(SETUP) tools/synth.tcl tools/tools.mk flow/lib/kit.tcl flow/lib/filelist.tcl $(MACRO_VIEWS),$(SYNTH))
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
+	@mkdir -p $(REPORTS) $(LOGS)
+	SYNTH_SDC=$(SDC_FUNC) SYNTH_NETLIST=$@.tmp SYNTH_REPORTS=$(REPORTS) \
+	  $(SYNTH_RUN) 2>&1 | tee $(LOGS)/1_synth.log
+	mv $@.tmp $@
+
+# layout stages: each reads the one before and saves a database and a DEF
+PNR_COMMON = $(SDC_FUNC) $(SETUP) tools/tools.mk $(MACRO_VIEWS) \
+  $(addprefix flow/lib/,run.tcl kit.tcl flow.tcl scan.tcl report.tcl)
+block_file = flow/$(LEVEL)/$(if $(filter cts,$(1)),clock,$(1)).tcl
+pnr_inputs = $(PNR_COMMON) flow/lib/stage_$(1).tcl $(wildcard $(block_file))
+
+define stage
+$(1): $(BUILD)/$(2).odb
+$(BUILD)/$(2).sum: $(3) FORCE
+	$$(call checksum,$(3) $$(call pnr_inputs,$(1)),$$(PNR) $$(FLOW_THREADS) $$(PNR_CTS_OPTIONS))
+$(BUILD)/$(2).odb: $(BUILD)/$(2).sum
+	@mkdir -p $(REPORTS) $(LOGS)
+	STAGE=$(1) $$(PNR_RUN) flow/lib/run.tcl 2>&1 | tee $(LOGS)/$(2).log
+endef
+
+$(eval $(call stage,floorplan,2_floorplan,$(BUILD)/1_synth.v))
+$(eval $(call stage,pdn,3_pdn,$(BUILD)/2_floorplan.odb))
+$(eval $(call stage,place,4_place,$(BUILD)/3_pdn.odb))
+$(eval $(call stage,cts,5_cts,$(BUILD)/4_place.odb))
+$(eval $(call stage,route,6_route,$(BUILD)/5_cts.odb))
+$(eval $(call stage,eco,7_eco,$(BUILD)/6_route.odb))
+
+# abstract for the level above, from the floorplan with its grid
+abstract: $(BUILD)/$(LEVEL).lef
+$(BUILD)/abstract.sum: $(BUILD)/3_pdn.odb FORCE
+	$(call checksum,$(BUILD)/3_pdn.odb $(call pnr_inputs,abstract),$(PNR))
+$(BUILD)/$(LEVEL).lef: $(BUILD)/abstract.sum
+	STAGE=abstract $(PNR_RUN) flow/lib/run.tcl 2>&1 | tee $(LOGS)/abstract.log
+
+# static IR drop on the block with its clock tree
+ir: $(REPORTS)/ir.rpt
+$(BUILD)/ir.sum: $(BUILD)/5_cts.odb FORCE
+	$(call checksum,$(BUILD)/5_cts.odb $(call pnr_inputs,ir),$(PNR))
+$(REPORTS)/ir.rpt: $(BUILD)/ir.sum
+	STAGE=ir $(PNR_RUN) flow/lib/run.tcl 2>&1 | tee $(LOGS)/ir.log
+
+# picture of the placed layout
+image: doc/images/$(LEVEL)_placed.png
+$(BUILD)/image.sum: $(BUILD)/4_place.odb FORCE
+	$(call checksum,$(BUILD)/4_place.def flow/lib/image.tcl flow/lib/kit.tcl $(SETUP),$(VIEWER))
+doc/images/$(LEVEL)_placed.png: $(BUILD)/image.sum
+	$(VIEWER_RUN) flow/lib/image.tcl 2>&1 | tee $(LOGS)/image.log
+
+# rules of the level's own
+-include flow/$(LEVEL)/rules.mk
+
+clean-level:
+	rm -rf $(BUILD)
+
+FORCE:

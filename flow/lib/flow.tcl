@@ -1,0 +1,81 @@
+# Steps that every layout stage shares
+
+set flow_build build/$::env(LEVEL)
+set flow_reports $flow_build/reports
+
+# microns to database units
+proc um {value} { return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}] }
+
+# Read a stage's database, or the netlist for the first stage, with the
+# libraries of both corners.
+proc flow_load {from} {
+  global block_macros block_top
+  if {[file extension $from] eq ".v"} {
+    kit_read_lefs $block_macros
+    kit_read_libs $block_macros
+    read_verilog $from
+    link_design $block_top
+  } else {
+    kit_read_libs $block_macros
+    read_db $from
+  }
+}
+
+# Functional constraints and wire values. The shift paths need hold repair
+# too, so the flow frees the scan enable, which the functional constraints
+# hold at 0 and sign-off's shift mode at 1.
+proc flow_constraints {{tree_built 0}} {
+  global block_sdc block_scan_enable kit_rc
+  set ::clock_tree_built $tree_built
+  read_sdc $block_sdc
+  unset_case_analysis [get_ports $block_scan_enable]
+  # The enable is static while the flops capture or shift and changes only
+  # between the two, so its own paths get two core cycles; otherwise repair
+  # rebuilds its tree for a speed that no mode asks for.
+  set_multicycle_path 2 -setup -from [get_ports $block_scan_enable]
+  set_multicycle_path 1 -hold -from [get_ports $block_scan_enable]
+  source $kit_rc
+  # The platform prices clock wires at 51 ohm/um; the tree runs on M4 to M6,
+  # and M5 has 19.
+  set_wire_rc -clock -layer M5
+}
+
+# routing layers, once the floorplan has tracks
+proc flow_layers {} {
+  global block_signal_layers block_clock_layers
+  set_routing_layers -signal $block_signal_layers -clock $block_clock_layers
+}
+
+proc flow_dont_use {} {
+  global kit_hold_cells
+  set_dont_use [kit_dont_use layout]
+  # delay cells serve hold repair at the memories' inputs
+  unset_dont_use $kit_hold_cells
+}
+
+proc flow_save {name} {
+  global flow_build
+  write_db $flow_build/$name.odb.tmp
+  write_def $flow_build/$name.def
+  file rename -force $flow_build/$name.odb.tmp $flow_build/$name.odb
+}
+
+# Put a buffer on every port but the clock, also on inputs that case analysis
+# holds, which buffer_ports passes over. Tied outputs do not switch and stay.
+proc flow_buffer_ports {buffer_cell clock_port} {
+  buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+  set block [ord::get_db_block]
+  set count 0
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] ne "SIGNAL" || [$port getIoType] ne "INPUT" || [$port getName] eq $clock_port} continue
+    set net [$port getNet]
+    if {$net eq "NULL"} continue
+    set loads [$net getITerms]
+    if {![llength $loads]} continue
+    set first [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] == 1 && [string match BUF* [$first getName]]} continue
+    insert_buffer -buffer_cell $buffer_cell -net [$net getName] -buffer_name port_buffer_$count -net_name port_net_$count
+    incr count
+  }
+  puts "flow_buffer_ports: $count ports buffered by hand"
+}

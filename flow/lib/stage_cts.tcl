@@ -1,0 +1,25 @@
+# Clock tree, then the constraints again against its latencies, and repair
+
+flow_load $flow_build/4_place.odb
+flow_constraints
+flow_layers
+flow_dont_use
+
+estimate_parasitics -placement
+source flow/$::env(LEVEL)/clock.tcl
+detailed_placement
+
+# port budgets now count from the registers' mean clock arrival
+flow_constraints 1
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $block_setup_margin
+report_checks -path_delay min -group_path_count 3000 -format end > $flow_reports/5_cts_hold_before.rpt
+report_checks -path_delay min -format full_clock_expanded >> $flow_reports/5_cts_hold_before.rpt
+repair_timing -hold -hold_margin $block_hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew > $flow_reports/5_cts_skew.rpt
+report_stage 5_cts
+flow_save 5_cts

@@ -1,0 +1,49 @@
+# rop_slice: settings of the slice partition, by stage
+
+set block_top    rop_slice
+set block_sdc    constraints/rop_slice.func.sdc
+set block_macros {fakeram_256x64 fakeregfile_128x64}
+
+# synthesis
+set block_clock_gate ICGx2_ASAP7_75t_R
+
+# floorplan
+set block_utilization  0.63
+set block_aspect       1.4
+set block_core_space   2.16
+set block_macro_halo   1.08
+set block_min_channel  14.0
+set block_tap_distance 25
+set block_pin_layers   {M3 M5}
+set block_clock_port   clk
+
+# power grid
+set block_supply_pin_layer M6
+
+# scan
+set block_scan_chains      16
+set block_scan_enable      scan_en
+set block_scan_in          scan_in
+set block_scan_out         scan_out
+set block_sync_first_stage *first_stage*
+
+# placement
+set block_place_density 0.70
+set block_setup_margin  0
+set block_hold_margin   10
+set block_port_buffer   BUFx2_ASAP7_75t_R
+
+# clock tree
+set block_macro_clock_pins   {clk rclk wclk}
+set block_clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set block_clock_root_buffer  BUFx16f_ASAP7_75t_L
+set block_macro_clock_buffer BUFx6f_ASAP7_75t_L
+
+# routing: the top crosses the slice on M7 only
+set block_signal_layers    M2-M6
+set block_clock_layers     M4-M6
+set block_route_adjustment 0.25
+
+# IR drop: activity of the peak workload, memories at their specified power (W)
+set block_peak_activity 0.2
+set block_macro_power   {fakeram_256x64 0.0035 fakeregfile_128x64 0.0030}
