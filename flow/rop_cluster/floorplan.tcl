@@ -1,0 +1,189 @@
+# rop_cluster floorplan
+#
+# Two rows of three slices with the spine between them:
+#
+#   | u_slice3 | u_slice4 | u_slice5 |   mirrored, pins face down
+#   |============ spine =============|   top cells, rows only here
+#   | u_slice0 | u_slice1 | u_slice2 |   pins face up
+#
+# Fragment and request pins are on the west edge at the spine, resolved beats
+# leave from the east edge at the spine, and the control, test and reset pins
+# are on the south edge at the channel between u_slice0 and u_slice1.
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set units [$block getDbUnitsPerMicron]
+
+proc snap_up {value grid} { return [expr {ceil($value / $grid - 1e-6) * $grid}] }
+proc lcm {a b} {
+  set x $a
+  set y $b
+  while {$y} { lassign [list $y [expr {$x % $y}]] x y }
+  return [expr {$a / $x * $b}]
+}
+
+# slices, in the order of the index in their names
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $block_slice} continue
+  if {![regexp {(\d+)\D*$} [$inst getName] -> index]} { error "floorplan: no index in [$inst getName]" }
+  lappend slices [list $index $inst]
+}
+set slices [lmap entry [lsort -integer -index 0 $slices] { lindex $entry 1 }]
+if {[llength $slices] != 6} { error "floorplan: [llength $slices] instances of $block_slice, not 6" }
+set slice_master [[lindex $slices 0] getMaster]
+set slice_width [expr {double([$slice_master getWidth]) / $units}]
+set slice_height [expr {double([$slice_master getHeight]) / $units}]
+
+# Slice origins sit on a common multiple of the M3 and M5 pitches, so that
+# the slices' pins land on the top's vertical tracks in both orientations.
+foreach lib [[ord::get_db] getLibs] {
+  if {[set site [$lib findSite $kit_site]] ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $units}]
+set row_height [expr {double([$site getHeight]) / $units}]
+set pin_grid [lcm [[$tech findLayer M3] getPitch] [[$tech findLayer M5] getPitch]]
+set x_grid [expr {double([lcm $pin_grid [$site getWidth]]) / $units}]
+set pin_grid [expr {double($pin_grid) / $units}]
+
+# spine height from its wires
+set tracks_per_um 0.0
+foreach layer $block_spine_layers {
+  set tracks_per_um [expr {$tracks_per_um + double($units) / [[$tech findLayer $layer] getPitch]}]
+}
+set spine_height [snap_up [expr {$block_spine_wires / ($block_spine_share * $tracks_per_um)}] $row_height]
+
+# die and core; the core is the slices' outline in whole sites and rows
+set column_step [snap_up [expr {$slice_width + $block_channel}] $pin_grid]
+set channel [expr {$column_step - $slice_width}]
+if {$channel > 10.0} { error "floorplan: channel of [format %.3f $channel] um, over 10 um" }
+set left [snap_up $block_margin $x_grid]
+set bottom [snap_up $block_margin $row_height]
+set spine_bottom [expr {$bottom + $slice_height}]
+set spine_top [expr {$spine_bottom + $spine_height}]
+set core_width [snap_up [expr {2 * $column_step + $slice_width}] $site_width]
+set core_height [snap_up [expr {2 * $slice_height + $spine_height}] $row_height]
+set die_width [expr {2 * $left + $core_width}]
+set die_height [expr {2 * $bottom + $core_height}]
+initialize_floorplan -site $kit_site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $left $bottom [expr {$left + $core_width}] [expr {$bottom + $core_height}]]
+source $kit_tracks
+puts [format "floorplan: die %.3f x %.3f um, spine %.3f um for %d wires, channels %.3f um" \
+  $die_width $die_height $spine_height $block_spine_wires $channel]
+
+# slice rows
+foreach inst $slices column {0 1 2 0 1 2} row {0 0 0 1 1 1} {
+  set x [expr {$left + $column * $column_step}]
+  if {$row == 0} {
+    place_macro -macro_name [$inst getName] -location [list $x $bottom] -orientation R0
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x $spine_top] -orientation MX
+  }
+  $inst setPlacementStatus FIRM
+}
+
+# Rows stay only in the spine, clear of the slices' pin edges. Elsewhere they
+# would be slivers beside the slices, too short for taps.
+set row_bottom [expr {round(($spine_bottom + $block_macro_halo) * $units)}]
+set row_top [expr {round(($spine_top - $block_macro_halo) * $units)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $row_bottom || [$box yMax] > $row_top} { odb::dbRow_destroy $row }
+}
+tapcell -distance $block_tap_distance -tapcell_master $kit_tap -endcap_master $kit_tap
+
+# pins
+proc port_names {patterns} {
+  set names {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {[$port getSigType] ne "SIGNAL"} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$port getName]]} { lappend names [$port getName] }
+    }
+  }
+  return [lsort -unique -dictionary $names]
+}
+
+# west: the fragment ports around the request port, in shares of the spine
+set west [list [port_names frag0_*] [port_names req_*] [port_names frag1_*]]
+set west_count [llength [concat {*}$west]]
+set low $spine_bottom
+foreach group $west {
+  set high [expr {$low + $spine_height * [llength $group] / $west_count}]
+  set_io_pin_constraint -region [format "left:%.3f-%.3f" $low $high] -pin_names $group
+  set low $high
+}
+
+# east: resolved beats
+set east [port_names res_*]
+set_io_pin_constraint -region [format "right:%.3f-%.3f" $spine_bottom $spine_top] -pin_names $east
+
+# south: control port to the west of the channel's middle, test and resets east of it
+set channel_middle [expr {$left + $slice_width + $channel / 2}]
+set south_low [expr {$channel_middle - $block_south_pin_span / 2}]
+set south_high [expr {$channel_middle + $block_south_pin_span / 2}]
+set control [port_names {axi_* ctl_phase ctl_rst_n}]
+set test [port_names {rst_n scan_clk test_mode scan_en scan_in* scan_out* slice_scan_*}]
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $south_low $channel_middle] -pin_names $control
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $channel_middle $south_high] -pin_names $test
+
+set placed [llength [concat {*}$west $east $control $test $block_clock_port]]
+set signals [llength [port_names *]]
+if {$placed != $signals} { error "floorplan: $placed of $signals signal ports have a place on an edge" }
+
+# the core clock enters at the middle of the spine's west end
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+place_pin -pin_name $block_clock_port -layer [lindex $block_pin_layers_horizontal 0] \
+  -location [list 0 $spine_middle] -force_to_die_boundary
+place_pins -hor_layers $block_pin_layers_horizontal -ver_layers $block_pin_layers_vertical
+
+# A fixed cell goes on the row nearest to y, at or right of x, two sites clear
+# of the cells already placed there (taps and end caps).
+proc place_in_row {inst x y} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set row ""
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $y * $units)}]
+    if {$row eq "" || $distance < $best} { lassign [list $candidate $distance] row best }
+  }
+  set row_box [$row getBBox]
+  set site_width [[$row getSite] getWidth]
+  set clearance [expr {2 * $site_width}]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {max([$row_box xMin], round($x * $units / $site_width) * $site_width)}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach other [$block getInsts] {
+      if {$other eq $inst || ![$other isPlaced] || [[$other getMaster] isBlock]} continue
+      set box [$other getBBox]
+      if {[$box yMin] >= [$row_box yMax] || [$box yMax] <= [$row_box yMin]} continue
+      if {[$box xMax] + $clearance > $x && [$box xMin] < $x + $width + $clearance} {
+        set x [expr {[$box xMax] + $clearance}]
+        set moved 1
+      }
+    }
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [$row_box yMin]
+  $inst setPlacementStatus FIRM
+}
+
+# Clock root. The cell that takes the clock port (the test clock mux) sits in
+# the middle of the spine, so that the tree spreads from there to both rows
+# and all three columns. A buffer at the clock pin drives the trunk to it.
+set clock_net [[$block findBTerm $block_clock_port] getNet]
+set roots [lmap iterm [$clock_net getITerms] { $iterm getInst }]
+if {[llength $roots] != 1} { error "floorplan: $block_clock_port drives [llength $roots] cells, not one root" }
+set root [lindex $roots 0]
+place_in_row $root [expr {$die_width / 2}] $spine_middle
+
+insert_buffer -net [$clock_net getName] -buffer_cell $block_clock_entry_buffer \
+  -buffer_name clock_entry_buffer -net_name clock_trunk
+set entry [[lindex [[[$block findBTerm $block_clock_port] getNet] getITerms] 0] getInst]
+place_in_row $entry $left $spine_middle
+set_dont_touch [get_cells [$entry getName]]
+puts "floorplan: clock root [$root getName] ([[$root getMaster] getName]) in the middle of the spine, fed by [$entry getName]"
