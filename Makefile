@@ -38,10 +38,12 @@ STAGES := synth floorplan pdn place cts route
 all: route
 
 # level-stage aliases: make rop_slice-place, rop_cluster-synth
+# The default source list follows the level named here, not the one of this call.
+LEVEL_ENV = $(if $(filter file,$(origin RTL_FILELIST)),env -u RTL_FILELIST)
 rop_slice-% rop_cluster-%:
-	$(MAKE) LEVEL=$(firstword $(subst -, ,$@)) $*
+	$(LEVEL_ENV) $(MAKE) LEVEL=$(firstword $(subst -, ,$@)) $*
 rop_slice rop_cluster:
-	$(MAKE) LEVEL=$@ all
+	$(LEVEL_ENV) $(MAKE) LEVEL=$@ all
 
 # checksums of a stage's inputs; the file changes only when they do
 define checksum

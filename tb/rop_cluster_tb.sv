@@ -26,9 +26,14 @@ module rop_cluster_tb;
   logic clk;
   logic scan_clk;
 
+  // scan clock at its shift rate; test_mode stays low, so it never reaches the core
+  initial begin
+    scan_clk = 1'b0;
+    forever #5.0 scan_clk = ~scan_clk;
+  end
+
   initial begin
     clk = 1'b0;
-    scan_clk = 1'b0;
     period_ns = 0.7407;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever #(period_ns / 2.0) clk = ~clk;
