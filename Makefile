@@ -12,6 +12,7 @@ LEVEL ?= rop_slice
 -include tools/tools.mk
 -include tools/sim.mk
 -include model/model.mk
+-include scripts/checks.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
@@ -34,7 +35,7 @@ export LEVEL FLOW_THREADS RTL_FILELIST
 .DEFAULT_GOAL := all
 STAGES := synth floorplan pdn place cts route
 
-.PHONY: all $(STAGES) eco abstract ir image views clean-level FORCE
+.PHONY: all $(STAGES) eco final gds abstract views-liberty handoff ir image views clean-level FORCE
 all: route
 
 # level-stage aliases: make rop_slice-place, rop_cluster-synth
@@ -92,12 +93,36 @@ $(eval $(call stage,cts,5_cts,$(BUILD)/4_place.odb))
 $(eval $(call stage,route,6_route,$(BUILD)/5_cts.odb))
 $(eval $(call stage,eco,7_eco,$(BUILD)/6_route.odb))
 
-# abstract for the level above, from the floorplan with its grid
+# final database: fill on the level's ECO round if it has one, else on the
+# routed database; also the netlist, parasitics and the stream's file list
+export FINAL_FROM := $(if $(wildcard flow/$(LEVEL)/eco.tcl),7_eco,6_route)
+$(eval $(call stage,final,6_final,$(BUILD)/$(FINAL_FROM).odb))
+
+# GDS streamed from the final DEF with the kit's cell layouts
+STREAM_INPUTS = $$(awk '$$1 == "layers" || $$1 == "lef" || $$1 == "gds" { print $$2 }' $(BUILD)/6_final.stream)
+gds: $(BUILD)/6_final.gds
+$(BUILD)/gds.sum: $(BUILD)/6_final.odb FORCE
+	$(call checksum,$(BUILD)/6_final.def $(BUILD)/6_final.stream flow/lib/stream_gds.py $(STREAM_INPUTS),$(STREAM))
+$(BUILD)/6_final.gds: $(BUILD)/gds.sum
+	$(STREAM_RUN) -rd def=$(BUILD)/6_final.def -rd files=$(BUILD)/6_final.stream -rd out=$@ \
+	  -r flow/lib/stream_gds.py 2>&1 | tee $(LOGS)/gds.log
+
+# hand-off views for the level above: abstract and one timing view a corner
+VIEW_CORNERS := slow typical fast
 abstract: $(BUILD)/$(LEVEL).lef
-$(BUILD)/abstract.sum: $(BUILD)/3_pdn.odb FORCE
-	$(call checksum,$(BUILD)/3_pdn.odb $(call pnr_inputs,abstract),$(PNR))
+$(BUILD)/abstract.sum: $(BUILD)/6_final.odb FORCE
+	$(call checksum,$(BUILD)/6_final.odb $(call pnr_inputs,abstract),$(PNR))
 $(BUILD)/$(LEVEL).lef: $(BUILD)/abstract.sum
 	STAGE=abstract $(PNR_RUN) flow/lib/run.tcl 2>&1 | tee $(LOGS)/abstract.log
+
+views-liberty: $(VIEW_CORNERS:%=$(BUILD)/$(LEVEL)_%.lib)
+.PRECIOUS: $(BUILD)/liberty_%.sum
+$(BUILD)/liberty_%.sum: $(BUILD)/6_final.odb FORCE
+	$(call checksum,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(call pnr_inputs,liberty),$(PNR) $*)
+$(BUILD)/$(LEVEL)_%.lib: $(BUILD)/liberty_%.sum
+	STAGE=liberty CORNER=$* $(PNR_RUN) flow/lib/run.tcl 2>&1 | tee $(LOGS)/liberty_$*.log
+
+handoff: gds abstract views-liberty
 
 # static IR drop on the block with its clock tree
 ir: $(REPORTS)/ir.rpt

@@ -1,0 +1,145 @@
+# Holds the last database of a level's flow to what CI requires of it.
+# Environment: LEVEL, STAGE (the stage's database name, e.g. 4_place), ROUTED
+# (1 once detailed routing ran), and CHECK_SDC to judge other constraints.
+
+source flow/lib/kit.tcl
+source flow/lib/flow.tcl
+source flow/$::env(LEVEL)/setup.tcl
+if {[info exists ::env(CHECK_SDC)]} { set block_sdc $::env(CHECK_SDC) }
+
+set level $::env(LEVEL)
+set stage $::env(STAGE)
+set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
+
+set failures 0
+proc judge {ok item text} {
+  if {$ok} {
+    puts "PASS $item: $text"
+  } else {
+    puts "FAIL $item: $text"
+    incr ::failures
+  }
+}
+
+# rows of signoff/pending that name this level
+set pending {}
+if {[file exists signoff/pending]} {
+  set channel [open signoff/pending r]
+  foreach line [split [read $channel] "\n"] {
+    set key [lindex [split [string trim $line]] 0]
+    if {[string match "$level:*" $key]} { lappend pending $key }
+  }
+  close $channel
+}
+proc listed {pattern} {
+  foreach key $::pending {
+    if {[string match $pattern $key] || [string match $key $pattern]} { return 1 }
+  }
+  return 0
+}
+
+# Constraints are read afresh, with every warning kept, so that a name that
+# matches nothing shows.
+flow_load $flow_build/$stage.odb
+set log $flow_build/check_flow_sdc.log
+set tree_built [expr {$stage ne "4_place" && $stage ne "2_floorplan"}]
+tee -file $log -quiet "flow_constraints $tree_built"
+set channel [open $log r]
+set sdc_text [read $channel]
+close $channel
+set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*(not found|matched? nothing|matches no)} $sdc_text]
+judge [expr {$unmatched == 0}] sdc "$unmatched constraint lines match nothing"
+
+# unconstrained endpoints
+set log $flow_build/check_flow_setup.log
+tee -file $log -quiet "check_setup -verbose -unconstrained_endpoints"
+set channel [open $log r]
+set setup_text [read $channel]
+close $channel
+set unconstrained 0
+if {[regexp {(\d+) unconstrained endpoint} $setup_text -> count]} { set unconstrained $count }
+judge [expr {$unconstrained == 0}] constrained "$unconstrained unconstrained endpoints"
+
+# macros: inside the core, on the grid, apart
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set illegal {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend illegal "[$inst getName] outside the core"
+  }
+  if {![string match {[PFL]*} [$inst getPlacementStatus]]} { lappend illegal "[$inst getName] not placed" }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set b [$other getBBox]
+    if {[$box xMin] < [$b xMax] && [$b xMin] < [$box xMax] && [$box yMin] < [$b yMax] && [$b yMin] < [$box yMax]} {
+      lappend illegal "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+judge [expr {[llength $illegal] == 0}] macros "[llength $macros] macros, [llength $illegal] illegal [lrange $illegal 0 3]"
+
+# every supply pin on its net
+set loose 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} { incr loose }
+  }
+}
+judge [expr {$loose == 0}] supply "$loose supply pins on no net"
+
+# routes, router violations and slack once detailed routing ran
+if {$routed} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+  }
+  judge [expr {$unrouted == 0 || [listed "$level:routing:opens"]}] routing "$unrouted signal nets without wires"
+
+  set report $flow_reports/6_route_drc.rpt
+  set markers -1
+  if {[file exists $report]} {
+    set channel [open $report r]
+    set markers [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+  }
+  judge [expr {$markers == 0 || ($markers > 0 && [listed "$level:routing:*"])}] router_violations "$markers router violations"
+}
+
+# slack as the flow reported it for this stage, at each corner
+set summary $flow_reports/summary.txt
+set row {}
+set head {}
+if {[file exists $summary]} {
+  set channel [open $summary r]
+  set lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  set head [lindex $lines 0]
+  foreach line [lrange $lines 1 end] {
+    if {[lindex $line 0] eq $stage} { set row $line }
+  }
+}
+judge [expr {[llength $row] > 0 && [llength $row] == [llength $head]}] summary "row of $stage in $summary"
+foreach corner $kit_corners {
+  foreach {column kind} [list wns_$corner setup hold_$corner hold] {
+    set index [lsearch -exact $head $column]
+    set value [expr {$index >= 0 ? [lindex $row $index] : ""}]
+    if {![string is double -strict $value]} {
+      judge 0 ${kind}_$corner "no $column figure for $stage"
+      continue
+    }
+    judge [expr {$value >= 0 || [listed "$level:slack:$kind/*"]}] ${kind}_$corner "worst $kind slack $value ps"
+  }
+}
+
+puts "flow check of $level $stage: $failures failed"
+if {$failures > 0} { exit 1 }
+exit 0
