@@ -30,6 +30,7 @@ module rop_slice_tb;
     longint      sent;
     longint      wait_cycles;
     longint      stall_base;
+    int          overtaken;
     bit          idle;
     bit          full;
     int          prebind;
@@ -603,12 +604,13 @@ module rop_slice_tb;
         if (idle_latency < 0) begin
           fail("request under load before any idle request was timed");
         end else begin
-          bound = idle_latency + int'(current_request.wait_cycles) + int'(stall_count - current_request.stall_base);
+          bound = idle_latency + int'(current_request.wait_cycles) + int'(stall_count - current_request.stall_base) +
+                  current_request.overtaken;
           if (latency - bound > latency_excess_max) latency_excess_max = latency - bound;
           if (latency > bound)
-            fail($sformatf("request latency %0d cycles, bound %0d (idle %0d, FIFO wait %0d, stalls %0d)",
+            fail($sformatf("request latency %0d cycles, bound %0d (idle %0d, FIFO wait %0d, stalls %0d, overtaken %0d)",
                            latency, bound, idle_latency, current_request.wait_cycles,
-                           stall_count - current_request.stall_base));
+                           stall_count - current_request.stall_base, current_request.overtaken));
         end
       end
       request_shown = 1'b1;
@@ -626,6 +628,9 @@ module rop_slice_tb;
     request_shown = 1'b0;
     requests_seen++;
     if (current_request.prebind == -2) return;
+
+    // waiting requests leave lowest entry first, so a later flag may pass an earlier one
+    foreach (pending_q[i]) if (pending_q[i].sent < current_request.sent) pending_q[i].overtaken++;
     if (current_request.prebind >= 0) begin
       if (int'(slot.entry) != current_request.prebind)
         fail($sformatf("request took entry %0d, but only entry %0d was free", slot.entry, current_request.prebind));
@@ -799,6 +804,7 @@ module rop_slice_tb;
       r.sent = cycle;
       r.wait_cycles = start - cycle;
       r.stall_base = stall_count;
+      r.overtaken = 0;
       r.idle = idle;
       r.full = f.coverage == 16'hFFFF;
       r.prebind = b.prebind;
@@ -814,8 +820,8 @@ module rop_slice_tb;
     end
   endtask
 
-  // A guarded fine fragment goes out only when it is sure to be discarded (free entry, other quad, settled pixel).
-  // A pixel that its entry never owed is left out, since no outcome is defined for it.
+  // A guarded fine fragment goes out only when it is sure to be discarded (free entry, other quad, a pixel that
+  // the entry does not owe or has settled).
   function automatic bit sure_discard(rop_frag_t f);
     int k;
     int p;
@@ -823,7 +829,7 @@ module rop_slice_tb;
     if (k < 0) return 1'b1;
     if (f.px[3:1] != tile_model.entries[k].qx || f.py[3:1] != tile_model.entries[k].qy) return 1'b1;
     p = {f.py[0], f.px[0]};
-    return tile_model.entries[k].owed[p] && tile_model.entries[k].settled[p];
+    return !tile_model.entries[k].owed[p] || tile_model.entries[k].settled[p];
   endfunction
 
   function automatic logic [182:0] bogus_fine();
@@ -1349,8 +1355,211 @@ module rop_slice_tb;
     settle("tracker free entry");
     req_ready_pct = 100;
     req_burst_pct = 0;
+    later_pass_tile();
     reply_auto = 1'b1;
     entry_limit = 28;
+  endtask
+
+  // colors of one binade, so that a single wrong sample always moves the resolved mean
+  function automatic logic [63:0] binade_color(logic [4:0] exponent);
+    logic [63:0] c;
+    for (int ch = 0; ch < 4; ch++) c[16*ch +: 16] = {1'b0, exponent, 10'($urandom)};
+    return c;
+  endfunction
+
+  task automatic wait_requests(string where);
+    int guard;
+    guard = 0;
+    while (stream_q.size() != 0 || pending_q.size() != 0 || request_shown || cycle < last_send + 24) begin
+      step();
+      guard++;
+      if (guard > SETTLE_TIMEOUT) begin
+        fail($sformatf("%s: %0d requests still expected", where, pending_q.size()));
+        return;
+      end
+    end
+  endtask
+
+  // every owed pixel on all four samples, in random order
+  task automatic answer_full(request_t r, logic [4:0] exponent);
+    int order [4];
+    int k;
+    int t;
+    for (int i = 0; i < 4; i++) order[i] = i;
+    for (int i = 3; i > 0; i--) begin
+      k = urange(0, i);
+      t = order[i];
+      order[i] = order[k];
+      order[k] = t;
+    end
+    foreach (order[i])
+      if (r.coverage[4*order[i] +: 4] != 4'd0)
+        put(fine(2 * r.qx + (order[i] & 1), 2 * r.qy + (order[i] >> 1), 4'hF, binade_color(exponent), r.entry));
+  endtask
+
+  // A flagged, then B on the same quad gap cycles later; B's answers go first and A's last, so a sample that A's
+  // entry failed to give up to B is overwritten
+  task automatic later_pass_case(int q, logic [15:0] later_coverage, logic [23:0] later_z0, logic [23:0] later_slope,
+                                 int gap);
+    logic [15:0] first_source;
+    request_t    first;
+    bit          found;
+    longint      base;
+    wait_drained(2);
+    base = cycle + 2;
+    first_source = next_source;
+    put(coarse(q % 8, q / 8, 16'hFFFF, 24'h500000, STEEP, STEEP, binade_color(5'h0F)), base, 1'b1);
+    put(coarse(q % 8, q / 8, later_coverage, later_z0, later_slope, later_slope, binade_color(5'h0F)), base + gap,
+        1'b1);
+    wait_requests("later pass");
+    found = 1'b0;
+    foreach (held_q[i]) begin
+      if (held_q[i].source == first_source) begin
+        first = held_q[i];
+        found = 1'b1;
+      end else begin
+        answer_full(held_q[i], 5'h11);
+      end
+    end
+    held_q.delete();
+    if (!found) fail($sformatf("later pass: no request for the flagged fragment of quad (%0d,%0d)", q % 8, q / 8));
+    else answer_full(first, 5'h14);
+    wait_drained(12);
+  endtask
+
+  // fine fragments for pixels of the entry's quad that it does not owe, sent before each owed pixel
+  task automatic unowed_case(int q, logic [15:0] coverage, logic [3:0] nearer);
+    request_t r;
+    int       owed [$];
+    int       spare [$];
+    logic [15:0] nearer_coverage;
+    for (int p = 0; p < 4; p++) nearer_coverage[4*p +: 4] = {4{nearer[p]}};
+    if (nearer != 4'd0) put(coarse(q % 8, q / 8, nearer_coverage, 24'h100000, 24'd0, 24'd0, binade_color(5'h0F)));
+    put(coarse(q % 8, q / 8, coverage, 24'h500000, STEEP, STEEP, binade_color(5'h0F)));
+    wait_requests("pixels not owed");
+    if (held_q.size() != 1) begin
+      fail($sformatf("pixels not owed: %0d requests, 1 expected", held_q.size()));
+      held_q.delete();
+      return;
+    end
+    r = held_q.pop_front();
+    for (int p = 0; p < 4; p++)
+      if (r.coverage[4*p +: 4] != 4'd0) owed.push_back(p);
+      else spare.push_back(p);
+    if (spare.size() == 0)
+      fail($sformatf("pixels not owed: entry %0d of quad (%0d,%0d) owes every pixel, coverage 0x%04h", r.entry, r.qx,
+                     r.qy, r.coverage));
+    foreach (owed[i]) begin
+      if (spare.size() != 0)
+        put(fine(2 * r.qx + (spare[i % spare.size()] & 1), 2 * r.qy + (spare[i % spare.size()] >> 1), 4'hF,
+                 binade_color(5'h14), r.entry));
+      put(fine(2 * r.qx + (owed[i] & 1), 2 * r.qy + (owed[i] >> 1), 4'hF, binade_color(5'h14), r.entry));
+    end
+    wait_drained(12);
+  endtask
+
+  task automatic later_pass_tile();
+    rop_config_t c;
+    int q;
+    c = config_default();
+    c.depth_ctrl = depth_ctrl(3, 1'b1, 1'b1);
+    c.edge_threshold = 32'd0;
+    write_config(c);
+    reply_auto = 1'b0;
+    q = 0;
+
+    // each sample alone, at equal depth, right behind the flagged fragment
+    for (int s = 0; s < 16; s++) begin
+      later_pass_case(q, 16'(1 << s), 24'h500000, STEEP, 1);
+      q++;
+    end
+
+    // sample 14 alone, a flagged pixel, a flagged quad at equal depth and a nearer flat quad, 1 to 9 cycles behind
+    for (int gap = 1; gap <= 9; gap++) begin
+      later_pass_case(q, 16'h4000, 24'h500000, STEEP, gap);
+      later_pass_case(q + 1, 16'hF000, 24'h500000, STEEP, gap);
+      later_pass_case(q + 2, 16'hFFFF, 24'h500000, STEEP, gap);
+      later_pass_case(q + 3, 16'hFFFF, 24'h400000, 24'd0, gap);
+      q += 4;
+    end
+
+    // pixels left out of the coverage, or failing the depth test
+    unowed_case(q, 16'h0FFF, 4'b0000);
+    unowed_case(q + 1, 16'hF0F0, 4'b0000);
+    unowed_case(q + 2, 16'hFFFF, 4'b0100);
+    unowed_case(q + 3, 16'h000F, 4'b0000);
+    unowed_case(q + 4, 16'h0120, 4'b0000);
+    put(coarse(7, 7, 16'hFFFF, 24'h000100, 24'd0, 24'd0, rand_color(), 1'b1));
+    finish_tile("tracker later passes and pixels not owed");
+    entry_sweep();
+  endtask
+
+  // Every entry in turn: A on quad k owes pixels 1 to 3 and takes entry k while the entries below it stay busy.
+  // B passes on part of the quad right behind it, a fine fragment for pixel 0 is discarded, and A's pixels 3 and 2
+  // are answered at once. Pixel 1 waits until all 32 entries are busy. Each entry has logic of its own, so a case
+  // run on entry 0 alone says nothing about the other 31.
+  task automatic entry_sweep();
+    request_t    r;
+    request_t    busy [$];
+    logic [15:0] taken;
+    for (int k = 0; k < ENTRIES; k++) begin
+      taken = 16'($urandom) | 16'h4000;
+      put(coarse(k % 8, k / 8, 16'hFFF0, 24'h500000, STEEP, STEEP, binade_color(5'h0F)));
+      put(coarse(k % 8, k / 8, taken, 24'h400000, 24'd0, 24'd0, binade_color(5'h0F)));
+      wait_requests("entry sweep");
+      if (held_q.size() != 1) begin
+        fail($sformatf("entry sweep: %0d requests for quad %0d, 1 expected", held_q.size(), k));
+        held_q.delete();
+        continue;
+      end
+      r = held_q.pop_front();
+      if (r.entry != k) fail($sformatf("entry sweep: quad %0d took entry %0d, lowest free is %0d", k, r.entry, k));
+      put(fine(2 * r.qx, 2 * r.qy, 4'hF, binade_color(5'h14), r.entry));
+      put(fine(2 * r.qx + 1, 2 * r.qy + 1, 4'hF, binade_color(5'h14), r.entry));
+      put(fine(2 * r.qx, 2 * r.qy + 1, 4'hF, binade_color(5'h14), r.entry));
+      busy.push_back(r);
+    end
+    wait_drained(12);
+    foreach (busy[i]) begin
+      put(fine(2 * busy[i].qx, 2 * busy[i].qy, 4'hF, binade_color(5'h14), busy[i].entry));
+      put(fine(2 * busy[i].qx + 1, 2 * busy[i].qy, 4'hF, binade_color(5'h14), busy[i].entry));
+    end
+    put(coarse(7, 7, 16'hFFFF, 24'h000100, 24'd0, 24'd0, rand_color(), 1'b1));
+    finish_tile("tracker entry sweep");
+
+    // pairs flagged at equal depth on one quad take entries 2j and 2j+1; B owes pixels 1 to 3 and A all four, and
+    // only A's pixel 0 may still be written
+    busy.delete();
+    for (int j = 0; j < ENTRIES / 2; j++) begin
+      logic [15:0] first_source;
+      request_t    pair [2];
+      first_source = next_source;
+      put(coarse(j % 8, j / 8, 16'hFFFF, 24'h500000, STEEP, STEEP, binade_color(5'h0F)));
+      put(coarse(j % 8, j / 8, 16'hFFF0, 24'h500000, STEEP, STEEP, binade_color(5'h0F)));
+      wait_requests("entry pairs");
+      if (held_q.size() != 2) begin
+        fail($sformatf("entry pairs: %0d requests for quad %0d, 2 expected", held_q.size(), j));
+        held_q.delete();
+        continue;
+      end
+      pair[0] = (held_q[0].source == first_source) ? held_q[0] : held_q[1];
+      pair[1] = (held_q[0].source == first_source) ? held_q[1] : held_q[0];
+      held_q.delete();
+      if (pair[0].entry != 2 * j || pair[1].entry != 2 * j + 1)
+        fail($sformatf("entry pairs: quad %0d took entries %0d and %0d, expected %0d and %0d", j, pair[0].entry,
+                       pair[1].entry, 2 * j, 2 * j + 1));
+      for (int i = 1; i >= 0; i--) begin
+        put(fine(2 * pair[i].qx + 1, 2 * pair[i].qy + 1, 4'hF, binade_color(i ? 5'h11 : 5'h14), pair[i].entry));
+        put(fine(2 * pair[i].qx, 2 * pair[i].qy + 1, 4'hF, binade_color(i ? 5'h11 : 5'h14), pair[i].entry));
+      end
+      put(fine(2 * pair[0].qx, 2 * pair[0].qy, 4'hF, binade_color(5'h14), pair[0].entry));
+      busy.push_back(pair[1]);
+      busy.push_back(pair[0]);
+    end
+    wait_drained(12);
+    foreach (busy[i]) put(fine(2 * busy[i].qx + 1, 2 * busy[i].qy, 4'hF, binade_color(5'h14), busy[i].entry));
+    put(coarse(7, 7, 16'hFFFF, 24'h000100, 24'd0, 24'd0, rand_color(), 1'b1));
+    finish_tile("tracker entry pairs");
   endtask
 
   function automatic logic [15:0] sample_coverage(int s, int pixels);
@@ -1530,6 +1739,37 @@ module rop_slice_tb;
       put(coarse(4, 0, 16'hFFFF, 24'h800000, 24'd0, 24'd0, rand_color()));
       put(coarse(5, 0, 16'h0FF0, 24'hFFFFFF, 24'd0, 24'd0, rand_color(), 1'b1));
       finish_tile($sformatf("%0d-cycle reset of an idle slice", length));
+    end
+
+    // short resets of a slice with no tile open, whose clock may be gated, the last one in the cycle after a
+    // configuration write; the configuration must be back at its reset values afterwards
+    for (int k = 0; k < 5; k++) begin
+      c = config_default();
+      c.depth_ctrl = depth_ctrl(4, 1'b1, 1'b1);
+      c.clear_depth = {8'd5, 24'h900000};
+      c.clear_color_rg = 32'h4400_3C00;
+      c.clear_color_ba = 32'h3800_4200;
+      c.edge_threshold = 32'h00FFFFFF;
+      write_config(c);
+      if (k < 4) begin
+        put(coarse(0, 0, 16'hFFFF, 24'hA00000, 24'd0, 24'd0, rand_color(), 1'b1));
+        finish_tile("tile before a reset of a free slice");
+        step((k % 2 == 0) ? 40 : 3);
+      end else begin
+        guard = 0;
+        while (stream_q.size() != 0) begin
+          step();
+          guard++;
+          if (guard > SETTLE_TIMEOUT) begin
+            fail("reset: configuration write never went out");
+            break;
+          end
+        end
+      end
+      do_reset((k < 2 || k == 4) ? 1 : 2);
+      put(coarse(1, 1, 16'hFFFF, 24'h800000, 24'd0, 24'd0, rand_color()));
+      put(coarse(2, 2, 16'h0FF0, 24'h800000, STEEP, 24'd0, rand_color(), 1'b1));
+      finish_tile($sformatf("reset %0d of a free slice", k));
     end
   endtask
 
