@@ -122,7 +122,9 @@ Ports of rop_cluster
      - chain k runs through the six slices in order 0 to 5
 
 ``axi_awprot`` and ``axi_arprot`` are not present. In functional mode
-``test_mode`` and ``scan_en`` are low and ``scan_clk`` is unused.
+``test_mode`` and ``scan_en`` are low and ``scan_clk`` is unused. With
+``test_mode`` high, ``scan_clk`` replaces ``clk`` for every core and control
+register, and every clock gate is open while ``scan_en`` is high.
 
 Clocks
 ------

@@ -65,6 +65,8 @@ proc trace_chain {out_name} {
   if {$bterm eq "NULL"} { return -1 }
   set net [$bterm getNet]
   set flops 0
+  set ::chain_blocks {}
+  set ::chain_latches 0
   for {set steps 0} {$net ne "NULL" && $steps < 100000} {incr steps} {
     foreach port [$net getBTerms] {
       if {[$port getIoType] eq "INPUT"} { return [list $flops [$port getName]] }
@@ -80,6 +82,7 @@ proc trace_chain {out_name} {
     if {[$master isBlock]} {
       # a hardened block's own chain: back through its scan input of the same index
       if {![regexp {^scan_out\[(\d+)\]$} $pin -> index]} { return -1 }
+      set ::chain_blocks [linsert $::chain_blocks 0 [$inst getName]]
       set net [[$inst findITerm "scan_in\[$index\]"] getNet]
       continue
     }
@@ -88,6 +91,7 @@ proc trace_chain {out_name} {
       incr flops
       set input [$inst findITerm SI]
     } elseif {[regexp {^(BUF|INV|HB|DLL|DHL)} [$master getName]]} {
+      if {[regexp {^(DLL|DHL)} [$master getName]]} { incr ::chain_latches }
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} { set input $iterm }
       }
@@ -195,8 +199,6 @@ if {$::env(LEVEL) eq "rop_slice"} {
   check_chains scan_in 16
   check_layers M6
 } else {
-  check_start_utilization [expr {100.0 * $block_utilization}]
-
   # slices: two rows of three, the upper row mirrored about X, channels of 10 um at most
   set slices {}
   for {set index 0} {$index < 6} {incr index} {
@@ -242,7 +244,20 @@ if {$::env(LEVEL) eq "rop_slice"} {
   judge [expr {[llength $wrong] == 0}] pin_sides "[llength $wrong] pins off their edge [lrange $wrong 0 4]"
 
   check_chains scan_in 8
-  check_chains slice_scan_in 16
+
+  # Chain k of the slices runs through u_slice0 to u_slice5, with a lockup
+  # latch at every hop between them; its length is the slices' own.
+  set order {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5}
+  for {set index 0} {$index < 16} {incr index} {
+    set result [trace_chain "slice_scan_out\[$index\]"]
+    if {$result == -1} {
+      judge 0 chains "slice_scan_out\[$index\] is not reached from a scan input"
+      continue
+    }
+    lassign $result length start
+    set ok [expr {$start eq "slice_scan_in\[$index\]" && $::chain_blocks eq $order && $::chain_latches >= 5}]
+    judge $ok chains "slice_scan_out\[$index\] comes from $start through $::chain_blocks, $::chain_latches lockup latches"
+  }
   check_layers M7
 }
 

@@ -149,6 +149,7 @@ module rop_cluster_tb;
   int          backlog [$];
   int          active [$];
   bench_tile   slice_tile [SLICES];
+  int          spread [SLICES];
   int          source_unretired;
   logic [15:0] next_source_id;
 
@@ -1309,6 +1310,234 @@ module rop_cluster_tb;
     push_coarse(port, id, f);
   endtask
 
+  // six tiles opened together from an idle cluster, so that each takes a slice of its own
+  task automatic open_spread(logic [6:0] x, logic [6:0] y);
+    wait_idle();
+    for (int k = 0; k < SLICES; k++) spread[k] = new_tile(x + 7'(k), y, k % 2);
+  endtask
+
+  task automatic settle_spread();
+    for (int k = 0; k < SLICES; k++) wait_idle_tile(spread[k], 2000);
+  endtask
+
+  task automatic close_spread();
+    rop_frag_t f;
+    for (int k = 0; k < SLICES; k++) begin
+      f = coarse_for(spread[k], 7, 7, 16'h0001, 24'h200000, PLANE_FLAT);
+      f.end_of_tile = 1;
+      push_coarse(k % 2, spread[k], f);
+    end
+    wait_idle();
+    for (int k = 0; k < SLICES; k++)
+      if (tiles[spread[k]].slice < 0) fail($sformatf("tile %0d of the six was never placed", k));
+  endtask
+
+  function automatic logic [15:0] partial_coverage();
+    logic [15:0] coverage;
+    do coverage = 16'($urandom); while (coverage == 16'h0000 || coverage == 16'hFFFF);
+    return coverage;
+  endfunction
+
+  // Every stencil function in every slice and sample lane. Quads 0 to 7 of row 0 are first given the stored
+  // stencil 0x40 + (p + s + q) mod 3 at sample s of pixel p, so that quad q, tested with function q against the
+  // reference 0x41, meets stored values below, equal to and above the reference in every lane.
+  task automatic stencil_every_slice();
+    rop_config_t cfg;
+    logic [15:0] coverage;
+    int          saved_special;
+    saved_special = special_percent;
+    special_percent = 0;
+    open_spread(7'd100, 7'd40);
+    cfg = config_basic();
+    cfg.depth_ctrl = 32'h00;
+    cfg.stencil_ctrl = 32'h0041_0C0F;
+    cfg.stencil_mask = 32'h0000_FFFF;
+    cfg.clear_depth = 32'h40FF_FFFF;
+    configure(cfg);
+
+    // stencil pattern: increment and clamp on pass, function always
+    for (int q = 0; q < 8; q++) begin
+      for (int n = 1; n <= 2; n++) begin
+        for (int i = 0; i < 16; i++) coverage[i] = ((i / 4 + i % 4 + q) % 3) >= n;
+        for (int k = 0; k < SLICES; k++)
+          push_coarse(k % 2, spread[k], coarse_for(spread[k], q, 0, coverage, 24'h400000, PLANE_FLAT));
+      end
+    end
+    settle_spread();
+
+    // one function at a time, operations keep
+    for (int func = 0; func < 8; func++) begin
+      cfg.stencil_ctrl = 32'h0041_0008 | 32'(func);
+      configure(cfg);
+      for (int k = 0; k < SLICES; k++)
+        push_coarse(k % 2, spread[k], coarse_for(spread[k], func, 0, 16'hFFFF, 24'h400000, PLANE_FLAT));
+      settle_spread();
+    end
+    close_spread();
+    special_percent = saved_special;
+  endtask
+
+  // In every slice: two flags on each of quads 0 to 13 take entries 0 to 27, the second flag passing on every
+  // sample of the first, and a later coarse fragment then passes on part of each of these quads. Four more flags
+  // fill the tracker, and tile k breaks the credit rule with 1 + k mod 3 flags that are dropped. The fine fragments
+  // cover their whole pixel, so only the remaining coverage limits what they write.
+  task automatic tracker_every_slice();
+    rop_frag_t   f;
+    logic [15:0] flagged [$];
+    int          saved_special;
+    saved_special = special_percent;
+    special_percent = 0;
+    open_spread(7'd110, 7'd41);
+    configure(config_basic());
+    shader_hold = 1;
+    for (int q = 0; q < 14; q++) begin
+      for (int k = 0; k < SLICES; k++) begin
+        f = coarse_for(spread[k], q % 8, q / 8, 16'hFFFF, 24'h800000, PLANE_STEEP);
+        flagged.push_back(f.source_id);
+        push_coarse(k % 2, spread[k], f);
+        f = coarse_for(spread[k], q % 8, q / 8, 16'hFFFF, 24'h700000, PLANE_STEEP);
+        flagged.push_back(f.source_id);
+        push_coarse(k % 2, spread[k], f);
+      end
+    end
+    for (int q = 0; q < 14; q++)
+      for (int k = 0; k < SLICES; k++)
+        push_coarse(k % 2, spread[k],
+                    coarse_for(spread[k], q % 8, q / 8, partial_coverage(), 24'h100000, PLANE_FLAT));
+    for (int q = 14; q < 18; q++) begin
+      for (int k = 0; k < SLICES; k++) begin
+        f = coarse_for(spread[k], q % 8, q / 8, 16'hFFFF, 24'h800000, PLANE_STEEP);
+        flagged.push_back(f.source_id);
+        push_coarse(k % 2, spread[k], f);
+      end
+    end
+    for (int k = 0; k < SLICES; k++)
+      for (int d = 0; d <= k % 3; d++)
+        push_coarse(k % 2, spread[k], coarse_for(spread[k], 2 + d, 2, 16'hFFFF, 24'h800000, PLANE_STEEP),
+                    BREACH_CREDIT);
+    foreach (flagged[i]) wait_request(flagged[i], 3000);
+    wait_taken(3000);
+    wait_cycles(40);
+    foreach (held_fines[i]) held_fines[i].f.coverage = 16'h000F;
+    release_all_fines();
+    shader_hold = 0;
+    close_spread();
+    special_percent = saved_special;
+  endtask
+
+  // fine fragments of one tile in the held list, moved out in their order
+  task automatic take_held(int id, int count, ref fine_item_t items [$]);
+    items.delete();
+    for (int i = 0; i < held_fines.size() && items.size() < count; i++) begin
+      if (held_fines[i].f.tile_x == tiles[id].x && held_fines[i].f.tile_y == tiles[id].y) begin
+        items.push_back(held_fines[i]);
+        held_fines.delete(i);
+        i--;
+      end
+    end
+  endtask
+
+  // cycles from the first to the last take of a burst of count fine fragments, the burst queued as directed beats
+  task automatic time_fine_burst(int count, output int cycles);
+    int base;
+    int first;
+    base = fine_takes;
+    first = -1;
+    cycles = -1;
+    for (int c = 0; c < 2000; c++) begin
+      @(posedge clk);
+      if (first < 0 && fine_takes > base) first = cycle;
+      if (fine_takes >= base + count) begin
+        cycles = cycle - first + 1;
+        break;
+      end
+    end
+    wait_taken(2000);
+  endtask
+
+  // Fine fragments burst into one slice on both ports at once, first alone, then with coarse fragments of its
+  // tile between them, one slice after the other
+  task automatic fine_burst_every_slice();
+    rop_frag_t   f;
+    fine_item_t  burst [$];
+    int          cycles;
+    open_spread(7'd120, 7'd42);
+    configure(config_basic());
+    shader_hold = 1;
+    for (int q = 0; q < 16; q++) begin
+      for (int k = 0; k < SLICES; k++) begin
+        f = coarse_for(spread[k], q % 8, q / 8, 16'hFFFF, 24'h800000, PLANE_STEEP);
+        push_coarse(k % 2, spread[k], f);
+      end
+    end
+    wait_taken(2000);
+    for (int k = 0; k < SLICES; k++) begin
+      while (tiles[spread[k]].requests < 16) @(posedge clk);
+    end
+    shader_hold = 0;
+    for (int k = 0; k < SLICES; k++) begin
+      take_held(spread[k], 32, burst);
+      foreach (burst[i]) push_fine(i % 2, burst[i].f);
+      time_fine_burst(burst.size(), cycles);
+      note($sformatf("burst of %0d fine fragments into slice %0d taken in %0d cycles", burst.size(),
+                     tiles[spread[k]].slice, cycles));
+
+      take_held(spread[k], 32, burst);
+      foreach (burst[i]) begin
+        push_fine(i % 2, burst[i].f);
+        if (i % 4 == 3)
+          push_coarse(k % 2, spread[k], coarse_for(spread[k], i / 4, 2 + k % 5, 16'hFFFF, 24'h300000, PLANE_FLAT));
+      end
+      time_fine_burst(burst.size(), cycles);
+      note($sformatf("burst of %0d fine and %0d coarse fragments into slice %0d taken in %0d cycles", burst.size(),
+                     burst.size() / 4, tiles[spread[k]].slice, cycles));
+    end
+    close_spread();
+  endtask
+
+  // A slice whose flush waits on res_ready may hold its input FIFO. Fine fragments naming it then fill its 8
+  // credits and the top's own buffers, which are alike for every slice, so every slice takes the same number.
+  task automatic held_flush_every_slice();
+    rop_frag_t f;
+    rop_frag_t fine;
+    int        base;
+    int        taken [SLICES];
+    int        slice;
+    open_spread(7'd90, 7'd43);
+    for (int k = 0; k < SLICES; k++)
+      push_coarse(k % 2, spread[k], coarse_for(spread[k], 0, 0, 16'hFFFF, 24'h300000, PLANE_FLAT));
+    settle_spread();
+    for (int k = 0; k < SLICES; k++) begin
+      res_hold = 1;
+      f = coarse_for(spread[k], 1, 1, 16'hFFFF, 24'h300000, PLANE_FLAT);
+      f.end_of_tile = 1;
+      push_coarse(k % 2, spread[k], f);
+      wait_taken();
+      wait_cycles(100);
+      fine = '{default: '0};
+      fine.fine = 1;
+      fine.epoch = epoch;
+      fine.tile_x = tiles[spread[k]].x;
+      fine.tile_y = tiles[spread[k]].y;
+      fine.coverage = 16'h000F;
+      fine.slice = 3'(tiles[spread[k]].slice);
+      base = fine_takes;
+      for (int i = 0; i < 24; i++) push_fine(i % 2, fine, BREACH_FINE);
+      wait_cycles(150);
+      slice = tiles[spread[k]].slice;
+      taken[k] = fine_takes - base;
+      note($sformatf("slice %0d with its flush held took %0d fine fragments", slice, taken[k]));
+      if (taken[k] < 8)
+        fail($sformatf("slice %0d with its flush held took %0d beats, fewer than its 8 credits", slice, taken[k]));
+      if (taken[k] != taken[0])
+        fail($sformatf("slice %0d with its flush held took %0d beats, slice %0d took %0d", slice, taken[k],
+                       tiles[spread[0]].slice, taken[0]));
+      res_hold = 0;
+      wait_taken();
+    end
+    wait_idle();
+  endtask
+
   // runs
   task automatic test_smoke();
     int id;
@@ -1375,6 +1604,10 @@ module rop_cluster_tb;
       wait_idle();
     end
     check_counters("smoke");
+
+    // stencil functions in every slice and lane
+    stencil_every_slice();
+    check_counters("stencil functions");
   endtask
 
   task automatic test_throughput();
@@ -1570,6 +1803,14 @@ module rop_cluster_tb;
     end
     wait_idle();
     check_counters("refine");
+
+    // fine fragment bursts into each busy slice
+    fine_burst_every_slice();
+    check_counters("fine fragment bursts");
+
+    // ports stall behind a slice whose flush is held
+    held_flush_every_slice();
+    check_counters("held flushes");
   endtask
 
   task automatic test_backpressure();
@@ -2004,6 +2245,10 @@ module rop_cluster_tb;
     wait_taken();
     wait_cycles(30);
     check_counters("rules");
+
+    // rule 4 broken in every slice, and later coarse fragments on quads with refinements outstanding
+    tracker_every_slice();
+    check_counters("tracker in every slice");
   endtask
 
   // main
