@@ -273,7 +273,8 @@ owns the sample from then on.
 A fine fragment names a tracker entry in its tag. It writes its color to the
 samples that are both in its own coverage and in the entry's remaining
 coverage for its pixel, and it settles that pixel of the entry. When every
-owed pixel is settled, the entry is free and the quad's credit returns. A fine
+owed pixel is settled, the entry is free and the quad's credit returns, even
+if its remaining coverage was already empty. A fine
 fragment is discarded, and counted in ``STAT_FINE_DISCARDED``, if its entry is
 free, if its pixel is not in the entry's quad, or if that pixel is already
 settled. A fine fragment whose epoch is not the current one is discarded at
@@ -316,8 +317,9 @@ ports the order is free, and the outcomes below hold for any order.
      - A's fine fragment writes the sample
    * - two fine fragments for one pixel of one entry
      - the first writes, the second is discarded and counted
-   * - a fine fragment in the cycle after its own coarse fragment's last
-       pixel
+   * - a fine fragment as soon after its own coarse fragment as its tag
+       allows (its request leaves the slice after the coarse fragment's
+       last pixel, so the fine fragment trails it by at least four cycles)
      - handled like any later arrival; the slice processes fragments in
        arrival order, so no spacing in time changes the result
 
@@ -345,6 +347,19 @@ The source must keep these rules:
 5. It answers each refinement request with one fine fragment for each pixel
    that has a sample in the request's coverage, in any order and on either
    port.
+
+A new-epoch message tells the source that a core reset has discarded every
+tile. If its epoch differs from the source's own, the source drops its
+unretired tiles, their credits and every refinement it still owes, and from
+then on presents no beat of an older epoch; a beat it is already presenting
+may stay, and the router discards it. If the epoch equals the source's own,
+which happens only after a reset of both domains, the source changes
+nothing, since such a reset resets the source as well. A core reset must
+not begin before the source has taken the previous new-epoch message and the
+fragment ports have been ready for at least one cycle since, so an epoch of
+two bits never wraps onto a live tag. The new-epoch message is the first
+message after a reset and may hold back a request behind it while
+``req_ready`` is low.
 
 With these rules a beat at a port head waits only for slice credits inside the
 cluster, which every slice returns in bounded time, and a flag always finds a

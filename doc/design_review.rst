@@ -1,0 +1,170 @@
+Chickweed-ROP design review
+===========================
+
+Before design work the plan was reviewed against the requirements by working
+concrete cases through it: area and pins against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Only faults shown by a failing case were kept. Findings
+1 to 9 come from that review, and cases 10 to 15 from a second pass over the
+refinement loop. The plan and the Chickweed-ROP interface carry every fix.
+Cluster bench runs are named by their ``+test`` value, and model runs as in
+the Chickweed-ROP protocol models, section Counterexamples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The flag-to-request path took six stages from the east column with no
+       traffic, and one more when two slices flagged together. At peak six
+       slices flag 1.5 times a cycle into a port that took one request a
+       cycle, so the queue grew and the trackers filled.
+     - serious
+     - The tracker's output register is the slice's request register, the
+       lane is two slots wide with one register per column stop and through
+       traffic first, and a request beat holds two slots (the Chickweed-ROP
+       plan, section Flag to request).
+     - bench assertion of flag-to-``req_valid`` latency in cluster
+       ``throughput``, ``workload`` and ``refine``; routed timing of the lane
+   * - 2
+     - Two primitives flag the same quad four cycles apart. Their requests
+       differ only in tags that the shader never saw, so it cannot tell which
+       primitive to shade at fine rate.
+     - serious
+     - A 16-bit source ID on every coarse beat, kept in the tracker entry and
+       echoed in the request.
+     - cluster ``refine`` with two primitives flagged on one quad, checked
+       against the reference model
+   * - 3
+     - Tile A ends and the source opens tile G with no slice free, so G parks
+       at its port for A's whole flush while beats of the other tiles queue
+       behind it.
+     - serious
+     - Tile-retired message on ``req_*``, and the source keeps at most six
+       tiles not yet retired.
+     - cluster ``throughput`` across tile changes; cluster ``rules`` (a
+       seventh tile counted in ``STAT_TILE_VIOLATIONS``); model run
+       messages-limit-ended-tiles
+   * - 4
+     - Quad 62 of tile A waits on ``frag0`` while quad 63 with end of tile
+       passes on ``frag1``. A closes without quad 62, which reopens A in a
+       slice that never sees an end of tile, and the ports stall.
+     - serious
+     - All coarse beats of a tile use one port, and the router counts
+       breaches.
+     - cluster ``rules`` (a tile on both ports, ``STAT_PORT_VIOLATIONS``);
+       model run messages-tile-on-both-ports
+   * - 5
+     - At power-up a slice's root clock gate is off or unknown, so the
+       slice sees no clock edge during its synchronous reset and leaves it in
+       an unknown state.
+     - serious
+     - Reset is ORed into every root and group clock-gate enable, with the
+       enable register on the ungated root.
+     - four-state simulation after reset; cluster ``core_reset`` and ``idle``
+       with an idle slice; slice ``reset``
+   * - 6
+     - Entry 5 of slice 2 is requested, a core reset clears the tracker,
+       entry 5 is taken again by a new tile, and the old fine fragment
+       matches it.
+     - serious
+     - A 2-bit epoch in every tag, advanced by each core reset; fine
+       fragments of an old epoch are discarded and counted.
+     - cluster ``core_reset`` with fine fragments for requests made before
+       the reset; model run messages-tag-without-epoch
+   * - 7
+     - The register rewrite after a core reset takes about one cycle per
+       register, while a fragment taken in the first cycle after reset
+       reaches the depth test about seven cycles later, with default
+       configuration.
+     - moderate
+     - The fragment ports stay not ready until the rewrite has reached every
+       slice, at most 40 cycles after ``rst_n`` rises.
+     - cluster ``core_reset`` with a fragment presented in the first cycle
+       after reset, checked against the programmed depth function; slice
+       ``config``
+   * - 8
+     - The SRAM views add 2.69 pJ per cycle per clock pin, 268 mW for 48
+       macros on top of the specified 156 mW, and the kit's measured grid
+       scaled to this density misses the top's share of the IR-drop limit.
+     - serious
+     - Sign-off reads SRAM views without their power tables, the drop is
+       shared as 0.4% in a slice and 2.0% at the top at peak power, and a
+       wide, dense M7 to M9 grid is sized by an IR run on the floorplan.
+     - IR run on the floorplan; sign-off IR check at both levels
+   * - 9
+     - ``axi_phase`` as a core-clock output left 118.7 ps under the AXI
+       budget against about 127 ps of derate, clock-to-output and buffer.
+     - moderate
+     - ``axi_phase`` became a control-clock register, since replaced by
+       ``ctl_phase`` (case 15).
+     - as case 15
+   * - 10
+     - Coarse A is flagged, coarse B passes on the same samples with equal
+       depth, and A's fine fragment, retesting depth, finds its own depth and
+       writes over B's result.
+     - serious
+     - Fine fragments take no depth retest. The tracker entry keeps
+       remaining coverage, which every later passing fragment of the quad
+       clears.
+     - slice ``tracker``; cluster ``refine``; model run
+       pipeline-fine-retests-depth
+   * - 11
+     - With only the six-tile rule a source sends a tile's quads faster than
+       refinements complete, so flags find the 32 entries busy and are
+       dropped at full rate.
+     - moderate
+     - The source holds 32 credits per tile, one per coarse beat, returned
+       when a quad is found unflagged or its refinement completes.
+     - cluster ``workload`` (no dropped flag with every quad refined);
+       cluster ``rules`` and slice ``tracker`` (a source past its credits,
+       the drop counted); model run messages-tile-credits
+   * - 12
+     - The source draws a tile's coordinates again after its end of tile and
+       before its tile-retired message. The new beats meet a closing slice,
+       and the tile-retired message meets a reopened tile.
+     - serious
+     - Source rule 3: no coarse beat of a tile between its end of tile and
+       its tile-retired message; the router discards and counts a breach.
+     - cluster ``rules``; cluster ``throughput`` (reuse after retire); model
+       run messages-reuse-before-retire
+   * - 13
+     - A control reset alone cleared the epoch, so refinements still in
+       flight became stale and their fine fragments were discarded, and the
+       tiles never flushed.
+     - serious
+     - The epoch is cleared only when both resets are asserted; a control
+       reset alone leaves it.
+     - cluster ``ctl_reset`` in mid-refinement; model run
+       messages-control-reset-epoch
+   * - 14
+     - After a core reset the source still held tiles and credits that the
+       cluster had discarded, and waited for their tile-retired messages
+       forever. Coarse beats sent before it knew of the reset opened tiles
+       that it then dropped.
+     - serious
+     - A new-epoch message is the first message after a core reset, and
+       coarse beats carry the epoch, so the router discards those of an old
+       epoch.
+     - cluster ``core_reset``; model runs messages-no-epoch-message and
+       messages-coarse-without-epoch
+   * - 15
+     - The fix of finding 9 timed ``axi_phase`` on the control clock, but the
+       AXI master has only the core clock, so it had to sample the phase
+       against a clock that it does not have.
+     - moderate
+     - ``ctl_phase`` is a core-clock register, high in each core cycle that
+       ends with a rising edge of ``ctl_clk``.
+     - sign-off timing of the AXI port and ``ctl_phase``; cluster ``axi``
+       (transfers only on the edges that ``ctl_phase`` marks)
+
+The protocol models found further rules that the loop needs: core reset
+spacing, the source's handling of the new-epoch message, the allocation
+bypass of pass masks, and the cycles in which a fine fragment reads its entry
+and writes the color bank. They are listed in the Chickweed-ROP protocol
+models, section What the models decided.
