@@ -1,9 +1,9 @@
-// Request port: the column-0 stage of the two-slot request lane and the skid buffer to req_*.
+// Request port: the column-0 stage of the two-slot request lane and the output buffer to req_*.
 // Each cycle it fills the two slots with through requests from column 1 first, then the requests
 // of slices 0 and 3, then one message in a slot left free: the new-epoch message after a core
 // reset, a tile-retired message, or a credit return from the per-slice accumulators, in turn.
-// The beat goes to the output register, or to the skid register while the output is held, and the
-// stage takes traffic only while the skid register is empty, so req_ready drives nothing else.
+// The beat goes to a two-entry output buffer, and the stage takes traffic only while an entry is
+// free, so req_ready drives nothing but the buffer's flags and read pointer.
 // A tile-retired message carries the tile's outstanding credits, so it clears the accumulator and
 // the router frees the tile's slice in the next cycle.
 module rop_req_merge (
@@ -47,9 +47,10 @@ module rop_req_merge (
     logic [42:0] payload;
   } slot_t;
 
-  logic              out_valid;
-  logic              skid_valid;
-  logic [127:0]      skid_data;
+  logic [1:0]        entry_valid;
+  logic [1:0][127:0] entry_data;
+  logic              read_pointer;
+  logic              write_pointer;
   logic [1:0]        hold_valid;
   logic [1:0][42:0]  hold_slot;
   logic [1:0]        local_ready;
@@ -60,11 +61,11 @@ module rop_req_merge (
 
   logic              accept;
   logic              drain;
-  logic              load;
-  logic              output_load;
-  logic              skid_load;
-  logic              output_clk;
-  logic              skid_clk;
+  logic              arrive;
+  logic [1:0]        valid_next;
+  logic              read_next;
+  logic [1:0]        entry_load;
+  logic [1:0]        entry_clk;
   logic [1:0]        through;
   logic [127:0]      beat;
   logic [1:0]        taken;
@@ -87,7 +88,7 @@ module rop_req_merge (
   logic [5:0]        credit_placed;
   logic [1:0][63:0]  formatted;
 
-  assign accept   = !skid_valid;
+  assign accept   = !(&entry_valid);
   assign up_ready = accept;
   assign through  = up_valid & {2{accept}};
 
@@ -243,54 +244,48 @@ module rop_req_merge (
     end
   end
 
-  // Skid buffer to the port. Both data registers sit behind clock gates and the data select is the
-  // skid valid register, so req_ready reaches only the output gate's enable and two registers.
-  assign drain       = out_valid & req_ready;
-  assign load        = !out_valid | drain;
-  assign output_load = load & (skid_valid | fill_valid[0]);
-  assign skid_load   = accept & fill_valid[0];
+  // Output buffer. Each entry sits behind its own clock gate and is written only while it is empty,
+  // so req_ready reaches the flags, the read pointer and req_valid alone, and no gate enable.
+  assign drain  = req_valid & req_ready;
+  assign arrive = accept & fill_valid[0];
+
+  for (genvar k = 0; k < 2; k++) begin : gen_valid
+    assign valid_next[k] = (entry_valid[k] & !(drain & (read_pointer == 1'(k))))
+                         | (arrive & (write_pointer == 1'(k)));
+  end
+
+  assign read_next = read_pointer ^ drain;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      out_valid  <= 1'b0;
-      skid_valid <= 1'b0;
+      entry_valid   <= '0;
+      read_pointer  <= 1'b0;
+      write_pointer <= 1'b0;
+      req_valid     <= 1'b0;
     end else begin
-      if (load) begin
-        out_valid <= skid_valid | fill_valid[0];
-      end
-      if (skid_valid) begin
-        skid_valid <= !load;
-      end else begin
-        skid_valid <= !load & fill_valid[0];
-      end
+      entry_valid   <= valid_next;
+      read_pointer  <= read_next;
+      write_pointer <= write_pointer ^ arrive;
+      req_valid     <= valid_next[read_next];
     end
   end
 
-  rop_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (output_load),
-    .test_enable (test_enable),
-    .gated_clk   (output_clk)
-  );
+  for (genvar k = 0; k < 2; k++) begin : gen_entry
+    assign entry_load[k] = arrive & (write_pointer == 1'(k));
 
-  rop_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (test_enable),
-    .gated_clk   (skid_clk)
-  );
+    rop_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load[k]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk[k])
+    );
 
-  always_ff @(posedge output_clk) begin
-    if (skid_valid) begin
-      req_data <= skid_data;
-    end else begin
-      req_data <= beat;
+    always_ff @(posedge entry_clk[k]) begin
+      entry_data[k] <= beat;
     end
   end
 
-  always_ff @(posedge skid_clk) begin
-    skid_data <= beat;
-  end
+  assign req_data = read_pointer ? entry_data[1] : entry_data[0];
 
   // credit accumulators, retire and new-epoch messages
   always_ff @(posedge clk) begin
@@ -323,8 +318,7 @@ module rop_req_merge (
     end
   end
 
-  assign req_valid       = out_valid;
   assign slice_req_ready = local_ready;
-  assign busy            = out_valid | epoch_pending | |retire_pending;
+  assign busy            = req_valid | epoch_pending | |retire_pending;
 
 endmodule

@@ -1,8 +1,8 @@
-// Resolved-beat port: the column-2 stage of the eastbound bus, whose output register drives res_*.
-// Through beats from column 1 and granted beats of slices 2 and 5 land in the output register or,
-// while it is held, in the skid register. The tile coordinates are inserted into res_addr from a
-// copy of the tile table kept by the tile openings. When the port takes a slice's last beat, a
-// notice goes west so that the tile retires.
+// Resolved-beat port: the column-2 stage of the eastbound bus, whose two-entry output buffer drives
+// res_*. Through beats from column 1 and granted beats of slices 2 and 5 are written, with the tile
+// coordinates from a copy of the tile table, into the entry at the write pointer, and the port shows
+// the entry at the read pointer. When the port takes a slice's last beat, a notice goes west so
+// that the tile retires.
 module rop_res_merge (
   input  logic                clk,
   input  logic                res_clk,
@@ -36,32 +36,34 @@ module rop_res_merge (
   output logic [5:0]          notice
 );
 
-  logic [5:0][13:0] coord;
+  logic [5:0][13:0]  coord;
 
-  logic          skid_valid;
-  logic [520:0]  skid_beat;
-  logic [2:0]    out_slice;
-  logic          out_last;
-  logic          taken_last;
-  logic [2:0]    taken_slice;
-  logic [1:0]    grant;
-  logic [1:0]    slice_grant;
-  logic          turn;
+  logic [1:0]        entry_valid;
+  logic [1:0][534:0] entry;
+  logic              read_pointer;
+  logic [7:0]        read_select;
+  logic              write_pointer;
+  logic              taken_last;
+  logic [2:0]        taken_slice;
+  logic [1:0]        grant;
+  logic [1:0]        slice_grant;
+  logic              turn;
 
-  logic          drain;
-  logic          load;
-  logic          through;
-  logic          local_valid;
-  logic [520:0]  local_beat;
-  logic [520:0]  next_beat;
-  logic [13:0]   next_coord;
-  logic [1:0]    want;
-  logic          skid_next;
-  logic [1:0]    grant_next;
-  logic          output_load;
-  logic          skid_load;
-  logic          output_clk;
-  logic          skid_clk;
+  logic              drain;
+  logic              through;
+  logic              local_valid;
+  logic              arrive;
+  logic [520:0]      local_beat;
+  logic [520:0]      next_beat;
+  logic [13:0]       next_coord;
+  logic [1:0]        valid_next;
+  logic              full_next;
+  logic              read_next;
+  logic [1:0]        want;
+  logic [1:0]        grant_next;
+  logic [1:0]        entry_load;
+  logic [1:0]        entry_clk;
+  logic [22:0]       shown;
 
   // tile coordinates by slice
   always_ff @(posedge clk) begin
@@ -73,7 +75,6 @@ module rop_res_merge (
   end
 
   assign drain   = res_valid & res_ready;
-  assign load    = !res_valid | drain;
   assign through = up_valid & up_ready;
 
   assign local_valid = |(grant & slice_res_valid);
@@ -81,15 +82,8 @@ module rop_res_merge (
                      ? {3'd5, slice_res_row[1], slice_res_half[1], slice_res_last[1], slice_res_data[1]}
                      : {3'd2, slice_res_row[0], slice_res_half[0], slice_res_last[0], slice_res_data[0]};
 
-  always_comb begin
-    if (skid_valid) begin
-      next_beat = skid_beat;
-    end else if (through) begin
-      next_beat = up_beat;
-    end else begin
-      next_beat = local_beat;
-    end
-  end
+  assign arrive    = through | local_valid;
+  assign next_beat = through ? up_beat : local_beat;
 
   always_comb begin
     next_coord = 14'd0;
@@ -100,14 +94,21 @@ module rop_res_merge (
     end
   end
 
-  assign skid_next = skid_valid ? !load : (!load & (through | local_valid));
+  // buffer occupancy after this edge
+  for (genvar k = 0; k < 2; k++) begin : gen_valid
+    assign valid_next[k] = (entry_valid[k] & !(drain & (read_pointer == 1'(k))))
+                         | (arrive & (write_pointer == 1'(k)));
+  end
+
+  assign full_next = &valid_next;
+  assign read_next = read_pointer ^ drain;
 
   // grants as in the column stages
   assign want = slice_res_valid & ~grant;
 
   always_comb begin
     grant_next = '0;
-    if (!skid_next & !(|grant)) begin
+    if (!full_next & !(|grant)) begin
       if (want[0] & (!want[1] | !turn)) begin
         grant_next[0] = 1'b1;
       end else if (want[1]) begin
@@ -116,66 +117,65 @@ module rop_res_merge (
     end
   end
 
+  // Flags, pointers and the registered readies are the only loads of res_ready. The bus and the
+  // slices are offered a beat only when an entry will be free whatever the port does next.
   always_ff @(posedge res_clk) begin
     if (reset) begin
-      skid_valid  <= 1'b0;
-      up_ready    <= 1'b0;
-      grant       <= '0;
-      slice_grant <= '0;
-      turn        <= 1'b0;
+      entry_valid   <= '0;
+      read_pointer  <= 1'b0;
+      read_select   <= '0;
+      write_pointer <= 1'b0;
+      res_valid     <= 1'b0;
+      up_ready      <= 1'b0;
+      grant         <= '0;
+      slice_grant   <= '0;
+      turn          <= 1'b0;
     end else begin
-      skid_valid  <= skid_next;
-      grant       <= grant_next;
-      slice_grant <= grant_next;
-      up_ready    <= !skid_next & !(|grant_next);
+      entry_valid   <= valid_next;
+      read_pointer  <= read_next;
+      read_select   <= {8{read_next}};
+      write_pointer <= write_pointer ^ arrive;
+      res_valid     <= valid_next[read_next];
+      grant         <= grant_next;
+      slice_grant   <= grant_next;
+      up_ready      <= !full_next & !(|grant_next);
       if (|grant_next) begin
         turn <= grant_next[0];
       end
     end
   end
 
-  always_ff @(posedge res_clk) begin
-    if (reset) begin
-      res_valid <= 1'b0;
-    end else if (load) begin
-      res_valid <= skid_valid | through | local_valid;
+  // Entries sit behind their own clock gates. An entry is written only while it is empty, so its
+  // enable comes from registers and the incoming beat, never from res_ready.
+  for (genvar k = 0; k < 2; k++) begin : gen_entry
+    assign entry_load[k] = arrive & (write_pointer == 1'(k));
+
+    rop_clock_gate u_gate (
+      .clk         (res_clk),
+      .enable      (entry_load[k]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk[k])
+    );
+
+    // Entry fields: slice 534:532, address 531:513, last 512, data 511:0. The incoming beat has
+    // slice 520:518, row 517:514, half 513, last 512 and data 511:0.
+    logic [534:0] stored;
+
+    always_ff @(posedge entry_clk[k]) begin
+      stored <= {next_beat[520:518], next_coord, next_beat[517:512], next_beat[511:0]};
     end
+
+    assign entry[k] = stored;
   end
 
-  // The wide registers sit behind clock gates and the data select uses registers alone, so res_ready
-  // reaches the output gate's enable and a few control registers.
-  assign output_load = load & (skid_valid | through | local_valid);
-  assign skid_load   = through | local_valid;
-
-  rop_clock_gate u_output_gate (
-    .clk         (res_clk),
-    .enable      (output_load),
-    .test_enable (test_enable),
-    .gated_clk   (output_clk)
-  );
-
-  rop_clock_gate u_skid_gate (
-    .clk         (res_clk),
-    .enable      (skid_load),
-    .test_enable (test_enable),
-    .gated_clk   (skid_clk)
-  );
-
-  // beat fields: slice 520:518, row 517:514, half 513, last 512, data 511:0
-  always_ff @(posedge output_clk) begin
-    res_data  <= next_beat[511:0];
-    res_addr  <= {next_coord, next_beat[517:513]};
-    out_slice <= next_beat[520:518];
-    out_last  <= next_beat[512];
+  // Port select. Each pixel of res_data takes its select from its own copy of the read pointer,
+  // because one register behind all 531 selects missed the output budget in the synthesis estimate.
+  for (genvar i = 0; i < 8; i++) begin : gen_pixel
+    assign res_data[64*i +: 64] = read_select[i] ? entry[1][64*i +: 64] : entry[0][64*i +: 64];
   end
 
-  always_ff @(posedge skid_clk) begin
-    if (through) begin
-      skid_beat <= up_beat;
-    end else begin
-      skid_beat <= local_beat;
-    end
-  end
+  assign shown    = read_pointer ? entry[1][534:512] : entry[0][534:512];
+  assign res_addr = shown[19:1];
 
   // Last beat taken: the event and its slice are registered apart, so that res_ready reaches one
   // register here, and the slice is decoded behind them.
@@ -183,12 +183,12 @@ module rop_res_merge (
     if (reset) begin
       taken_last <= 1'b0;
     end else begin
-      taken_last <= drain & out_last;
+      taken_last <= drain & shown[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    taken_slice <= out_slice;
+    taken_slice <= shown[22:20];
   end
 
   for (genvar s = 0; s < 6; s++) begin : gen_notice
