@@ -110,3 +110,7 @@ xcheck-fault:
 	else \
 	  echo "xcheck-fault: the check failed without '$(FAULT_EXPECT)'"; exit 1; \
 	fi
+
+# netlist runs of the own checks: $(call SIM_NETLIST,top,work folder); registers start unknown
+SIM_NETLIST      = $(SIM) $(SIM_OPTIONS) --cache $(2)/cache --top $(1)
+SIM_RANDOM_START = -initreg random:$(SEED)
