@@ -1,0 +1,71 @@
+# Power of one level's standard cells from a value dump of the cluster bench.
+# Environment: LEVEL, DB, SPEF (parasitics of that database, or empty),
+# VCD, SCOPES (instances of the level in the dump, each given its own
+# activity in turn), RUN (name of the bench run), BEGIN_PS and END_PS (the
+# window in the dump, or empty for all of it), OUT (results, a line a scope),
+# and VCD_NETS, VCD_BEGIN and VCD_END, the options of the layout tool's
+# read_vcd that give a net's activity to all of its pins and bound the window.
+
+source flow/lib/kit.tcl
+source flow/lib/flow.tcl
+source flow/$::env(LEVEL)/setup.tcl
+
+# typical corner, as the activity carries no delay
+kit_read_libs $block_macros typical
+read_db $::env(DB)
+set ::clock_tree_built 1
+read_sdc $block_sdc
+# parasitics extracted from the routing, else estimated from placement
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} { set routed 1 ; break }
+}
+if {$::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} elseif {$routed} {
+  error "power_level: $::env(DB) is routed, but no parasitics were extracted from it"
+} else {
+  source $kit_rc
+  estimate_parasitics -placement
+}
+
+# The dump names nets, not pins.
+set options $::env(VCD_NETS)
+if {$::env(BEGIN_PS) ne ""} { lappend options $::env(VCD_BEGIN) $::env(BEGIN_PS) }
+if {$::env(END_PS) ne ""} { lappend options $::env(VCD_END) $::env(END_PS) }
+
+set folder [file dirname $::env(OUT)]
+foreach scope $::env(SCOPES) {
+  set tag [string map {/ .} $scope]
+  read_vcd -scope $scope {*}$options $::env(VCD)
+
+  set annotation $folder/$::env(RUN).$tag.annotation.txt
+  tee -file $annotation -quiet "report_activity_annotation"
+  set reader [open $annotation r]
+  set text [read $reader]
+  close $reader
+  if {![regexp -line {^vcd\s+(\d+)} $text -> annotated] || ![regexp -line {^unannotated\s+(\d+)} $text -> unannotated]} {
+    error "power_level: no annotation counts for $scope in $annotation"
+  }
+
+  set report $folder/$::env(RUN).$tag.power.txt
+  report_power -digits 4 > $report
+  set reader [open $report r]
+  set text [read $reader]
+  close $reader
+  set groups {}
+  foreach group {Sequential Combinational Clock Macro Pad Total} {
+    if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)" $text -> watts] || ![string is double -strict $watts]} {
+      error "power_level: no $group row in $report"
+    }
+    dict set groups $group [expr {1000.0 * $watts}]
+  }
+  set standard [expr {[dict get $groups Sequential] + [dict get $groups Combinational] + [dict get $groups Clock]}]
+
+  set writer [open $::env(OUT) a]
+  puts $writer [format "power %s %s %s std_mw %.4f sequential_mw %.4f combinational_mw %.4f clock_mw %.4f macro_mw %.4f total_mw %.4f annotated %d unannotated %d" \
+    $::env(RUN) $::env(LEVEL) $scope $standard [dict get $groups Sequential] [dict get $groups Combinational] \
+    [dict get $groups Clock] [dict get $groups Macro] [dict get $groups Total] $annotated $unannotated]
+  close $writer
+  puts [format "power_level: %s %s %.3f mW of standard cells" $::env(RUN) $scope $standard]
+}
