@@ -50,6 +50,7 @@ module rop_req_merge (
   logic [1:0]        entry_valid;
   logic [1:0][127:0] entry_data;
   logic              read_pointer;
+  logic [3:0]        read_select;
   logic              write_pointer;
   logic [1:0]        hold_valid;
   logic [1:0][42:0]  hold_slot;
@@ -260,11 +261,13 @@ module rop_req_merge (
     if (reset) begin
       entry_valid   <= '0;
       read_pointer  <= 1'b0;
+      read_select   <= '0;
       write_pointer <= 1'b0;
       req_valid     <= 1'b0;
     end else begin
       entry_valid   <= valid_next;
       read_pointer  <= read_next;
+      read_select   <= {4{read_next}};
       write_pointer <= write_pointer ^ arrive;
       req_valid     <= valid_next[read_next];
     end
@@ -280,12 +283,20 @@ module rop_req_merge (
       .gated_clk   (entry_clk[k])
     );
 
+    logic [127:0] stored;
+
     always_ff @(posedge entry_clk[k]) begin
-      entry_data[k] <= beat;
+      stored <= beat;
     end
+
+    assign entry_data[k] = stored;
   end
 
-  assign req_data = read_pointer ? entry_data[1] : entry_data[0];
+  // Four copies of the read pointer, one for each 32 bits of req_data, since
+  // one flop driving the whole port's select missed the output budget.
+  for (genvar i = 0; i < 4; i++) begin : gen_select
+    assign req_data[32*i +: 32] = read_select[i] ? entry_data[1][32*i +: 32] : entry_data[0][32*i +: 32];
+  end
 
   // credit accumulators, retire and new-epoch messages
   always_ff @(posedge clk) begin
