@@ -15,7 +15,10 @@ set_thread_count $::env(FLOW_THREADS)
 
 # libraries: slow corner, all three flavors, memories last
 foreach lib [kit_cell_libs slow] { read_liberty $lib }
-foreach macro $block_macros { read_liberty [kit_macro_lib $macro] }
+foreach macro $block_macros {
+  set lib [kit_macro_lib $macro]
+  if {$lib ne ""} { read_liberty $lib }
+}
 read_lef $kit_tech_lef
 foreach lef [kit_cell_lefs] { read_lef $lef }
 foreach macro $block_macros { read_lef [kit_macro_lef $macro] }
@@ -66,7 +69,9 @@ foreach cell [get_cells *] {
   set vt [kit_flavor $master]
   if {$vt eq ""} { set vt other }
   incr count($vt)
-  set area($vt) [expr {$area($vt) + [get_property $cell area]}]
+  # a black box without timing view has no area
+  set cell_area [get_property $cell area]
+  if {$cell_area ne ""} { set area($vt) [expr {$area($vt) + $cell_area}] }
 }
 set total [expr {$count(L) + $count(R) + $count(SL)}]
 set channel [open $reports/synth_flavors.txt w]

@@ -25,3 +25,12 @@ EQUIV     := eqcheck
 # pictures: the router's database is read back as DEF by the open tool
 VIEWER       := openroad
 VIEWER_RUN    = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+# GDS stream: the final DEF merged with the kit's cell layouts
+STREAM     := klayout
+STREAM_RUN  = $(STREAM) -zz
+
+# the layout tool's own read_vcd options, which annotate every net of the dump
+PNR_VCD_NETS  := -nets
+PNR_VCD_BEGIN := -begin_time
+PNR_VCD_END   := -end_time
