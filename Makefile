@@ -13,6 +13,7 @@ LEVEL ?= rop_slice
 -include tools/sim.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include scripts/own.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
@@ -73,7 +74,7 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
 
 # layout stages: each reads the one before and saves a database and a DEF
 PNR_COMMON = $(SDC_FUNC) $(SETUP) tools/tools.mk $(MACRO_VIEWS) \
-  $(addprefix flow/lib/,run.tcl kit.tcl flow.tcl scan.tcl report.tcl)
+  $(addprefix flow/lib/,run.tcl kit.tcl flow.tcl scan.tcl scan_gates.tcl report.tcl)
 block_file = flow/$(LEVEL)/$(if $(filter cts,$(1)),clock,$(1)).tcl
 pnr_inputs = $(PNR_COMMON) flow/lib/stage_$(1).tcl $(wildcard $(block_file))
 

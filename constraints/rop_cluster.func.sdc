@@ -94,21 +94,33 @@ set_output_delay {*}$control -min 0 $axi_outputs
 # 349 ps inside for the register and the port buffer, which need about 130.
 core_outputs [get_ports ctl_phase] 370
 
-# Resets are asynchronous. They reach their synchronizers and, through the
-# port clears, the port registers' asynchronous clears, which are released by
-# the synchronized reset. The core clock gives them a start for the bound.
+# Resets are asynchronous and reach only their two-stage synchronizers. The
+# core clock gives them a start for the bound.
 set resets [get_ports {rst_n ctl_rst_n}]
 set_input_delay -clock clk 0 $resets
 # Asynchronous resets: at most one core period, whatever the clock tree.
 set_max_delay 740.7 -ignore_clock_latency -from $resets
 # Asynchronous resets: no hold check, since a synchronizer may take the edge
-# in either cycle and the clears end with the synchronized reset.
+# in either cycle.
 set_false_path -hold -from $resets
 
-# Scan ports carry nothing in functional mode; they take half a period on
-# either side.
-core_inputs [get_ports {scan_clk scan_in[*] slice_scan_in[*]}] 370
-core_outputs [get_ports {scan_out[*] slice_scan_out[*]}] 370
+# Scan ports carry nothing in functional mode, where the tester holds them.
+# They keep a bound of 100 ps outside the block, so that the first flop of a
+# chain may sit anywhere along the spine.
+core_inputs [get_ports {scan_clk scan_in[*] slice_scan_in[*]}] 100
+core_outputs [get_ports {scan_out[*] slice_scan_out[*]}] 100
+# Lockup latches stand in front of each slice's scan inputs and at the end of
+# each slice chain. They open on the falling edge, so the paths from them to
+# the slices and to slice_scan_out start half a period late. Both carry data
+# only while shifting, which the shift mode times at 10 ns; here they take two
+# core cycles, with the hold check kept at the launching edge. They end at
+# scan inputs that scan_en, held at 0 in this mode, leaves unselected, and
+# the equivalence check proves each level with scan_en at 0 equal to its RTL,
+# which has no scan path, so they carry no data here.
+set scan_hops [get_ports slice_scan_out[*]]
+foreach pin [get_pins -quiet u_slice*/scan_in[*]] { lappend scan_hops $pin }
+set_multicycle_path 2 -setup -to $scan_hops
+set_multicycle_path 1 -hold -to $scan_hops
 
 # test_mode and scan_en are static outside shift. Where the flow leaves
 # scan_en free, its buffer tree to every scan flop gets the whole period.

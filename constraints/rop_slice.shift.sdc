@@ -23,7 +23,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # test controls
 # Shift mode: every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
-# Shift mode: the top holds test_mode high, which opens every clock gate.
+# Shift mode: the top holds test_mode high. The slice reads it nowhere, and
+# its clock gates open on scan_en.
 set_case_analysis 1 [get_ports test_mode]
 
 # every port is wired to the spine stop of the slice's column

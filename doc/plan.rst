@@ -372,6 +372,27 @@ sized by an IR run on the floorplan with estimated currents, and the die
 grows if that run misses. The grid itself is described in the Chickweed-ROP
 power grid.
 
+Size
+----
+
+The sizing parameter was set from the first synthesis at each level. With
+LANES = 4 the slice synthesizes to about 36,600 cells with 10,300 registers,
+against the estimate of 45,000, and reaches about 41,700 cells after scan,
+placement repair, the clock tree and routing. The top's own logic
+synthesizes to about 24,700 cells with 8,400 registers, against the estimate
+of 30,000. The estimates were high, not the design small: every unit of the
+plan is present at full size, and LANES stays at 4 because the throughput
+target needs one pixel per cycle per slice. Six slices and the top come to
+about 275,000 cells as placed. The registers are a large share, since each
+slice keeps a written bit for every sample of its tile (2,048 bits), an
+eight-beat input FIFO of 183-bit beats and 32 tracker entries.
+
+The slice's core follows from the netlist. With 6,447.7 um2 of cells after
+scan insertion and 3,932.5 um2 of memories at 63%, the core is 16,476.5
+um2, which at 1.4:1 on the placement grid gives 108.864 x 153.36 um, and the
+die adds 2.16 um on each side. The figures come from the slice flow's
+floorplan stage and are repeated in the run records.
+
 Test
 ----
 

@@ -28,19 +28,19 @@ step() {
 function_checks() {
   step slice_function signoff run signoff/rop_slice.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_slice_function
   step cluster_function signoff run signoff/rop_cluster.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_cluster_function
-  step model_faults make xcheck xcheck-fault
+  step reset_xcheck make xcheck xcheck-fault
   echo "$passed $failed$failures" > build/ci/function.result
 }
 function_checks > build/ci/function.out 2>&1 &
 function_job=$!
 
 # the slice through detailed routing, then the top as far as it goes
-step slice_flow make rop_slice-route rop_slice-abstract
+step slice_flow make rop_slice-route rop_slice-final rop_slice-abstract rop_slice-views-liberty
 step slice_flow_check make check-flow LEVEL=rop_slice CHECK_STAGE=6_route ROUTED=1
 step slice_floorplan_check make check-floorplan LEVEL=rop_slice
 step slice_early signoff run signoff/rop_slice.toml --early build/rop_slice/4_place.def -j 4 --out build/signoff/ci_slice_early
-step cluster_flow make rop_cluster-place
-step cluster_flow_check make check-flow LEVEL=rop_cluster CHECK_STAGE=4_place ROUTED=0
+step cluster_flow make rop_cluster-route
+step cluster_flow_check make check-flow LEVEL=rop_cluster CHECK_STAGE=6_route ROUTED=1
 step cluster_floorplan_check make check-floorplan LEVEL=rop_cluster
 step cluster_early signoff run signoff/rop_cluster.toml --early build/rop_cluster/4_place.def -j 4 --out build/signoff/ci_cluster_early
 step own_check_faults make check-faults

@@ -23,20 +23,22 @@ output_ns = [0.0, 0.370]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# scan pins in the functional mode, where scan_en holds them idle
+# scan pins in the functional mode, where the tester holds them
 [[timing.port]]
 name = ["scan_clk", "scan_in*", "scan_out*", "slice_scan_in*", "slice_scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.370]
-output_ns = [0.0, 0.370]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# The slice's views are written once it is placed and routed; each name is a
+# pattern, so that an early run before then takes the slice as a black box.
 [[macro]]
 name = "rop_slice"
 lef = "build/rop_slice/rop_slice.lef"
 gds = "build/rop_slice/6_final.gds"
-lib = { slow = "build/rop_slice/rop_slice_slow.lib", typical = "build/rop_slice/rop_slice_typical.lib", fast = "build/rop_slice/rop_slice_fast.lib" }
+lib = { slow = "build/rop_slice/rop_slice_slow*.lib", typical = "build/rop_slice/rop_slice_typical*.lib", fast = "build/rop_slice/rop_slice_fast*.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

@@ -4,7 +4,7 @@ design = "designs/rop_slice.json"
 
 [files]
 synth = "build/rop_slice/1_synth.v"
-def = "build/rop_slice/6_route.def"
+def = "build/rop_slice/6_final.def"
 gds = "build/rop_slice/6_final.gds"
 
 # slice port budgets, derived in the plan (section Timing budgets); rst_n

@@ -25,19 +25,59 @@ proc flow_load {from} {
 # too, so the flow frees the scan enable, which the functional constraints
 # hold at 0 and sign-off's shift mode at 1.
 proc flow_constraints {{tree_built 0}} {
-  global block_sdc block_scan_enable kit_rc
+  global block_sdc block_scan_enable kit_rc block_hold_inputs
   set ::clock_tree_built $tree_built
   read_sdc $block_sdc
   unset_case_analysis [get_ports $block_scan_enable]
+  # A level whose other modes give the inputs less time outside than the
+  # functional one names the clock and that least delay, and hold at the
+  # inputs is repaired against it.
+  if {[info exists block_hold_inputs]} {
+    lassign $block_hold_inputs clock delay
+    set_input_delay {*}[at_mean_arrival $clock] -min $delay [all_inputs -no_clocks]
+  }
   # The enable is static while the flops capture or shift and changes only
   # between the two, so its own paths get two core cycles; otherwise repair
-  # rebuilds its tree for a speed that no mode asks for.
-  set_multicycle_path 2 -setup -from [get_ports $block_scan_enable]
-  set_multicycle_path 1 -hold -from [get_ports $block_scan_enable]
+  # rebuilds its tree for a speed that no mode asks for. Both count in cycles
+  # of the launching clock, so that a slower capturing clock (a divided one)
+  # keeps its hold check at the launching edge.
+  set_multicycle_path 2 -setup -start -from [get_ports $block_scan_enable]
+  set_multicycle_path 1 -hold -start -from [get_ports $block_scan_enable]
   source $kit_rc
   # The platform prices clock wires at 51 ohm/um; the tree runs on M4 to M6,
   # and M5 has 19.
   set_wire_rc -clock -layer M5
+}
+
+# Constraints of a timing view for the level above. The view's copy of the
+# constraints has no set_driving_cell, since the clock port's driver would
+# be counted into every arc. The scan enable is free, as in the flow, so
+# that the view has the shift paths' arcs too.
+proc flow_view_constraints {folder} {
+  global block_sdc block_scan_enable kit_rc
+  file mkdir $folder
+  set copy $folder/[file rootname [file tail $block_sdc]].view.sdc
+  set reader [open $block_sdc r]
+  set lines [split [read $reader] "\n"]
+  close $reader
+  set kept {}
+  set dropping 0
+  foreach line $lines {
+    if {!$dropping && [regexp {^\s*set_driving_cell\s} $line]} { set dropping 1 }
+    if {$dropping} {
+      set dropping [regexp {\\$} $line]
+      continue
+    }
+    lappend kept $line
+  }
+  set writer [open $copy w]
+  puts $writer [join $kept "\n"]
+  close $writer
+
+  set ::clock_tree_built 1
+  read_sdc $copy
+  unset_case_analysis [get_ports $block_scan_enable]
+  source $kit_rc
 }
 
 # routing layers, once the floorplan has tracks

@@ -8,4 +8,9 @@ foreach lef [kit_cell_lefs] { read_lef $lef }
 foreach macro $block_macros { read_lef [kit_macro_lef $macro] }
 read_def build/$::env(LEVEL)/4_place.def
 
-save_image -width 1200 doc/images/$::env(LEVEL)_placed.png
+# layers that a level's grid would cover its cells with
+set options {}
+if {[info exists block_image_hidden_layers]} {
+  foreach layer $block_image_hidden_layers { lappend options -display_option [list Layers/$layer false] }
+}
+save_image -width 1200 {*}$options doc/images/$::env(LEVEL)_placed.png

@@ -7,7 +7,18 @@ set kit_tech_lef $kit_lef_dir/asap7_tech_1x_201209.lef
 set kit_site     asap7sc7p5t
 set kit_tap      TAPCELL_ASAP7_75t_R
 set kit_rc       $kit_platform/setRC.tcl
+set kit_rcx      $kit_platform/rcx_patterns.rules
 set kit_tracks   $kit_platform/openRoad/make_tracks.tcl
+
+# final layout: fill of every flavor, since each row gap takes the implant
+# of its neighbours, and no decaps, whose M1 can break spacing to routed
+# wires; the stream's layer map
+set kit_fill_cells {}
+foreach suffix {L R SL} {
+  lappend kit_fill_cells FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
+}
+set kit_gds_dir    $kit_platform/gds
+set kit_layer_map  $kit_platform/KLayout/asap7.lyt
 
 # SRAM views without power tables, made by flow/lib/strip_power.tcl
 set kit_views build/views
@@ -51,11 +62,34 @@ proc kit_macro_lef {macro} {
   return $kit_lef_dir/$macro.lef
 }
 
+# Cell layouts by flavor. The kit's memories have none and stay black boxes
+# in the GDS; a partition of the project has its own.
+proc kit_cell_gds {} {
+  global kit_gds_dir kit_vts kit_vt_suffix
+  set files {}
+  foreach vt $kit_vts {
+    lappend files $kit_gds_dir/asap7sc7p5t_28_$kit_vt_suffix($vt)_220121a.gds
+  }
+  return $files
+}
+set kit_gds_black_boxes {fakeram* fakeregfile*}
+
+proc kit_macro_gds {macro} {
+  if {[file exists build/$macro/6_final.gds]} { return build/$macro/6_final.gds }
+  return ""
+}
+
 # The memories' views are typical only; every corner reads the same file.
+# A partition of the project whose views are not written yet gives "", and
+# the level above runs with it untimed, as a black box with its abstract.
 proc kit_macro_lib {macro {corner slow}} {
   global kit_views
   foreach file [list build/$macro/${macro}_$corner.lib $kit_views/$macro.lib] {
     if {[file exists $file]} { return $file }
+  }
+  if {[file exists build/$macro/$macro.lef]} {
+    puts "kit: WARNING no timing view of $macro for $corner yet; paths into and out of it are not timed"
+    return ""
   }
   error "kit: no timing view of $macro for $corner; make views or the partition's views"
 }
@@ -110,6 +144,9 @@ proc kit_read_libs {macros {corners ""}} {
   define_corners {*}$corners
   foreach corner $corners {
     foreach lib [kit_cell_libs $corner] { read_liberty -corner $corner $lib }
-    foreach macro $macros { read_liberty -corner $corner [kit_macro_lib $macro $corner] }
+    foreach macro $macros {
+      set lib [kit_macro_lib $macro $corner]
+      if {$lib ne ""} { read_liberty -corner $corner $lib }
+    }
   }
 }

@@ -41,7 +41,7 @@ proc report_stage {name {timing 1}} {
     set master [$inst getMaster]
     set size [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
     if {[$master isBlock]} { set macro_area [expr {$macro_area + $size}] }
-    if {[string match CORE_* [$master getType]] || [string match ENDCAP* [$master getType]]} { set tap_area [expr {$tap_area + $size}] }
+    if {[$master getType] eq "CORE_WELLTAP" || [string match ENDCAP* [$master getType]]} { set tap_area [expr {$tap_area + $size}] }
   }
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]

@@ -3,6 +3,7 @@
 source flow/lib/kit.tcl
 source flow/lib/flow.tcl
 source flow/lib/scan.tcl
+source flow/lib/scan_gates.tcl
 source flow/lib/report.tcl
 source flow/$::env(LEVEL)/setup.tcl
 

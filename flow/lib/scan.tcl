@@ -4,6 +4,7 @@
 
 # Swap each plain flop for its scan twin. Scan inputs wait on the flop's own
 # output until the chains are stitched, and every scan enable joins one net.
+# A flop that the floorplan put in a placement group stays in it.
 proc scan_swap {enable_port} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -16,12 +17,14 @@ proc scan_swap {enable_port} {
     if {$master eq "NULL"} { error "scan_swap: no master $twin" }
 
     set name [$inst getName]
+    set group [$inst getGroup]
     set nets {}
     foreach term {CLK D QN} {
       dict set nets $term [[$inst findITerm $term] getNet]
     }
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create $block $master $name]
+    if {$group ne "NULL"} { $group addInst $scan }
     dict for {term net} $nets {
       if {$net ne "NULL"} { [$scan findITerm $term] connect $net }
     }
@@ -41,8 +44,9 @@ proc scan_swap {enable_port} {
 # Cut the scan flops into chains of equal length by place and join them.
 # Chain k takes the k-th strip of the core from the left; inside a strip it
 # runs down the left half and back up the right half, so that it starts and
-# ends at the port edge. Returns the chain lengths.
-proc scan_stitch {chains in_port out_port buffer_cell {avoid_last ""} {record ""}} {
+# ends at the port edge, the top one unless port_edge says bottom. Returns
+# the chain lengths.
+proc scan_stitch {chains in_port out_port buffer_cell {avoid_last ""} {record ""} {port_edge top}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
 
@@ -62,8 +66,10 @@ proc scan_stitch {chains in_port out_port buffer_cell {avoid_last ""} {record ""
     set last [expr {($k + 1) * $count / $chains - 1}]
     set strip [lrange $flops $first $last]
     set half [expr {[llength $strip] / 2}]
-    set down [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set up [lsort -integer -increasing -index 2 [lrange $strip $half end]]
+    set away [expr {$port_edge eq "bottom" ? "-increasing" : "-decreasing"}]
+    set back [expr {$port_edge eq "bottom" ? "-decreasing" : "-increasing"}]
+    set down [lsort -integer $away -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+    set up [lsort -integer $back -index 2 [lrange $strip $half end]]
     set order [lmap entry [concat $down $up] { lindex $entry 0 }]
 
     # A chain must not end on a synchronizer's first stage, whose output

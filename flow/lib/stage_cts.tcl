@@ -7,6 +7,8 @@ flow_dont_use
 
 estimate_parasitics -placement
 source flow/$::env(LEVEL)/clock.tcl
+# cells that the level's clock script made by hand join the supply nets
+global_connect
 detailed_placement
 
 # port budgets now count from the registers' mean clock arrival

@@ -1,20 +1,17 @@
-# ECO round on the routed database: the level's own edits, then the touched
-# nets are routed again. Sign-off's parasitics are read where they exist.
+# ECO round on the routed database: the level's own edits, timed on the
+# routed wires' extracted parasitics, then the touched nets are routed again
 
 flow_load $flow_build/6_route.odb
 flow_constraints 1
 flow_layers
 flow_dont_use
 
-set parasitics build/signoff/$block_top/parasitics
-set read_spef 0
+extract_parasitics -ext_model_file $kit_rcx
+write_spef $flow_build/reports/7_eco_before.spef
 foreach corner $kit_corners {
-  if {[file exists $parasitics/$corner.spef]} {
-    read_spef -corner $corner $parasitics/$corner.spef
-    incr read_spef
-  }
+  read_spef -corner $corner $flow_build/reports/7_eco_before.spef
 }
-if {$read_spef == 0} { estimate_parasitics -global_routing }
+report_stage 7_eco_before
 
 # places and masters before the edits
 set before {}
@@ -44,8 +41,11 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 
-detailed_route -output_drc $flow_reports/7_eco_drc.rpt -bottom_routing_layer M1 \
-  -top_routing_layer [lindex [split $block_signal_layers -] end] -verbose 0
+# Signal wires stay off M1. An M1 wire that crosses a cell's pin at its V0
+# breaks the kit's rule V0.M1.AUX.3, which the router does not know.
+lassign [split $block_signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $flow_reports/7_eco_drc.rpt -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer -verbose 0
 check_placement
 report_stage 7_eco
 flow_save 7_eco

@@ -7,6 +7,7 @@ flow_dont_use
 source flow/$::env(LEVEL)/floorplan.tcl
 flow_layers
 scan_swap $block_scan_enable
+scan_open_gates $block_scan_enable
 
 report_stage 2_floorplan 0
 flow_save 2_floorplan

@@ -9,7 +9,10 @@ flow_dont_use
 global_placement -density $block_place_density
 
 set record [open $flow_reports/scan_chains.txt w]
-set lengths [scan_stitch $block_scan_chains $block_scan_in $block_scan_out $block_port_buffer $block_sync_first_stage $record]
+set port_edge top
+if {[info exists block_scan_port_edge]} { set port_edge $block_scan_port_edge }
+set lengths [scan_stitch $block_scan_chains $block_scan_in $block_scan_out $block_port_buffer $block_sync_first_stage \
+  $record $port_edge]
 close $record
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
@@ -17,6 +20,8 @@ puts [format "scan: %d chains of %d to %d flops, spread %.2f%%" [llength $length
   [expr {100.0 * ($longest - $shortest) / $longest}]]
 
 flow_buffer_ports $block_port_buffer $block_clock_port
+# the scan output buffers are made by database edits, after the grid's connections
+global_connect
 
 global_placement -timing_driven -incremental -density $block_place_density
 estimate_parasitics -placement

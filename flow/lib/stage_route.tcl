@@ -19,12 +19,20 @@ estimate_parasitics -global_routing
 report_stage 6_1_grt
 repair_timing -setup -setup_margin $block_setup_margin
 repair_timing -hold -hold_margin $block_hold_margin
+# The delay cells of hold repair are weak, and a long wire breaks their
+# slew. Repairing that speeds some paths up again, so hold is repaired once
+# more.
+repair_design
+repair_timing -hold -hold_margin $block_hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 
-detailed_route -output_drc $flow_reports/6_route_drc.rpt -bottom_routing_layer M1 \
-  -top_routing_layer [lindex [split $block_signal_layers -] end] -verbose 0
+# Signal wires stay off M1. An M1 wire that crosses a cell's pin at its V0
+# breaks the kit's rule V0.M1.AUX.3, which the router does not know.
+lassign [split $block_signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $flow_reports/6_route_drc.rpt -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer -verbose 0
 check_placement
 report_stage 6_route
 flow_save 6_route

@@ -93,6 +93,55 @@ foreach row [$block getRows] {
 }
 tapcell -distance $block_tap_distance -tapcell_master $kit_tap -endcap_master $kit_tap
 
+# Resolved-beat port registers
+# Their data comes along the spine from the east column, but the address
+# takes its tile coordinates from the router at the west end, and the placer
+# left some of them halfway along the spine, up to 250 um from their port. The
+# two output entries, the select that picks between them, and the cells
+# between them and the pins are held to the east end of the spine.
+set res_cells {}
+if {$block_res_region_width > 0} {
+  foreach port [$block getBTerms] {
+    if {![string match res_* [$port getName]] || [$port getIoType] ne "OUTPUT"} continue
+    set nets [list [$port getNet]]
+    set registers 0
+    for {set depth 0} {$depth < 3 && [llength $nets] > 0} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal]} continue
+          set driver [$iterm getInst]
+          lappend res_cells $driver
+          if {[[$driver getMaster] isSequential]} {
+            incr registers
+            continue
+          }
+          foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+          }
+        }
+      }
+      set nets [lsort -unique $next]
+    }
+    if {$registers == 0} { error "floorplan: no register within three cells of [$port getName]" }
+  }
+  set core_right [[$block getCoreArea] xMax]
+  set res_region [odb::dbRegion_create $block resolved_port]
+  $res_region setRegionType INCLUSIVE
+  odb::dbBox_create $res_region [expr {$core_right - round($block_res_region_width * $units)}] \
+    [expr {round(($spine_bottom + $block_macro_halo) * $units)}] $core_right [expr {round(($spine_top - $block_macro_halo) * $units)}]
+  # The resolve bus enters the region from the west, and the logic that feeds
+  # it would otherwise pack against the region's side; a partial blockage
+  # beside it keeps that strip at half the placer's density.
+  set res_left [expr {$core_right - round($block_res_region_width * $units)}]
+  set res_approach [odb::dbBlockage_create $block [expr {$res_left - round($block_res_approach_width * $units)}] \
+    [expr {round(($spine_bottom + $block_macro_halo) * $units)}] $res_left [expr {round(($spine_top - $block_macro_halo) * $units)}]]
+  $res_approach setMaxDensity $block_res_approach_density
+  set res_group [odb::dbGroup_create $res_region resolved_port]
+  foreach inst [lsort -unique $res_cells] { $res_group addInst $inst }
+  puts "floorplan: [llength [lsort -unique $res_cells]] cells of the resolved-beat port held to the east [format %.1f $block_res_region_width] um of the spine"
+}
+
 # pins
 proc port_names {patterns} {
   set names {}
@@ -187,3 +236,79 @@ set entry [[lindex [[[$block findBTerm $block_clock_port] getNet] getITerms] 0] 
 place_in_row $entry $left $spine_middle
 set_dont_touch [get_cells [$entry getName]]
 puts "floorplan: clock root [$root getName] ([[$root getMaster] getName]) in the middle of the spine, fed by [$entry getName]"
+
+# Scan lockup latches
+# Chain k of the slices runs from slice_scan_in[k] through u_slice0 to u_slice5
+# to slice_scan_out[k]. A slice's flops are clocked late behind its own tree,
+# so each hop between slices and both ends get a latch on the slices' clock,
+# transparent while it is low, which holds the shifted bit through the high
+# phase. Each latch between slices stands beside the pin that feeds it, so
+# that the long wire to the next slice is driven by the latch and can be
+# buffered, and the first latch of a chain stands where its scan input
+# reaches the spine; chains alternate between two rows.
+set latch_master [[ord::get_db] findMaster $block_lockup_latch]
+if {$latch_master eq "NULL"} { error "floorplan: no master $block_lockup_latch" }
+set slice_clock [[[lindex $slices 0] findITerm $block_slice_clock_pin] getNet]
+foreach inst $slices {
+  if {[[$inst findITerm $block_slice_clock_pin] getNet] ne $slice_clock} {
+    error "floorplan: [$inst getName] is not on the clock of [[lindex $slices 0] getName]"
+  }
+}
+
+proc lockup_latch {name clock data x y chain} {
+  global latch_master row_height spine_middle
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block $latch_master $name]
+  set output [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm D] connect $data
+  [$latch findITerm CLK] connect $clock
+  [$latch findITerm Q] connect $output
+  set inward [expr {$y < $spine_middle ? 1 : -1}]
+  place_in_row $latch $x [expr {$y + $inward * (2 + $chain % 2) * $row_height}]
+  return $output
+}
+
+proc pin_place {iterm} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { error "floorplan: no place for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  return [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+
+set chain_count [llength [lsearch -all -glob [lmap term [$slice_master getMTerms] { $term getName }] {scan_in\[*\]}]]
+set latches 0
+for {set k 0} {$k < $chain_count} {incr k} {
+  # input end and the hops: a latch in front of each slice's scan input
+  set feeder ""
+  foreach inst $slices hop {0 1 2 3 4 5} {
+    set load [$inst findITerm [format {scan_in[%d]} $k]]
+    set data [$load getNet]
+    if {$data eq "NULL"} { error "floorplan: [$inst getName] scan_in\[$k\] is not connected" }
+    if {$feeder eq ""} {
+      set port [lindex [$data getBTerms] 0]
+      if {$port eq ""} { error "floorplan: scan_in\[$k\] of [$inst getName] does not come from a port" }
+      set place [list [expr {[[$port getBBox] xCenter] / double($units)}] $spine_bottom]
+    } else {
+      set place [pin_place [$feeder findITerm [format {scan_out[%d]} $k]]]
+    }
+    $load disconnect
+    $load connect [lockup_latch [format scan_lockup_%d_%d $k $hop] $slice_clock $data {*}$place $k]
+    set feeder $inst
+    incr latches
+  }
+
+  # output end: a latch between the last slice and slice_scan_out[k]
+  set driver [[lindex $slices end] findITerm [format {scan_out[%d]} $k]]
+  set port_net [$driver getNet]
+  if {$port_net eq "NULL" || ![llength [$port_net getBTerms]]} {
+    error "floorplan: scan_out\[$k\] of the last slice does not reach a port"
+  }
+  set data [odb::dbNet_create $block [format scan_lockup_%d_6_d $k]]
+  $driver disconnect
+  $driver connect $data
+  set output [lockup_latch [format scan_lockup_%d_6 $k] $slice_clock $data {*}[pin_place $driver] $k]
+  foreach iterm [$output getITerms] { $iterm disconnect; $iterm connect $port_net }
+  odb::dbNet_destroy $output
+  incr latches
+}
+puts "floorplan: $latches scan lockup latches on $chain_count slice chains"

@@ -23,6 +23,15 @@ set block_macro_halo   2.16
 set block_tap_distance 25
 set block_clock_port   clk
 
+# region at the east end of the spine for the resolved-beat port registers (um)
+# Zero leaves the placer free: the region held the port's output registers
+# beside their pins while res_ready reached their clock gate, and with the
+# two-entry buffer the entries are best placed between the east column's
+# slice pins and the port.
+set block_res_region_width 15.0
+set block_res_approach_width   10.0
+set block_res_approach_density 50
+
 # pins
 set block_pin_layers_horizontal {M4 M6}
 set block_pin_layers_vertical   {M3 M5}
@@ -38,11 +47,14 @@ set block_bump_step    6.0
 set block_signal_layers M2-M7
 set block_clock_layers  M4-M7
 
-# scan
+# scan: the top's own chains, and lockup latches on the slices' chains
 set block_scan_chains 8
 set block_scan_enable scan_en
 set block_scan_in     scan_in
 set block_scan_out    scan_out
+set block_scan_port_edge  bottom
+set block_lockup_latch    DLLx1_ASAP7_75t_R
+set block_slice_clock_pin clk
 
 # placement
 set block_place_density 0.55
@@ -57,5 +69,31 @@ set block_clock_entry_buffer BUFx12f_ASAP7_75t_L
 set block_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set block_clock_root_buffer BUFx16f_ASAP7_75t_L
 
+# Slice trunk and balance. The slices' insertion delay comes from their slow
+# view at the slew of a trunk buffer's output (ps), or from their own
+# clock-tree report until the view exists; delay cells go on the early side
+# until the slices' registers and the spine's are within the balance figure.
+set block_slice_clock_report build/rop_slice/reports/5_cts.rpt
+set block_slice_clock_slew   20
+set block_slice_trunk_buffer BUFx12f_ASAP7_75t_L
+set block_clock_delay_buffer BUFx4_ASAP7_75t_R
+set block_clock_balance      10
+set block_clock_delay_limit  12
+
+# The gates of the two resolved-port entries clock about 535 registers each.
+# Each is split into copies of about this many registers, so that the tree
+# puts each copy beside its registers.
+set block_split_clock_gates {u_res_merge.gen_entry[0].u_gate.u_icg u_res_merge.gen_entry[1].u_gate.u_icg}
+set block_split_gate_size   32
+
 # routing
-set block_route_adjustment 0.25
+# The top's rows are a quarter full, and its wiring is the spine's bus on M4
+# and M6 where the stops of two columns meet. With a quarter of every layer
+# held back, global routing left about 110 gcell edges one to three tracks
+# over, all with free tracks, and detailed routing ended clean. A twentieth
+# leaves one to three edges there, and about 15 at the side of the resolved
+# port's region, each one track over, with free tracks.
+set block_route_adjustment 0.05
+
+# picture of the placed top: the grid above M6 would hide the spine's cells
+set block_image_hidden_layers {M7 M8 M9 V7 V8}

@@ -27,6 +27,11 @@ set block_scan_in          scan_in
 set block_scan_out         scan_out
 set block_sync_first_stage *first_stage*
 
+# constraints: the shift mode gives every input 0 ps outside, against
+# 20 ps in the functional mode, so the flow repairs hold at the inputs
+# against 0
+set block_hold_inputs {clk 0}
+
 # placement
 set block_place_density 0.70
 set block_setup_margin  0

@@ -1,0 +1,29 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,notes
+slice-route-1,2026-12-22,uncommitted,rop_slice,route,12.0,0.0,10.0,0,0,16695.3,flow figures on global-route estimates; run started before this flow had a final stage; utilization 62.4% at the floorplan and 65.1% after routing; SLVT 5.0%
+slice-signoff-1,2026-12-22,uncommitted,rop_slice,gds,24.6,0.0,-0.086,0,1,16695.3,SIGNOFF FAIL: structure (test_mode unread); drc V0.M1.AUX.3 x1; hold/shift/FF -0.086 ps at res_ready; 22 slew pins over 320 ps at SS on hold cells; record; runs/rop_slice_signoff_1.rst
+slice-signoff-2-timing,2026-12-22,uncommitted,rop_slice,gds,21.7,0.0,11.0,0,,16695.3,--only slack electrical after hold at the inputs against 0 ps and repair_design after hold repair: both pass; utilization 65.6% final; SLVT 5.8%
+slice-signoff-2-drc,2026-12-22,uncommitted,rop_slice,gds,,,,0,0,16695.3,--only drc on the same layout: pass on 39 of 192 windows
+cluster-place-1,2026-12-22,uncommitted,rop_cluster,place,-200.9,-3180.4,-569.8,,,133109.3,slice a black box without views (its paths untimed); lockup latch to slice_scan_out in half a period; scan_en multicycle counted in ctl_clk cycles; runs/rop_cluster_black_box_place.rst
+cluster-place-2,2026-12-22,uncommitted,rop_cluster,place,-0.0,0.0,10.6,,,133109.3,same with the functional multicycle to slice_scan_out and the flow's scan_en multicycle counted at the launch; slice paths untimed; 24725 cells at synthesis; SLVT 2.3%
+cluster-cts-1,2026-12-22,uncommitted,rop_cluster,cts,-46.6,-70.3,9.9,,,133109.3,slice untimed; its insertion 261.7 ps taken from the slice's clock-tree report; worst res_ready to the resolved port's output gate; runs/rop_cluster_resolved_port.rst
+cluster-route-1,2026-12-22,uncommitted,rop_cluster,route,-20.3,-63.2,8.5,108,0,133109.3,first run with the slice views (insertion 267.6 ps); global routing held back 0.25; flow figures on global-route estimates; runs/rop_cluster_slice_views.rst
+cluster-route-2,2026-12-22,uncommitted,rop_cluster,route,-6.9,-30.2,10.5,113,0,133109.3,placement density 0.45 instead of 0.55: overflow unchanged; runs/rop_cluster_route_overflow.rst
+cluster-route-3,2026-12-22,uncommitted,rop_cluster,route,-24.0,-64.2,10.0,0,1,133109.3,global routing held back 0.10; one M1 corner-spacing marker
+cluster-route-4,2026-12-22,uncommitted,rop_cluster,route,-13.6,-20.8,10.4,0,0,133109.3,tree builder's own copies of clock gates; clock tree -0.0
+cluster-route-5,2026-12-22,uncommitted,rop_cluster,route,-0.7,-0.7,10.5,1,0,133109.3,top chains start and end at the spine's south side; first slice-chain latches at the scan inputs' entry; runs/rop_cluster_scan_ports.rst
+cluster-route-6,2026-12-22,uncommitted,rop_cluster,route,-72.7,-93.9,10.1,0,0,133109.3,held back 0.05; res_addr output behind small buffers; on extracted wires -1.1 ps setup and +6.1 ps hold
+cluster-route-7,2026-12-22,uncommitted,rop_cluster,route,-118.6,-921.2,-2.1,1,0,133109.3,later slice views (insertion 259.0 ps) and flow library with repair after global routing; res_addr outputs
+cluster-route-8,2026-12-22,uncommitted,rop_cluster,route,-100.3,-3563.3,-4.5,3,0,133109.3,output gate split in 17 and tree builder's copies on: the builder merged the split
+cluster-route-9,2026-12-22,uncommitted,rop_cluster,route,-150.1,-2209.5,-3.7,2,0,133109.3,output gate split and builder's copies off; res_addr[7] -92.7 ps on extracted wires
+cluster-route-10,2026-12-22,uncommitted,rop_cluster,route,-13.9,-34.6,10.6,16,0,133109.3,res_* port registers held to the east 15 um of the spine; overflow at the region's west side; a repeat on the same inputs gave the same figures; extracted -9.7 ps setup and +7.7 ps hold
+cluster-route-11,2026-12-22,uncommitted,rop_cluster,route,-61.5,-752.9,-19.9,15,0,133109.3,region 30 um: the gate's first copy back at the root
+cluster-route-12,2026-12-22,uncommitted,rop_cluster,route,-21.6,-56.4,10.5,16,2,133109.3,region 15 um on the flow library with a second hold repair after repair_design; two shorts (M2 and M4) at the region's west side
+cluster-route-13,2026-12-22,uncommitted,rop_cluster,route,-43.5,-420.8,11.6,3,9,133109.3,region 20 um: nine router violations at the region's west side
+cluster-route-14,2026-12-22,uncommitted,rop_cluster,route,-53.9,-1180.3,10.6,1,0,133109.3,region 15 um and a half-density blockage 10 um wide beside it (kept); extracted -35.4 ps setup with -468.6 ps in all and +3.9 ps hold; clock tree -11.1 ps with skew 20.2 ps; early sign-off PARTIAL on its placement; runs/rop_cluster_resolved_port.rst
+slice-signoff-2,2026-12-22,uncommitted,rop_slice,gds,21.7,0.0,11.0,0,0,16695.3,SIGNOFF OPEN (structure pending); the flow's own 6_route row still read hold -6.8 ps at the fast corner and 16 supply pins were on no net at 6_route; runs/rop_slice_signoff_2.rst
+slice-signoff-3,2026-12-22,uncommitted,rop_slice,gds,15.3,0.0,11.2,0,0,16695.3,SIGNOFF OPEN (structure pending) with --record; route stage repairs hold again after repair_design and the clock script's buffers join the supplies; 6_route hold +10.2 ps; utilization 65.3% after routing and 65.7% final; SLVT 4.9%; IR 0.288%; 43.08 mW
+slice-signoff-3-drc,2026-12-22,uncommitted,rop_slice,gds,,,,0,0,16695.3,--only drc --seed 2 and --seed 3 on the layout of slice-signoff-3: both pass; three draws of 39 of 192 windows in all
+cluster-route-15,2026-12-22,c45d2b2,rop_cluster,route,-93.1,-4531.2,29.0,,0,133109.3,two-entry res and req buffers; no region; runs/rop_cluster_resolved_port.rst
+cluster-route-16,2026-12-22,uncommitted,rop_cluster,route,-127.9,-1065.2,16.4,,0,133109.3,request select in four copies; no region; up_ready through the tile coordinates worst
+cluster-route-17,2026-12-22,uncommitted,rop_cluster,route,-56.9,-276.8,28.5,1,0,133109.3,15 um region back; placement -0.0 and clock tree -0.0; east stop beat registers into u_slice2 and u_slice5 worst
+slice-signoff-4,2026-12-22,uncommitted,rop_slice,gds,16.9,0.0,12.1,0,1,16695.3,SIGNOFF FAIL: drc V0.M1.AUX.3 x1 at (63.19 80.86); first run with the inferred clock gates on scan_en; the marker is again an M1 wire across a cell pin between two VIA12; runs/rop_slice_signoff_3.rst
