@@ -40,8 +40,9 @@ STAGES := synth floorplan pdn place cts route
 all: route
 
 # level-stage aliases: make rop_slice-place, rop_cluster-synth
-# The default source list follows the level named here, not the one of this call.
-LEVEL_ENV = $(if $(filter file,$(origin RTL_FILELIST)),env -u RTL_FILELIST)
+# The source list follows the level named here, not the one of this call or
+# of a make above it, which exports its own.
+LEVEL_ENV = env -u RTL_FILELIST -u LEVEL
 rop_slice-% rop_cluster-%:
 	$(LEVEL_ENV) $(MAKE) LEVEL=$(firstword $(subst -, ,$@)) $*
 rop_slice rop_cluster:

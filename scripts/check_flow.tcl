@@ -56,9 +56,32 @@ tee -file $log -quiet "check_setup -verbose -unconstrained_endpoints"
 set channel [open $log r]
 set setup_text [read $channel]
 close $channel
+# The timer also lists input ports that drive nothing (reserved bits), which
+# end no path; those count apart, as unread inputs.
 set unconstrained 0
-if {[regexp {(\d+) unconstrained endpoint} $setup_text -> count]} { set unconstrained $count }
-judge [expr {$unconstrained == 0}] constrained "$unconstrained unconstrained endpoints"
+set unread 0
+set block [ord::get_db_block]
+set listing 0
+foreach line [split $setup_text "\n"] {
+  if {[regexp {unconstrained endpoint} $line]} {
+    set listing 1
+    continue
+  }
+  if {!$listing || ![regexp {^\s+(\S+)$} $line -> name]} {
+    set listing 0
+    continue
+  }
+  set port [$block findBTerm $name]
+  if {$port ne "NULL" && [$port getIoType] eq "INPUT" && ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
+    incr unread
+  } else {
+    incr unconstrained
+  }
+}
+if {[regexp {(\d+) unconstrained endpoint} $setup_text -> count] && $count != $unconstrained + $unread} {
+  judge 0 constrained "the timer counts $count unconstrained endpoints, and its list holds [expr {$unconstrained + $unread}]"
+}
+judge [expr {$unconstrained == 0}] constrained "$unconstrained unconstrained endpoints, beside $unread input ports that drive nothing"
 
 # macros: inside the core, on the grid, apart
 set block [ord::get_db_block]

@@ -5,6 +5,9 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
+# make ci exports its own level and source list; each step names its level
+unset LEVEL RTL_FILELIST
+
 passed=0
 failed=0
 failures=""

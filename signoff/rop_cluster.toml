@@ -63,3 +63,31 @@ reason = "asynchronous reset pins, each taken in by a two-stage synchronizer"
 
 [power]
 workload = "test=workload"
+
+# reserved fields of the fragment beat and the AXI byte offsets
+[[allow]]
+what = "unread_input"
+names = ["frag0_data[202]", "frag0_data[203]", "frag0_data[204]", "frag0_data[205]",
+  "frag0_data[206]", "frag0_data[207]", "frag0_data[208]", "frag0_data[209]", "frag0_data[210]",
+  "frag0_data[211]", "frag0_data[212]", "frag0_data[213]", "frag0_data[214]", "frag0_data[215]",
+  "frag0_data[216]", "frag0_data[217]", "frag0_data[218]", "frag0_data[219]", "frag0_data[220]",
+  "frag0_data[221]", "frag0_data[222]", "frag0_data[223]", "frag0_data[224]", "frag0_data[225]",
+  "frag0_data[226]", "frag0_data[227]", "frag0_data[228]", "frag0_data[229]", "frag0_data[230]",
+  "frag0_data[231]", "frag0_data[232]", "frag0_data[233]", "frag0_data[234]", "frag0_data[235]",
+  "frag0_data[236]", "frag0_data[237]", "frag0_data[238]", "frag0_data[239]", "frag0_data[240]",
+  "frag0_data[241]", "frag0_data[242]", "frag0_data[243]", "frag0_data[244]", "frag0_data[245]",
+  "frag0_data[246]", "frag0_data[247]", "frag0_data[248]", "frag0_data[249]", "frag0_data[250]",
+  "frag0_data[251]", "frag0_data[252]", "frag0_data[253]", "frag0_data[254]", "frag0_data[255]",
+  "frag1_data[202]", "frag1_data[203]", "frag1_data[204]", "frag1_data[205]", "frag1_data[206]",
+  "frag1_data[207]", "frag1_data[208]", "frag1_data[209]", "frag1_data[210]", "frag1_data[211]",
+  "frag1_data[212]", "frag1_data[213]", "frag1_data[214]", "frag1_data[215]", "frag1_data[216]",
+  "frag1_data[217]", "frag1_data[218]", "frag1_data[219]", "frag1_data[220]", "frag1_data[221]",
+  "frag1_data[222]", "frag1_data[223]", "frag1_data[224]", "frag1_data[225]", "frag1_data[226]",
+  "frag1_data[227]", "frag1_data[228]", "frag1_data[229]", "frag1_data[230]", "frag1_data[231]",
+  "frag1_data[232]", "frag1_data[233]", "frag1_data[234]", "frag1_data[235]", "frag1_data[236]",
+  "frag1_data[237]", "frag1_data[238]", "frag1_data[239]", "frag1_data[240]", "frag1_data[241]",
+  "frag1_data[242]", "frag1_data[243]", "frag1_data[244]", "frag1_data[245]", "frag1_data[246]",
+  "frag1_data[247]", "frag1_data[248]", "frag1_data[249]", "frag1_data[250]", "frag1_data[251]",
+  "frag1_data[252]", "frag1_data[253]", "frag1_data[254]", "frag1_data[255]", "axi_awaddr[0]",
+  "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "bits 255:202 of a fragment beat are reserved and ignored on input, and axi_awaddr[1:0] and axi_araddr[1:0] are byte offsets that a 32-bit register file does not decode (the Chickweed-ROP interface, sections Fragment beats and Registers)"

@@ -59,3 +59,10 @@ reason = "scan flops are swapped in and the chains stitched after the floorplan"
 
 [power]
 workload = "test=workload"
+
+# test_mode is wired to every slice by the top, but the slice's clock gates
+# open on scan_en while shifting, so no logic inside reads it
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "kept on the slice's boundary for the top's test wiring; every clock gate of the slice takes scan_en as its test enable"

@@ -1,0 +1,65 @@
+rop_slice: signal wires off M1
+==============================
+
+Between the third and the fourth whole sign-off the flow library gained
+``scan_open_gates``, which ties the test enable of every clock gate that
+synthesis infers (109 in the slice) to ``scan_en``, so that their registers
+shift. The fourth run on that layout passed every check but one, and setup
+and hold held at +16.9 ps and +12.1 ps::
+
+  FAIL  drc   fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along
+              the direction perpendicular to the M1 length' at (63.19, 80.86) in rop_slice;
+              stock blocks have none
+
+Diagnosis
+---------
+
+It was the rule of the first run's marker, in another place. Both markers
+lie on a cell pin that the router used as a bridge, with two VIA12 36 nm
+apart on the pin and an M1 wire between them::
+
+  NEW M1 ( 63189 80865 ) ( * 80883 )
+  NEW M1 ( 63189 80847 ) ( * 80865 )
+  NEW M1 ( 63189 80883 ) VIA12
+  NEW M1 ( 63189 80847 ) VIA12
+
+The deck wants the M1 around each V0 flush with it on two opposite sides.
+The router's upright M1 wire runs past the cell's V0 at both ends, so the
+merged M1 is flush with it on no side. The technology LEF does not state
+this rule, so the router sees nothing wrong. The flow routed signals from M1
+(``detailed_route -bottom_routing_layer M1``), and the fourth run's DEF held
+7,554 M1 wire segments (the second run's sign-off counted 1.9 mm of M1). The
+deck samples 39 of 192 windows, so each run's draw found one such bridge or
+none.
+
+Fix
+---
+
+The routing and ECO stages now route signals from the lowest of the level's
+signal layers (M2 for both levels), as the routing layers already said, and
+reach the pins with vias alone. The layout then had no M1 wire, and the
+router ended with no violation at both stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fourth run
+     - fifth run
+   * - M1 wire segments in the DEF
+     - 7,554
+     - 0
+   * - V0.M1.AUX.3 markers in the sampled windows
+     - 1
+     - see runs/runs.csv
+   * - sign-off setup slack (ps)
+     - +16.9
+     - see runs/runs.csv
+   * - sign-off hold slack (ps)
+     - +12.1
+     - see runs/runs.csv
+
+Not checked
+-----------
+
+The deck still runs on a sample of the windows.
