@@ -67,7 +67,8 @@ Figures
      - OPEN (structure)
      - OPEN (structure)
 
-The third run was written to ``runs/signoff.csv`` with ``--record``. It took
+The third run was written to ``runs/signoff.csv`` with ``--record``, and
+the fifth run's figures later replaced it. It took
 24 minutes with ``-j 4``, and its largest process held 6.2 GB. Sign-off's
 own utilization, 85.0%, counts the same cells and memories over the rows'
 area (12,904 um2) rather than the core outline (16,695 um2). Its static drop

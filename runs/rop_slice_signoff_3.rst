@@ -4,8 +4,8 @@ rop_slice: signal wires off M1
 Between the third and the fourth whole sign-off the flow library gained
 ``scan_open_gates``, which ties the test enable of every clock gate that
 synthesis infers (109 in the slice) to ``scan_en``, so that their registers
-shift. The fourth run on that layout passed every check but one, and setup
-and hold held at +16.9 ps and +12.1 ps::
+shift. The fourth run on that layout failed in DRC alone, beside the open
+``structure`` item, and setup and hold held at +16.9 ps and +12.1 ps::
 
   FAIL  drc   fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along
               the direction perpendicular to the M1 length' at (63.19, 80.86) in rop_slice;
@@ -38,7 +38,10 @@ Fix
 The routing and ECO stages now route signals from the lowest of the level's
 signal layers (M2 for both levels), as the routing layers already said, and
 reach the pins with vias alone. The layout then had no M1 wire, and the
-router ended with no violation at both stages.
+router ended with no violation at both stages. The fifth whole run, with
+``--record``, gave SIGNOFF OPEN with only the unread ``test_mode`` open. It
+took 30 minutes with ``-j 4`` on a shared machine, and its largest process
+held 6.4 GB.
 
 .. list-table::
    :header-rows: 1
@@ -51,15 +54,24 @@ router ended with no violation at both stages.
      - 0
    * - V0.M1.AUX.3 markers in the sampled windows
      - 1
-     - see runs/runs.csv
+     - 0
    * - sign-off setup slack (ps)
      - +16.9
-     - see runs/runs.csv
+     - +16.0
    * - sign-off hold slack (ps)
      - +12.1
-     - see runs/runs.csv
+     - +12.0
+   * - standard cells, final
+     - 44,960
+     - 44,969
+   * - sign-off verdict
+     - FAIL (drc)
+     - OPEN (structure)
 
 Not checked
 -----------
 
-The deck still runs on a sample of the windows.
+The deck still runs on a sample of the windows: the default draw and the
+draws of ``--seed 2`` and ``--seed 3`` on the fifth layout (see
+runs/runs.csv), three times 39 of 192, and not the rest of the die. Flat
+timing with the top was not run.
