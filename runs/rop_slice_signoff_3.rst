@@ -68,6 +68,11 @@ held 6.4 GB.
      - FAIL (drc)
      - OPEN (structure)
 
+The sign-off configuration then listed ``test_mode`` under ``[[allow]]``
+with its reason, and its pending row went. A sixth whole run on the same
+layout, without ``--record``, gave SIGNOFF PASS with every figure as in the
+fifth (setup +16.0 ps, hold +12.0 ps) and the record check passing.
+
 Not checked
 -----------
 

@@ -29,3 +29,4 @@ cluster-route-17,2026-12-22,uncommitted,rop_cluster,route,-56.9,-276.8,28.5,1,0,
 slice-signoff-4,2026-12-22,uncommitted,rop_slice,gds,16.9,0.0,12.1,0,1,16695.3,SIGNOFF FAIL: drc V0.M1.AUX.3 x1 at (63.19 80.86); first run with the inferred clock gates on scan_en; the marker is again an M1 wire across a cell pin between two VIA12; runs/rop_slice_signoff_3.rst
 slice-signoff-5,2026-12-22,uncommitted,rop_slice,gds,16.0,0.0,12.0,0,0,16695.3,SIGNOFF OPEN (structure pending) with --record; signal routing from M2 and no M1 wire; utilization 66.2% after routing and 66.6% final (sign-off 86.1% over the rows); SLVT 3.8%; IR 0.289%; 45.02 mW; runs/rop_slice_signoff_3.rst
 slice-signoff-5-drc,2026-12-22,uncommitted,rop_slice,gds,,,,0,0,16695.3,--only drc --seed 2 and --seed 3 on the layout of slice-signoff-5: both pass; three draws of 39 of 192 windows in all
+slice-signoff-6,2026-12-22,uncommitted,rop_slice,gds,16.0,0.0,12.0,0,0,16695.3,SIGNOFF PASS: the layout of slice-signoff-5 with test_mode under [[allow]] in signoff/rop_slice.toml and no pending row; record within 2% of runs/signoff.csv

@@ -11,8 +11,8 @@ spine.
 
 <img src="doc/images/rop_cluster_placed.png" alt="rop_cluster placed" width="360">
 
-**Status: not signed off.** Both levels run from RTL through detailed
-routing. What is still open is listed below and, item by item, in
+**Status: the slice is signed off; the top is not.** Both levels run
+from RTL through detailed routing. What is still open is listed below and, item by item, in
 `signoff/pending`.
 
 ## Targets and results
@@ -24,7 +24,7 @@ commit 94b1c67 unless the row says otherwise. SS is the slow corner (0.63 V,
 | target | requirement | measured | from |
 |---|---|---|---|
 | core clock | 740.7 ps at SS, 22 ps setup and 8 ps hold uncertainty, 5% OCV | slice: +7.6 ps setup, +30.1 / +12.1 ps hold (SS / FF) on the flow's final stage; top: -0.0 ps after placement and the clock tree, **-56.9 ps after routing** | slice flow 6_final; cluster-route-17 |
-| slice sign-off | SIGNOFF PASS | **not yet**: the last whole run (with `--record`) was SIGNOFF OPEN, every check passing but the unread `test_mode` input, which the configuration now allows with its reason; setup +16.0 ps, hold +12.0 ps, IR 0.289%, 45.0 mW; a whole run on this commit has not been made | slice-signoff-5 |
+| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 passed; frozen, antenna, rebuilt, levels, goals and faults not applicable): setup +16.0 ps, hold +12.0 ps, IR 0.289%, 45.0 mW; the ASAP7 DRC deck checks a sample of 39 of 192 windows per run (three draws clean) | slice-signoff-6, layout of commit 7708a54 |
 | top sign-off | SIGNOFF PASS | **not run**; `--early` on the placed top passes | cluster early run |
 | throughput | `fragments_per_cycle` at least 1.49 | 1.50 | cluster bench `+test=throughput` |
 | fragment ports | 335 ps outside, in and out | in the constraints; timed in the top's runs | `constraints/rop_cluster.func.sdc` |
@@ -54,9 +54,6 @@ What is open, and listed in `signoff/pending` where sign-off names it:
 - the top's setup after routing (-56.9 ps): the east spine stop's beat
   registers into `u_slice2` and `u_slice5`, and the resolved port's selects
   into `res_data`;
-- a whole sign-off run of the slice with the `test_mode` allowance (the last
-  run's only open item); the DRC marker of earlier runs, a router bridge over
-  a cell pin on M1, went once the flow routed signals from M2;
 - a whole sign-off run of the top, and flat timing across the hierarchy;
 - the scan shift simulation, which failed until the inferred clock gates got
   `scan_en` as their test enable, has not been rerun on the layouts since;
