@@ -14,6 +14,7 @@ LEVEL ?= rop_slice
 -include model/model.mk
 -include scripts/checks.mk
 -include scripts/own.mk
+-include scripts/equiv.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -ec

@@ -42,10 +42,13 @@ step slice_flow make rop_slice-route rop_slice-final rop_slice-abstract rop_slic
 step slice_flow_check make check-flow LEVEL=rop_slice CHECK_STAGE=6_route ROUTED=1
 step slice_floorplan_check make check-floorplan LEVEL=rop_slice
 step slice_early signoff run signoff/rop_slice.toml --early build/rop_slice/4_place.def -j 4 --out build/signoff/ci_slice_early
+step slice_equiv make equiv-slice
+step slice_equiv_fault make equiv-fault
 step cluster_flow make rop_cluster-route
 step cluster_flow_check make check-flow LEVEL=rop_cluster CHECK_STAGE=6_route ROUTED=1
 step cluster_floorplan_check make check-floorplan LEVEL=rop_cluster
 step cluster_early signoff run signoff/rop_cluster.toml --early build/rop_cluster/4_place.def -j 4 --out build/signoff/ci_cluster_early
+step cluster_equiv make equiv-cluster
 step own_check_faults make check-faults
 
 wait $function_job
