@@ -29,8 +29,8 @@ step() {
 
 # function checks run beside the slice's flow
 function_checks() {
-  step slice_function signoff run signoff/rop_slice.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_slice_function
-  step cluster_function signoff run signoff/rop_cluster.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_cluster_function
+  step slice_function signoff run signoff/rop_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_slice_function
+  step cluster_function signoff run signoff/rop_cluster.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_cluster_function
   step reset_xcheck make xcheck xcheck-fault
   echo "$passed $failed$failures" > build/ci/function.result
 }
