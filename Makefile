@@ -127,6 +127,11 @@ $(BUILD)/$(LEVEL)_%.lib: $(BUILD)/liberty_%.sum
 
 handoff: gds abstract views-liberty
 
+# every level from its sources to GDS, sign-off and the own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
+
 # static IR drop on the block with its clock tree
 ir: $(REPORTS)/ir.rpt
 $(BUILD)/ir.sum: $(BUILD)/5_cts.odb FORCE

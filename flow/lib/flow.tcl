@@ -90,7 +90,21 @@ proc flow_dont_use {} {
   global kit_hold_cells
   set_dont_use [kit_dont_use layout]
   # delay cells serve hold repair at the memories' inputs
-  unset_dont_use $kit_hold_cells
+  if {![flow_hold_cells_hold_only]} { unset_dont_use $kit_hold_cells }
+}
+
+# A level may keep the delay cells out of every step but hold repair, since
+# setup and design repair otherwise take them as their weakest buffers.
+proc flow_hold_cells_hold_only {} {
+  global block_hold_cells_hold_only
+  return [expr {[info exists block_hold_cells_hold_only] && $block_hold_cells_hold_only}]
+}
+
+proc flow_repair_hold {} {
+  global kit_hold_cells block_hold_margin
+  if {[flow_hold_cells_hold_only]} { unset_dont_use $kit_hold_cells }
+  repair_timing -hold -hold_margin $block_hold_margin
+  if {[flow_hold_cells_hold_only]} { set_dont_use $kit_hold_cells }
 }
 
 proc flow_save {name} {

@@ -17,7 +17,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $block_setup_margin
 report_checks -path_delay min -group_path_count 3000 -format end > $flow_reports/5_cts_hold_before.rpt
 report_checks -path_delay min -format full_clock_expanded >> $flow_reports/5_cts_hold_before.rpt
-repair_timing -hold -hold_margin $block_hold_margin
+flow_repair_hold
 detailed_placement
 check_placement
 

@@ -17,13 +17,14 @@ if {[file exists $flow_reports/6_route_congestion.rpt]} {
 puts "route: $overflow gcell edges over their capacity after global routing"
 estimate_parasitics -global_routing
 report_stage 6_1_grt
-repair_timing -setup -setup_margin $block_setup_margin
-repair_timing -hold -hold_margin $block_hold_margin
-# The delay cells of hold repair are weak, and a long wire breaks their
-# slew. Repairing that speeds some paths up again, so hold is repaired once
-# more.
-repair_design
-repair_timing -hold -hold_margin $block_hold_margin
+foreach repair $block_route_repairs {
+  switch $repair {
+    setup { repair_timing -setup -setup_margin $block_setup_margin }
+    hold { flow_repair_hold }
+    design { repair_design }
+    default { error "route: unknown repair $repair" }
+  }
+}
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -61,6 +61,11 @@ set block_place_density 0.55
 set block_hold_margin   10
 set block_setup_margin  0
 set block_port_buffer BUFx2_ASAP7_75t_R
+
+# Hold repair alone takes the kit's delay cells. Setup and design repair took
+# them as their weakest buffers, at 70 to 90 ps each on the spine's long wires
+# and on the port buffers (run cluster-route-18).
+set block_hold_cells_hold_only 1
 set block_sync_first_stage *first_stage*
 
 # clock tree: a buffer at the clock pin drives the trunk to the root mux in the
@@ -94,6 +99,12 @@ set block_split_gate_size   32
 # leaves one to three edges there, and about 15 at the side of the resolved
 # port's region, each one track over, with free tracks.
 set block_route_adjustment 0.05
+
+# Repairs on the global routes, in order. Design repair on the top's long
+# wires took setup from +6.5 ps to -108.2 ps after setup repair (run
+# cluster-route-19), so it comes first, and setup is repaired again after
+# hold, which then only pads what that leaves.
+set block_route_repairs {design setup hold setup hold}
 
 # picture of the placed top: the grid above M6 would hide the spine's cells
 set block_image_hidden_layers {M7 M8 M9 V7 V8}

@@ -49,6 +49,11 @@ set block_signal_layers    M2-M6
 set block_clock_layers     M4-M6
 set block_route_adjustment 0.25
 
+# Repairs on the global routes, in order. The delay cells of hold repair are
+# weak, and a long wire breaks their slew. Repairing that speeds some paths
+# up again, so hold is repaired once more.
+set block_route_repairs {setup hold design hold}
+
 # IR drop: activity of the peak workload, memories at their specified power (W)
 set block_peak_activity 0.2
 set block_macro_power   {fakeram_256x64 0.0035 fakeregfile_128x64 0.0030}
