@@ -15,6 +15,7 @@ LEVEL ?= rop_slice
 -include scripts/checks.mk
 -include scripts/own.mk
 -include scripts/equiv.mk
+-include scripts/flat.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -ec

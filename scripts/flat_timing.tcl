@@ -1,0 +1,201 @@
+# Flat timing of rop_cluster in one mode at one corner, each slice copy on the
+# slice's own routed netlist and parasitics.
+# Environment: MODE, CORNER, SDC, TOP_NETLIST, TOP_SPEF, SLICE_NETLIST,
+# SLICE_SPEFS (pairs of slice instance and parasitics file), PORT_UNANNOTATED
+# (top ports that may go without parasitics) and OUT (prefix of the results).
+
+source flow/lib/kit.tcl
+
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set out $::env(OUT)
+set slice_spefs $::env(SLICE_SPEFS)
+set tag "$mode $corner"
+if {![dict size $slice_spefs]} { error "flat_timing: no slice copies given" }
+
+foreach file [concat $::env(SDC) $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(SLICE_NETLIST) [dict values $slice_spefs]] {
+  if {![file readable $file]} { error "flat_timing: no file $file" }
+}
+
+# design, linked with its hierarchy
+# The slices come from their netlist, so their own timing views are not read.
+set macros {fakeram_256x64 fakeregfile_128x64}
+kit_read_lefs $macros
+kit_read_libs $macros $corner
+read_verilog $::env(SLICE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design -hier rop_cluster
+
+set untimed {}
+foreach cell [get_cells -hierarchical -filter "is_hierarchical == false" *] {
+  if {![llength [get_lib_cells -quiet -of_objects $cell]]} { lappend untimed [get_full_name $cell] }
+}
+if {[llength $untimed]} { error "flat_timing: [llength $untimed] cells have no timing view, first [lrange $untimed 0 2]" }
+
+# Linking makes a module of its own for every copy after the first.
+dict for {instance file} $slice_spefs {
+  set cell [get_cells -quiet $instance]
+  if {[llength $cell] != 1 || [get_property $cell ref_name] ni [list rop_slice rop_slice_$instance]} {
+    error "flat_timing: $instance is no instance of rop_slice"
+  }
+}
+
+# parasitics
+read_spef $::env(TOP_SPEF)
+dict for {instance file} $slice_spefs {
+  read_spef -path $instance $file
+}
+
+# Annotation. Outputs that drive nothing (the adders' unused carry and sum)
+# have no net in the parasitics and are counted apart.
+tee -variable annotation -quiet "report_parasitic_annotation -report_unannotated"
+if {![regexp -line {^Found (\d+) unannotated drivers} $annotation -> listed]
+    || ![regexp -line {^Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "flat_timing: no annotation counts in the report"
+}
+set section none
+set open 0
+set ports {}
+set drivers {}
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ unannotated} $line]} { set section whole; continue }
+  if {[regexp {^Found \d+ partially} $line]} { set section part; continue }
+  if {$section ne "whole" || ![regexp {^\s+(\S+)$} $line -> name]} continue
+  if {[string first / $name] < 0} {
+    set object [get_ports -quiet $name]
+  } else {
+    set object [get_pins -quiet $name]
+  }
+  if {[llength $object] != 1} { error "flat_timing: no driver $name in the design" }
+  set net [get_nets -quiet -of_objects $object]
+  set others 0
+  if {[llength $net]} {
+    set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+  }
+  if {$others <= 0} {
+    incr open
+  } elseif {[string first / $name] < 0} {
+    lappend ports $name
+  } else {
+    lappend drivers $name
+  }
+}
+if {$open + [llength $ports] + [llength $drivers] != $listed} {
+  error "flat_timing: the annotation report counts $listed drivers and lists [expr {$open + [llength $ports] + [llength $drivers]}]"
+}
+set allowed $::env(PORT_UNANNOTATED)
+set verdict [expr {[llength $drivers] == 0 && $partial == 0 && [llength $ports] <= $allowed ? "PASS" : "FAIL"}]
+set line "$verdict $tag parasitics: [llength $drivers] drivers without parasitics, $partial in part,\
+  [llength $ports] top ports (at most $allowed), beside $open outputs that drive nothing"
+if {[llength $drivers] || [llength $ports]} { append line ", first [lrange [concat $drivers $ports] 0 2]" }
+puts $line
+
+# constraints of the mode, clocks as routed
+# A first update of the timing comes ahead of them, so that its messages on
+# the parasitics stay out of theirs.
+worst_slack -max
+set ::clock_tree_built 1
+tee -variable sdc_log -quiet "read_sdc $::env(SDC)"
+set_propagated_clock [all_clocks]
+source $kit_rc
+tee -variable units -quiet "report_units"
+if {![regexp -line {^\s*time 1ps$} $units]} { error "flat_timing: the time unit is not 1 ps" }
+
+# The functional constraints give the lockup latches' hops into the slices
+# two cycles, with -to at the slices' scan inputs. Flat, those are
+# hierarchical pins, which end no path, so the timer drops the exception with
+# a warning and the same one is put through them instead.
+if {$mode eq "func"} {
+  set scan_inputs [get_pins [lmap instance [dict keys $slice_spefs] { string cat $instance {/scan_in[*]} }]]
+  set_multicycle_path 2 -setup -through $scan_inputs
+  set_multicycle_path 1 -hold -through $scan_inputs
+}
+set warnings {}
+foreach line [split $sdc_log "\n"] {
+  if {[regexp {^\[(WARNING|ERROR)} $line] && !($mode eq "func" && [regexp {'u_slice\d+/scan_in\[} $line])} {
+    lappend warnings $line
+  }
+}
+set verdict [expr {[llength $warnings] ? "FAIL" : "PASS"}]
+set line "$verdict $tag constraints: [llength $warnings] warnings from $::env(SDC)"
+if {[llength $warnings]} { append line ", first [lindex $warnings 0]" }
+puts $line
+
+# setup and hold
+# The detail goes to OUT.rpt, and the worst path of each check to OUT.worst.
+set report [open $out.rpt w]
+set worst_paths [open $out.worst w]
+puts $report "== $tag: parasitics\n$annotation"
+puts $report "== $tag: constraints\n$sdc_log"
+
+# The port budgets count from the register nearest the mean clock arrival.
+# Flat, the mean takes in the slices' registers, which the top's sign-off
+# sees only through their abstract, so a port's reference moves (about 70 ps
+# earlier than the top's own). Port paths are therefore grouped apart and
+# reported, and sign-off judges them against the top's own registers;
+# setup and hold are judged on every path that starts and ends at a
+# register or a memory.
+foreach clock [get_clocks *] {
+  set name [get_full_name $clock]
+  set reference [at_mean_arrival $name]
+  if {[dict exists $reference -reference_pin]} {
+    set line "$tag: port budgets on $name count from [get_full_name [dict get $reference -reference_pin]]"
+    puts $report $line
+    puts $worst_paths $line
+  }
+}
+group_path -name ports_in -from [all_inputs]
+group_path -name ports_out -to [all_outputs]
+
+foreach {check delay} {setup max hold min} {
+  tee -variable paths -quiet "report_checks -path_delay $delay -format full_clock_expanded -sort_by_slack -group_path_count 1 -digits 2"
+  puts $report "== $tag: worst $check path of each group\n$paths"
+  set judged {}
+  set ports {}
+  set from [string first "Startpoint: " $paths]
+  while {$from >= 0} {
+    set to [string first "slack (" $paths $from]
+    if {$to < 0} { error "flat_timing: a $check path without slack in the report" }
+    set block [string range $paths $from [expr {[string first "\n" $paths $to] - 1}]]
+    if {![regexp -line {^Startpoint: (\S+)} $block -> start] || ![regexp -line {^Endpoint: (\S+)} $block -> end]
+        || ![regexp -line {^Path Group: (\S+)} $block -> group]
+        || ![regexp -line {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)$} $block -> slack]} {
+      error "flat_timing: unparsed $check path in the report"
+    }
+    set entry [list $slack $start $end $group $block]
+    if {$group in {ports_in ports_out}} { lappend ports $entry } else { lappend judged $entry }
+    set from [string first "Startpoint: " $paths $to]
+  }
+  if {![llength $judged]} {
+    puts "FAIL $tag $check: no constrained path between registers"
+    continue
+  }
+  lassign [lindex [lsort -real -index 0 $judged] 0] slack start end group block
+  set overall [worst_slack -$delay]
+  set lowest [lindex [lsort -real -index 0 [concat $judged $ports]] 0 0]
+  if {abs($lowest - $overall) > 0.01} {
+    error "flat_timing: the worst $check path has $lowest ps, and the worst slack is $overall ps"
+  }
+  puts $worst_paths "\n== $tag $check: worst path between registers\n$block"
+  set verdict [expr {$slack >= 0 ? "PASS" : "FAIL"}]
+  puts [format "%s %s %s: WNS %.2f ps between registers, worst path %s to %s (group %s)" $verdict $tag $check $slack $start $end $group]
+  foreach entry [lsort -real -index 0 $ports] {
+    lassign $entry slack start end group block
+    puts $worst_paths "\n== $tag $check: worst path of $group (not judged)\n$block"
+    puts [format "%s %s ports, not judged: %s WNS %.2f ps, worst path %s to %s" $tag $check $group $slack $start $end]
+  }
+}
+
+# the slices' own endpoints, for comparison with the slice alone
+foreach {check delay} {setup max hold min} {
+  tee -variable ends -quiet "report_checks -path_delay $delay -format end -sort_by_slack -group_path_count 5000"
+  if {[regexp -line {^(u_slice\d+/\S+)\s.*\s(-?[0-9.]+) \((MET|VIOLATED)\)$} $ends -> end slack]} {
+    set line "$tag $check inside the slices: worst $slack ps at $end"
+  } else {
+    set line "$tag $check inside the slices: none among the 5000 worst endpoints"
+  }
+  puts $line
+  puts $report "== $line"
+}
+close $report
+close $worst_paths
