@@ -30,3 +30,10 @@ slice-signoff-4,2026-12-22,uncommitted,rop_slice,gds,16.9,0.0,12.1,0,1,16695.3,S
 slice-signoff-5,2026-12-22,uncommitted,rop_slice,gds,16.0,0.0,12.0,0,0,16695.3,SIGNOFF OPEN (structure pending) with --record; signal routing from M2 and no M1 wire; utilization 66.2% after routing and 66.6% final (sign-off 86.1% over the rows); SLVT 3.8%; IR 0.289%; 45.02 mW; runs/rop_slice_signoff_3.rst
 slice-signoff-5-drc,2026-12-22,uncommitted,rop_slice,gds,,,,0,0,16695.3,--only drc --seed 2 and --seed 3 on the layout of slice-signoff-5: both pass; three draws of 39 of 192 windows in all
 slice-signoff-6,2026-12-22,uncommitted,rop_slice,gds,16.0,0.0,12.0,0,0,16695.3,SIGNOFF PASS: the layout of slice-signoff-5 with test_mode under [[allow]] in signoff/rop_slice.toml and no pending row; record within 2% of runs/signoff.csv
+cluster-route-18,2026-12-22,9aa72ba,rop_cluster,route,-62.6,-758.0,10.5,5,0,133109.3,clean rebuild on a new machine; same flow as cluster-route-17; 12119 of the kit's delay cells in the routed top (hold 7680 and setup and design repair's rebuffer and load_slew 4048); runs/rop_cluster_route_closure.rst
+cluster-route-19,2026-12-22,uncommitted,rop_cluster,route,-156.7,-1898.3,10.4,1,0,133109.3,delay cells for hold repair only: placement +34.0 ps; design repair after setup repair on the global routes took setup from +11.5 to -156.7 ps with 3506 buffers; runs/rop_cluster_route_closure.rst
+cluster-route-20,2026-12-22,9540ff0,rop_cluster,gds,11.6,0.0,11.1,1,0,133109.3,repairs on global routes as design setup hold setup hold and an ECO round on extracted wires: 6_route +15.5 ps; 7_eco_before +13.5 ps extracted; final +11.6 ps; sign-off --only timing: 4 delay-cell nets without parasitics (net named as its cell); 2 slew pins over; rst_n hold -9.8 ps in shift mode
+cluster-route-21,2026-12-22,uncommitted,rop_cluster,gds,-0.0,0.0,11.4,0,0,133109.3,delay-cell nets renamed; hold repair at the inputs against 0 ps; sign-off --only slack electrical clocks parasitics: parasitics and slack pass; 8 input pins on the south edge over 320 ps slew; axi_wvalid without a port buffer
+cluster-route-22,2026-12-22,uncommitted,rop_cluster,gds,-0.9,-0.9,10.3,0,0,133109.3,input buffers held at their ports: sign-off setup +4.9 ps and hold +10.0 ps; still 8 slew pins because setup repair replaced the held buffers with its own at the spine; the flow's -0.9 ps is the reset inputs' max delay seen from the mean clock arrival
+slice-signoff-7,2026-12-22,9540ff0,rop_slice,gds,16.0,0.0,12.0,0,0,16695.3,SIGNOFF PASS on the slice rebuilt from a clean build folder; the layout's DEF equals that of slice-signoff-6; figures equal runs/signoff.csv
+cluster-route-24,2026-12-22,HEAD,rop_cluster,gds,-0.0,0.0,10.9,0,0,133109.3,input buffers held at their ports with their port nets left alone; no hold repair against 0 ps at the inputs; sign-off --only timing: setup -2.3 ps (5 endpoints from frag0_data) and 2 pins over the slew limit (332 and 321 ps; the flow's extraction reads 273 ps at the first); flat timing passes between registers

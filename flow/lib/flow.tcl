@@ -114,6 +114,39 @@ proc flow_save {name} {
   file rename -force $flow_build/$name.odb.tmp $flow_build/$name.odb
 }
 
+# A level may hold each input's buffer at its port, so that the port's
+# driver sees a short wire. The placer pulls such buffers toward their loads,
+# which at a port facing a slice leaves the whole wire to the outside driver.
+# Each buffer goes to the legal site nearest its pin and is then held there.
+proc flow_hold_input_buffers {clock_port} {
+  global block_hold_input_buffers
+  if {![info exists block_hold_input_buffers] || !$block_hold_input_buffers} return
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set held {}
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] ne "SIGNAL" || [$port getIoType] ne "INPUT" || [$port getName] eq $clock_port} continue
+    set net [$port getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    set master [$buffer getMaster]
+    if {![string match BUF* [$master getName]]} continue
+    set box [$port getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+    $buffer setLocation $x $y
+    lappend held $buffer
+  }
+  detailed_placement
+  # Setup repair otherwise takes such a buffer out and puts its own at the
+  # loads (run cluster-route-22), so the port's net is left alone too.
+  foreach buffer $held {
+    $buffer setPlacementStatus FIRM
+    [[$buffer findITerm A] getNet] setDoNotTouch 1
+  }
+  puts "flow: [llength $held] input buffers held at their ports"
+}
+
 # Put a buffer on every port but the clock, also on inputs that case analysis
 # holds, which buffer_ports passes over. Tied outputs do not switch and stay.
 proc flow_buffer_ports {buffer_cell clock_port} {

@@ -24,6 +24,7 @@ flow_buffer_ports $block_port_buffer $block_clock_port
 global_connect
 
 global_placement -timing_driven -incremental -density $block_place_density
+flow_hold_input_buffers $block_clock_port
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $block_setup_margin

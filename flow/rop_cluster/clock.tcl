@@ -251,7 +251,9 @@ while 1 {
   if {$delays >= $block_clock_delay_limit} { error "clock: $delays delay cells and still [format %.1f $gap] ps apart" }
   set early [expr {$gap > 0 ? $trunk_root : $tree_root}]
   set input [[$early findITerm A] getNet]
-  set net [clock_net clock_delay_$delays]
+  # A net may not share its instance's name: the netlist puts both in one
+  # namespace, and a reader then leaves the net without parasitics.
+  set net [clock_net clock_delayed_$delays]
   add_buffer clock_delay_$delays $block_clock_delay_buffer $input $net $root_x $root_y
   [$early findITerm A] disconnect
   [$early findITerm A] connect $net

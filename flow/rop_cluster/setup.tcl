@@ -62,6 +62,11 @@ set block_hold_margin   10
 set block_setup_margin  0
 set block_port_buffer BUFx2_ASAP7_75t_R
 
+# Inputs on the south edge face a slice, and their buffers were placed at the
+# spine, 160 um up, so the outside driver's slew reached 417 ps against
+# 320 ps (run cluster-route-21). Each input's buffer is held at its port.
+set block_hold_input_buffers 1
+
 # Hold repair alone takes the kit's delay cells. Setup and design repair took
 # them as their weakest buffers, at 70 to 90 ps each on the spine's long wires
 # and on the port buffers (run cluster-route-18).
