@@ -387,11 +387,55 @@ about 275,000 cells as placed. The registers are a large share, since each
 slice keeps a written bit for every sample of its tile (2,048 bits), an
 eight-beat input FIFO of 183-bit beats and 32 tracker entries.
 
-The slice's core follows from the netlist. With 6,447.7 um2 of cells after
-scan insertion and 3,932.5 um2 of memories at 63%, the core is 16,476.5
-um2, which at 1.4:1 on the placement grid gives 108.864 x 153.36 um, and the
-die adds 2.16 um on each side. The figures come from the slice flow's
-floorplan stage and are repeated in the run records.
+Outline at RTL freeze
+---------------------
+
+The RTL is frozen, and the outlines below follow from the frozen netlist.
+The slice's core is sized at 63% starting utilization from the synthesized
+netlist with every flop counted as the scan flop that replaces it, since scan
+insertion comes after the floorplan. The slice flow's floorplan stage gives
+6,443.0 um2 of standard cells and 3,932.5 um2 for the eight memories:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figure
+   * - core area at 63%
+     - (6,443.0 + 3,932.5) / 0.63 = 16,469.0 um2
+   * - width at 1.4:1
+     - sqrt(16,469.0 / 1.4) = 108.460 um, rounded up to the 0.432 um grid
+       (a common multiple of the site and the M3 and M5 pitches): 108.864 um
+   * - height
+     - 1.4 x 108.864 = 152.410 um, rounded up to the 2.16 um grid (eight rows,
+       the M4 track period): 153.360 um
+   * - core
+     - 108.864 x 153.360 um, 16,695.4 um2, 62.1% full at the start
+   * - die
+     - 2.16 um on each side: 113.184 x 157.680 um, 17,846.9 um2
+
+Taps take the flow's figure at the floorplan to 62.4%. The top follows from
+the slice's die. Columns step by the slice's width and an 8 um channel,
+rounded up to 0.144 um, the common multiple of the M3 and M5 pitches, so that
+the slices' pins meet the top's tracks in both orientations. That gives
+121.248 um and channels of 8.064 um. The spine takes 1,070 wires on half of
+the 36.5 tracks per um of M4 and M6, 58.69 um, rounded up to whole rows:
+58.860 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figure
+   * - core width
+     - 2 x 121.248 + 113.184 = 355.680 um, rounded up to whole sites: 355.698 um
+   * - core height
+     - 2 x 157.680 + 58.860 = 374.220 um
+   * - core
+     - 355.698 x 374.220 um, 133,109.3 um2
+   * - die
+     - 5.184 um (sides) and 5.130 um (bottom and top) of margin, rounded up to
+       the grid and to whole rows: 366.066 x 384.480 um, 140,745.1 um2
 
 Test
 ----

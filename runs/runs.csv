@@ -36,4 +36,4 @@ cluster-route-20,2026-12-22,9540ff0,rop_cluster,gds,11.6,0.0,11.1,1,0,133109.3,r
 cluster-route-21,2026-12-22,uncommitted,rop_cluster,gds,-0.0,0.0,11.4,0,0,133109.3,delay-cell nets renamed; hold repair at the inputs against 0 ps; sign-off --only slack electrical clocks parasitics: parasitics and slack pass; 8 input pins on the south edge over 320 ps slew; axi_wvalid without a port buffer
 cluster-route-22,2026-12-22,uncommitted,rop_cluster,gds,-0.9,-0.9,10.3,0,0,133109.3,input buffers held at their ports: sign-off setup +4.9 ps and hold +10.0 ps; still 8 slew pins because setup repair replaced the held buffers with its own at the spine; the flow's -0.9 ps is the reset inputs' max delay seen from the mean clock arrival
 slice-signoff-7,2026-12-22,9540ff0,rop_slice,gds,16.0,0.0,12.0,0,0,16695.3,SIGNOFF PASS on the slice rebuilt from a clean build folder; the layout's DEF equals that of slice-signoff-6; figures equal runs/signoff.csv
-cluster-route-24,2026-12-22,HEAD,rop_cluster,gds,-0.0,0.0,10.9,0,0,133109.3,input buffers held at their ports with their port nets left alone; no hold repair against 0 ps at the inputs; sign-off --only timing: setup -2.3 ps (5 endpoints from frag0_data) and 2 pins over the slew limit (332 and 321 ps; the flow's extraction reads 273 ps at the first); flat timing passes between registers
+cluster-route-24,2026-12-22,a5df814,rop_cluster,gds,-0.0,0.0,10.9,0,0,133109.3,input buffers held at their ports with their port nets left alone; no hold repair against 0 ps at the inputs; sign-off --only timing: setup -2.3 ps (5 endpoints from frag0_data) and 2 pins over the slew limit (332 and 321 ps; the flow's extraction reads 273 ps at the first); flat timing passes between registers
