@@ -91,3 +91,15 @@ names = ["frag0_data[202]", "frag0_data[203]", "frag0_data[204]", "frag0_data[20
   "frag1_data[252]", "frag1_data[253]", "frag1_data[254]", "frag1_data[255]", "axi_awaddr[0]",
   "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "bits 255:202 of a fragment beat are reserved and ignored on input, and axi_awaddr[1:0] and axi_araddr[1:0] are byte offsets that a 32-bit register file does not decode (the Chickweed-ROP interface, sections Fragment beats and Registers)"
+
+# one lockup latch at each hop of a slice chain between slices, and at its
+# entry and exit at the top
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches: each slice chain passes six slices, and a latch at each hop holds the bit for half a cycle so that the next slice's first flop, on a later clock branch, can't take it early (the Chickweed-ROP plan, section Test)"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_bresp[1]", "axi_rresp[0]", "axi_rresp[1]"]
+reason = "the register file answers every read and write with OKAY, also at an unlisted address (the Chickweed-ROP interface, section Registers)"

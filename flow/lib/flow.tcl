@@ -147,6 +147,29 @@ proc flow_hold_input_buffers {clock_port} {
   puts "flow: [llength $held] input buffers held at their ports"
 }
 
+# A level may give the wires of inputs that run far to their buffer twice
+# the spacing, which takes coupling off the outside driver's load.
+proc flow_space_input_nets {} {
+  global block_input_net_spacing block_input_net_reach
+  if {![info exists block_input_net_spacing]} return
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  create_ndr -name input_spaced -spacing $block_input_net_spacing
+  set count 0
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] ne "SIGNAL" || [$port getIoType] ne "INPUT"} continue
+    set net [$port getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set pin [$port getBBox]
+    set load [[[lindex [$net getITerms] 0] getInst] getBBox]
+    set reach [expr {(abs([$pin xMin] - [$load xMin]) + abs([$pin yMin] - [$load yMin])) / double($units)}]
+    if {$reach < $block_input_net_reach} continue
+    assign_ndr -ndr input_spaced -net [$net getName]
+    incr count
+  }
+  puts "flow: $count input nets over $block_input_net_reach um with the spaced rule"
+}
+
 # Put a buffer on every port but the clock, also on inputs that case analysis
 # holds, which buffer_ports passes over. Tied outputs do not switch and stay.
 proc flow_buffer_ports {buffer_cell clock_port} {

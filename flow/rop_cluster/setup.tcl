@@ -105,6 +105,12 @@ set block_split_gate_size   32
 # port's region, each one track over, with free tracks.
 set block_route_adjustment 0.05
 
+# The south inputs run 160 um up a channel to their buffers at the spine, and
+# sign-off read up to 332 ps of slew at the far end (run cluster-route-24).
+# Their wires keep twice the spacing from others.
+set block_input_net_spacing *2
+set block_input_net_reach   50
+
 # Repairs on the global routes, in order. Design repair on the top's long
 # wires took setup from +6.5 ps to -108.2 ps after setup repair (run
 # cluster-route-19), so it comes first, and setup is repaired again after
