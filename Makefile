@@ -68,7 +68,7 @@ RTL_FILES = $(shell tclsh flow/lib/filelist.tcl $(RTL_FILELIST))
 
 synth: $(BUILD)/1_synth.v
 $(BUILD)/1_synth.sum: $(RTL_FILELIST) $(MACRO_VIEWS) FORCE
-	$(call checksum,$(RTL_FILELIST) $(RTL_FILES) $(SDC_FUNC) $(SETUP) tools/synth.tcl tools/tools.mk flow/lib/kit.tcl flow/lib/filelist.tcl $(MACRO_VIEWS),$(SYNTH))
+	$(call checksum,$(RTL_FILELIST) $(RTL_FILES) $(SDC_FUNC) $(SETUP) tools/synth.tcl tools/tools.mk flow/lib/kit.tcl flow/lib/filelist.tcl $(MACRO_VIEWS) $(LEVEL_INPUTS),$(SYNTH))
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
 	@mkdir -p $(REPORTS) $(LOGS)
 	SYNTH_SDC=$(SDC_FUNC) SYNTH_NETLIST=$@.tmp SYNTH_REPORTS=$(REPORTS) \
@@ -76,7 +76,8 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
 	mv $@.tmp $@
 
 # layout stages: each reads the one before and saves a database and a DEF
-PNR_COMMON = $(SDC_FUNC) $(SETUP) tools/tools.mk $(MACRO_VIEWS) \
+# LEVEL_INPUTS: more inputs of every stage, from the level's rules.mk
+PNR_COMMON = $(SDC_FUNC) $(SETUP) tools/tools.mk $(MACRO_VIEWS) $(LEVEL_INPUTS) \
   $(addprefix flow/lib/,run.tcl kit.tcl flow.tcl scan.tcl scan_gates.tcl report.tcl)
 block_file = flow/$(LEVEL)/$(if $(filter cts,$(1)),clock,$(1)).tcl
 pnr_inputs = $(PNR_COMMON) flow/lib/stage_$(1).tcl $(wildcard $(block_file))

@@ -33,10 +33,10 @@ verdict() {
 
 # The slice comes first: the top takes its views and GDS, and its own
 # sign-off checks the slice's whole run.
-step slice_build make rop_slice-handoff
+step slice_build make rop_slice-handoff rop_slice-ir
 step slice_signoff signoff run signoff/rop_slice.toml -j 4 --out build/signoff/rop_slice
 verdict slice_signoff
-step cluster_build make rop_cluster-gds
+step cluster_build make rop_cluster-gds rop_cluster-ir-floorplan
 step cluster_signoff signoff run signoff/rop_cluster.toml -j 4 --out build/signoff/rop_cluster
 verdict cluster_signoff
 

@@ -1,6 +1,10 @@
 # rop_cluster: the IR run on the floorplan, the bump map and the floorplan
 # picture. The Makefile includes this file for LEVEL=rop_cluster.
 
+# The slice's abstract and timing views are inputs of every stage, so that a
+# new slice layout builds the top again.
+LEVEL_INPUTS := build/rop_slice/rop_slice.lef $(VIEW_CORNERS:%=build/rop_slice/rop_slice_%.lib)
+
 IR_FLOORPLAN := $(BUILD)/ir_floorplan
 IR_NETLIST   ?= $(BUILD)/1_synth.v
 SLICE_LEF    ?= build/rop_slice/rop_slice.lef

@@ -6,7 +6,6 @@ set block_macros {rop_slice}
 
 # synthesis
 set block_clock_gate ICGx2_ASAP7_75t_R
-set block_synth_leak_price 0.04
 
 # floorplan
 # The spine carries about 1,070 horizontal wires: two fragment lanes of about
@@ -23,11 +22,11 @@ set block_macro_halo   2.16
 set block_tap_distance 25
 set block_clock_port   clk
 
-# region at the east end of the spine for the resolved-beat port registers (um)
-# Zero leaves the placer free: the region held the port's output registers
-# beside their pins while res_ready reached their clock gate, and with the
-# two-entry buffer the entries are best placed between the east column's
-# slice pins and the port.
+# Region at the east end of the spine for the resolved-beat port's registers
+# and the cells between them and the pins (um), with a half-density strip
+# beside it. Without it the routed top missed setup by 93 and 128 ps (runs
+# cluster-route-15 and -16); at 15 um it met on placement and the clock tree
+# (run cluster-route-17). Zero turns the region off.
 set block_res_region_width 15.0
 set block_res_approach_width   10.0
 set block_res_approach_density 50
@@ -112,7 +111,7 @@ set block_input_net_spacing *2
 set block_input_net_reach   50
 
 # Repairs on the global routes, in order. Design repair on the top's long
-# wires took setup from +6.5 ps to -108.2 ps after setup repair (run
+# wires took setup from +11.5 ps to -156.7 ps after setup repair (run
 # cluster-route-19), so it comes first, and setup is repaired again after
 # hold, which then only pads what that leaves.
 set block_route_repairs {design setup hold setup hold}
