@@ -51,10 +51,10 @@ lib = { typical = "build/views/fakeregfile_128x64.lib" }
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*", "slice_scan_in*", "slice_scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in, the chains stitched and the lockup latches added after the floorplan"
+reason = "scan flops are swapped in, the chains stitched and the lockup latches added after the floorplan; a slice's scan inputs, which it reads only while scan_en is 1, come through those latches from the slice before it, so they are held at 0 too"
 
 [[crossing]]
 scheme = "reset"
