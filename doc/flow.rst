@@ -1,31 +1,62 @@
-Implementation flow
-===================
+Chickweed-ROP implementation flow
+=================================
 
-The flow takes one level of the design, ``rop_slice`` or ``rop_cluster``, from
-its RTL to a routed database. Make runs it stage by stage, and each stage reads
-the database of the one before, so a change restarts the flow at the first
-stage that it touches. The tools are named only in ``tools/`` (see its
-README); the layout scripts keep to OpenROAD's commands.
+Chickweed-ROP is built in two levels. The slice partition, ``rop_slice``, is
+hardened on its own, and the top, ``rop_cluster``, places six copies of it
+around the spine and reads the slice's abstract, timing views and layout, so
+the slice is always built first. The flow takes each level from its RTL to a
+filled, routed database and a GDS. Make runs it stage by stage, and each stage
+reads the database of the one before. The tools are named only in ``tools/``
+(its README lists which tool runs each step, section Steps). Everywhere else
+we speak of synthesis, the layout tool, the simulator and the equivalence
+checker, and the layout scripts keep to OpenROAD's commands.
 
 Running it
 ----------
 
-``make LEVEL=rop_slice place`` runs every stage up to placement, and
-``make rop_slice-place`` does the same. ``make rop_slice`` runs the whole
-level. The RTL comes from ``rtl/<level>.f``, which may nest other lists with
-``-f``; ``RTL_FILELIST`` points elsewhere while a level's RTL is written.
+Every stage is a make target of one level::
 
-A stage depends on a file of SHA-256 sums of its inputs (the stage before, its
-scripts, the constraints, the level's settings and the tool options), which is
-rewritten only when a sum changes. Touching a file therefore reruns nothing,
-while an edit of ``flow/rop_slice/clock.tcl`` reruns the clock tree and
-routing but not placement. Every run uses four threads, set in
-``tools/tools.mk``, so that runs repeat.
+   make LEVEL=rop_slice place     # the slice up to placement
+   make rop_slice-place           # the same
+   make rop_slice                 # the slice through detailed routing
+   make rop_slice-handoff         # the slice to GDS, abstract and timing views
+   make rop_cluster-gds           # the top to GDS
+
+``make <level>`` stops after detailed routing. The ECO round, the final stage
+and the GDS are asked for by name. The RTL comes from ``rtl/<level>.f``, which
+may nest other lists with ``-f``. The level aliases (``rop_slice-place``) drop
+an exported ``LEVEL`` and ``RTL_FILELIST``, so that a make that calls them,
+such as ``make ci``, can't hand one level's source list to the other. Every
+run uses four threads (``FLOW_THREADS`` in ``tools/tools.mk``).
 
 Everything lands in ``build/<level>/``: a database (``.odb``) and a DEF after
-every stage, ``logs/``, and ``reports/`` with ``summary.txt``, one row a stage
-with cells, area, utilization, SLVT share, and setup and hold at the slow and
-fast corners.
+every layout stage, ``logs/``, and ``reports/``. There ``summary.txt`` has one
+row a stage with cells, cell area, utilization, SLVT share, and WNS, TNS,
+worst hold slack and hold TNS at the slow and fast corners. Its rows
+``6_1_grt`` (on the global routes) and ``7_eco_before`` (on the extracted
+routed wires, before the ECO round) fall between the stages.
+
+Reruns
+~~~~~~
+
+A stage depends on a file of SHA-256 sums of its inputs (``<stage>.sum``).
+Make computes the sums on every call and rewrites the file only when a sum,
+the tool or its options have changed, so a stage reruns when the content of
+an input changes and never because a file was touched. A layout stage sums
+the database of the stage before, its ``stage_<name>.tcl``, the shared
+library files, the functional constraints, the level's ``setup.tcl`` and its
+own script for the stage where it has one, ``tools/tools.mk`` and the
+memories' views, and adds the thread count and the clock tree options.
+Synthesis sums the source list and every file on it. The GDS sums the final
+DEF, the stream's file list and every file on that list.
+
+An edit of ``flow/rop_slice/clock.tcl`` thus reruns the clock tree but not
+placement. Routing and the stages after it then rerun when the database that
+the clock tree saves has changed.
+
+The top also sums the slice's abstract and its three timing views
+(``LEVEL_INPUTS`` in ``flow/rop_cluster/rules.mk``), so a new slice layout
+builds the whole top again, and its GDS sums the slice's layout.
 
 Stages
 ------
@@ -34,78 +65,108 @@ Stages
    :header-rows: 1
 
    * - target
-     - output
+     - saves
      - what it does
    * - ``views``
      - ``build/views/*.lib``
-     - copies of the memories' Liberty views without power tables
+     - copies of the memories' Liberty views without power tables, so that
+       power and IR count each SRAM at its specified power
    * - ``synth``
      - ``1_synth.v``
-     - synthesis at the slow corner, LVT, RVT and SLVT
+     - synthesis at the slow corner in LVT, RVT and SLVT
    * - ``floorplan``
      - ``2_floorplan``
-     - die, memories, ports, taps, root clock gate, then the scan flops
+     - die, macros, ports, taps and the level's fixed cells, then the scan
+       flops swapped in
    * - ``pdn``
      - ``3_pdn``
      - power grid and its connectivity check
-   * - ``abstract``
-     - ``<level>.lef``
-     - abstract for the level above, from the floorplan with its grid
    * - ``place``
      - ``4_place``
-     - first spread, scan chains, timing-driven placement, repair
+     - first spread, scan chains, port buffers, timing-driven placement,
+       design and setup repair
    * - ``cts``
      - ``5_cts``
-     - clock tree, constraints against its latencies, setup and hold repair
+     - clock tree, the constraints again against its latencies, setup and
+       hold repair
    * - ``ir``
      - ``reports/ir.rpt``
-     - static drop at the typical corner with estimated activity, held to the
-       specification's limit
+     - the slice's static drop on the clock tree stage, held to its limit
    * - ``route``
      - ``6_route``
-     - global routes, repair on their wires, detailed routes
+     - global routes, the level's repairs on their wires, detailed routes
    * - ``eco``
      - ``7_eco``
-     - the level's own edits on the routed database, touched nets routed again
+     - the level's own repairs timed on the extracted routed wires, touched
+       nets routed again
+   * - ``final``
+     - ``6_final``
+     - fill, then the netlist, parasitics and the stream's file list
+   * - ``gds``
+     - ``6_final.gds``
+     - GDS streamed from the final DEF with the cells' layouts
+   * - ``abstract``
+     - ``<level>.lef``
+     - abstract for the level above, from the final database
+   * - ``views-liberty``
+     - ``<level>_<corner>.lib``
+     - one timing view each for the slow, typical and fast corners
+   * - ``handoff``
+     -
+     - ``gds``, ``abstract`` and ``views-liberty``
    * - ``image``
      - ``doc/images/<level>_placed.png``
      - picture of the placed layout, drawn from the DEF
 
-``flow/lib/`` holds what all levels share: ``kit.tcl`` (ASAP7 files, corners
-and cell choices), ``flow.tcl`` (loading, constraints, saving, port buffers),
-``scan.tcl`` (scan swap and stitch as database edits), ``report.tcl``,
-``filelist.tcl``, ``strip_power.tcl``, the runner ``run.tcl`` and one
-``stage_<name>.tcl`` for each stage. ``flow/<level>/`` holds the level's
-``setup.tcl`` (its settings, by stage) and its own ``floorplan.tcl``,
-``pdn.tcl``, ``clock.tcl`` and ``eco.tcl``.
+The final stage starts from ``7_eco`` when the level has an ``eco.tcl``,
+which both levels have, and from ``6_route`` otherwise.
+
+``flow/lib/`` holds what both levels share. The runner ``run.tcl`` loads
+``kit.tcl`` (ASAP7 files, corners, cell choices, and where a partition's own
+views and layout are found), ``flow.tcl`` (loading, constraints, repairs,
+saving, port and input buffers), ``scan.tcl`` and ``scan_gates.tcl`` (scan as
+database edits), ``report.tcl`` and the level's ``setup.tcl``, then the
+stage's ``stage_<name>.tcl``. Beside them are ``filelist.tcl``,
+``strip_power.tcl``, ``image.tcl`` and ``stream_gds.py``. ``flow/<level>/``
+holds the level's ``setup.tcl`` (its settings, by stage) and its own
+``floorplan.tcl``, ``pdn.tcl``, ``clock.tcl`` and ``eco.tcl``. The top adds
+``bumps.tcl``, ``ir_floorplan.tcl`` and ``floorplan_image.tcl``, with their
+targets (``ir-floorplan``, ``bumps``, ``floorplan-image``) in its
+``rules.mk``.
 
 Synthesis
 ---------
 
-Synthesis reads the slow-corner Liberty of all three flavors and the memories'
-views last, and maps only to flops that have a scan twin (``DFFHQN*``, which
-becomes ``SDFH*``). Registers keep their names and polarity for the checks
-that pair them. The clock gates of the RTL stay, and enables of four bits or
-more get gates of their own. The clock has no latency in synthesis, since the
-port budgets count from the registers' mean clock arrival, and synthesis keeps
-5% of path delay beyond the constraints' derates for what layout loses.
+Synthesis reads the slow-corner Liberty of all three flavors and the macros'
+views last: the memories' at the slice, and the slice's slow view at the top.
+It maps only to flops that have a scan twin (``DFFHQN*``, which becomes
+``SDFH*``). Registers keep their names and polarity for the checks that pair
+them. The clock gates of the RTL stay, and enables of four bits or more get
+gates of their own. The clock has no latency in synthesis, since the port
+budgets count from the registers' mean clock arrival, and synthesis keeps 5%
+of path delay beyond the constraints' derates for what layout loses.
 
 Constraints
 -----------
 
-``constraints/rop_slice.func.sdc`` and ``rop_slice.shift.sdc`` hold the two
-modes. In ``func`` the clock ``clk`` has 740.7 ps with 22 ps of setup and 8 ps
-of hold uncertainty, and ``test_mode`` and ``scan_en`` are 0. In ``shift`` the
-scan clock of 10 ns comes in on port ``clk``, ``scan_en`` and ``test_mode``
-are 1, and every port has 4 ns outside. Cells and nets take 5% early and late
-derates, the memories 10%. Every input is driven by a ``BUFx2_ASAP7_75t_R``
-and every output sees 4 fF, about 20 um of spine wire and the stop's buffer.
+Each level has two modes, ``func`` and ``shift``, in
+``constraints/<level>.<mode>.sdc``. At the slice, ``func`` has the clock
+``clk`` at 740.7 ps with 22 ps of setup and 8 ps of hold uncertainty, and
+holds ``test_mode`` and ``scan_en`` at 0. In ``shift`` the scan clock of
+10 ns comes in on port ``clk``, ``scan_en`` and ``test_mode`` are 1, and
+every port has 4 ns outside. Cells and nets take 5% early and late derates,
+the memories 10%. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every
+output sees 4 fF, about 20 um of spine wire and the stop's buffer. The top's
+budgets are given in the Chickweed-ROP plan, section Timing budgets.
 
 The layout flow reads the functional file and then frees ``scan_en``, so that
-the shift paths (scan output to the next scan input) get hold repair at the
-fast corner. It gives the paths from ``scan_en`` two core cycles, because the
-enable is static while the flops capture or shift, and repair would otherwise
-build a tree for a speed that no mode asks for.
+the shift paths (scan output to the next scan input) get hold repair too. It
+gives the paths from ``scan_en`` two cycles of the launching clock, because
+the enable is static while the flops capture or shift, and repair would
+otherwise build a tree for a speed that no mode asks for. The slice's
+``shift`` mode gives every input 0 ps outside against 20 ps in ``func``, so
+the slice repairs hold at its inputs against 0 ps (``block_hold_inputs``).
+The top does not, for the reason given in section Why the top differs.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -140,13 +201,16 @@ A beat into the slice needs 170 ps outside (flop, buffer, half wire) and 95 ps
 inside (half wire, buffer, wire, setup), so 453.7 ps are spare. Split evenly,
 the outside gets 397 ps, rounded to an input delay of 400 ps, which leaves
 318.7 ps inside. A result out of the slice needs 170 ps inside and 125 ps
-outside (half wire, buffer, merge select, setup), so 423.7 ps are spare; the
+outside (half wire, buffer, merge select, setup), so 423.7 ps are spare. The
 outside gets 337 ps, rounded to an output delay of 340 ps, which leaves
 378.7 ps inside. The least input delay is 20 ps, a stop register's fastest
 clock to output at the fast corner (about 30 ps) less 10 ps of skew between
 the levels, and the least output delay is 0, the stop register's hold time.
-The top must meet the same figures from the other side: 400 ps from its
-registers to a slice input, and 340 ps from a slice output to its registers.
+The top must meet the same figures from the other side.
+
+``rst_n`` is the exception. It also opens the root clock gate, which stands
+at the clock entry about 250 ps ahead of the registers, so the top drives it
+from a register at the pin and it gets 200 ps outside.
 
 .. list-table::
    :header-rows: 1
@@ -155,59 +219,51 @@ registers to a slice input, and 340 ps from a slice output to its registers.
      - input delay (ps)
      - output delay (ps)
      - inside the slice (ps)
-   * - every slice port in ``func``
+   * - every slice port in ``func`` but ``rst_n``
      - 20 to 400
      - 0 to 340
      - 318.7 in, 378.7 out
+   * - ``rst_n`` in ``func``
+     - 20 to 200
+     -
+     - 518.7
    * - every slice port in ``shift``
      - 0 to 4,000
      - 0 to 4,000
      - 5,978 each way
 
-Floorplan
+The slice
 ---------
 
-The core is sized from the netlist after the scan swap: standard cells plus
-memories over the core at 63%, in a rectangle 1.4 times taller than wide, its
-width on a 0.432 um grid (sites and the M3 and M5 tracks) and its height on a
-2.16 um grid (rows and the memories' M4 pins on M4 tracks). The core sits
-2.16 um inside the die. With the slice's RTL this gives:
+Floorplan
+~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - value
-   * - standard cells after the scan swap
-     - 6,447.7 um2
-   * - memories, 4 x 702.2 + 4 x 280.9
-     - 3,932.5 um2
-   * - core at 63%, 10,380.2 / 0.63
-     - 16,476.5 um2
-   * - core, width x height
-     - 108.864 x 153.360 um
-   * - die
-     - 113.184 x 157.680 um
-   * - utilization at the floorplan, taps included
-     - 62.4%
+The core is sized from the netlist with every flop counted as its scan twin:
+standard cells plus memories over the core at 63%, in a rectangle 1.4 times
+taller than wide. Its width is on a 0.432 um grid (sites and the M3 and M5
+tracks) and its height on a 2.16 um grid (rows, and the memories' M4 pins on
+M4 tracks), and the core sits 2.16 um inside the die. The Chickweed-ROP plan,
+section Outline at RTL freeze, works the figures through for the frozen
+netlist.
 
 The memories form a U open toward the spine. The color banks stand two high
 at the bottom of each long edge, the left ones mirrored so that every pin edge
 faces inward. The depth banks stand along the bottom edge in back-to-back
-pairs, which leaves three channels: lane 0's color and depth pins face the
+pairs, which leaves three channels. Lane 0's color and depth pins face the
 left channel, lane 3's the right one, and lanes 1 and 2 meet in the middle
 channel under the resolve logic, with their color banks on the upper halves
 of the columns. Banks are found by master name and the lane index in their
-instance names. A depth bank's pins lie 0.144 um apart, too close for stacked
-vias, so such a bank moves by whole sites until no M3 or M5 track crosses its
-pin edge, and an M5 keep-out 0.21 um wide along that edge holds the nearest M5
-track free. The router then leaves the pins on M4 from the side. Without the
-keep-out, detailed routing ended with 7 violations at the pin edges of depth
-banks 0 and 2. The channels are about 13.5 um wide. Rows under 14 um beside a
-memory would get no tap, so they are removed, which leaves the channels to
-routing.
+instance names.
 
-All 825 signal ports are on the top edge, which faces the spine, alternating
+A depth bank's pins lie 0.144 um apart, too close for stacked vias, which the
+router would otherwise drop onto them and short. Such a bank moves by whole
+sites until no M3 or M5 track crosses its pin edge, and an M5 keep-out
+0.21 um wide along that edge holds the nearest M5 track free, so the router
+reaches the pins on M4 from the side. The channels are narrower than 14 um,
+and rows under 14 um beside a memory would get no tap, so they are removed
+and the channels are left to routing.
+
+All signal ports are on the top edge, which faces the spine, alternating
 between M3 and M5 on their own tracks. From west to east they come by
 interface: requests, beats and credits, configuration, status, test and scan,
 then the reset beside the clock in the middle of the edge, then the resolved
@@ -215,53 +271,41 @@ beats. The order holds in the mirrored upper row, so the stop's lanes line up
 with both rows. The root clock gate stands on the top row below the clock pin.
 
 Power grid
-----------
+~~~~~~~~~~
 
 The standard cells have M1 and M2 rails, M5 straps 0.12 um wide at 2.16 um
 and M6 straps 0.288 um wide at 4.32 um. The M6 straps are the slice's supply
 pins, which the top joins from M7. Every memory gets M5 straps of its own at
-2.16 um, which cross each of its M4 supply bars and join the M6 straps.
+2.16 um, which cross each of its M4 supply bars and join the M6 straps. The
+drop inside the slice is set by the rails' way to the nearest M5 strap, hence
+the fine M5 pitch.
 
-The drop inside the slice is set by the rails' way to the nearest M5 strap.
-The ``ir`` target measures it at the typical corner (0.7 V) with a fifth of
-the data nets toggling each cycle, the clocks running ungated, and the
-memories at 3.5 mW (256x64) and 3.0 mW (128x64), fed at the M6 pins, and
-fails where a rail drops more than the specification's limit for the level
-(0.4% for the slice). These figures are estimates until the workload's own
-activity is used.
-
-.. list-table::
-   :header-rows: 1
-
-   * - M5 pitch
-     - cells
-     - worst drop VDD
-     - worst drop VSS
-   * - 2.88 um
-     - 41.9 mW
-     - 3.23 mV, 0.46%
-     - 3.26 mV, 0.47%
-   * - 2.16 um
-     - 41.7 mW
-     - 2.32 mV, 0.33%
-     - 2.44 mV, 0.35%
+The ``ir`` target measures the drop on the clock tree stage at the typical
+corner (0.7 V), fed at the M6 pins, with a fifth of the nets toggling each
+cycle and the memories at 3.5 mW (256x64) and 3.0 mW (128x64). It fails where
+a rail drops more than the level's limit in ``signoff/<level>.limits.toml``
+(0.4% for the slice). The result is an estimate, since the activity is
+assumed and the memories' views are typical only.
 
 Scan
-----
+~~~~
 
 The swap after the floorplan replaces each plain flop with its scan twin of the
 same drive and flavor. Scan inputs wait on the flop's own output and every
-scan enable joins ``scan_en`` until the stitch. After a first global placement
-the flops are cut into 16 chains of equal length: chain k takes the k-th strip
-of the core from the west, runs down the strip's west half and back up its
-east half, so it starts at ``scan_in[k]`` and ends at ``scan_out[k]`` near the
-top edge. Since ``SDFH`` has only an inverting output, a chain of n flops
-inverts the shifted data n times; ``reports/scan_chains.txt`` lists every
-chain in order with its length. No chain ends on a synchronizer's first
-stage. Repair builds the buffer tree of ``scan_en``.
+scan enable joins ``scan_en`` until the stitch. Clock gates that synthesis
+inferred come with their test enable tied low, and they take ``scan_en``
+instead, as the RTL's gates do, so that their registers shift. After a first
+global placement the flops are cut into 16 chains of equal length. Chain k
+takes the k-th strip of the core from the west, runs down the strip's west
+half and back up its east half, so it starts at ``scan_in[k]`` and ends at
+``scan_out[k]`` near the top edge. Since ``SDFH`` has only an inverting
+output, a chain of n flops inverts the shifted data n times.
+``reports/scan_chains.txt`` lists every chain in order with its length. No
+chain ends on a synchronizer's first stage. Design repair builds the buffer
+tree of ``scan_en``.
 
 Clock tree
-----------
+~~~~~~~~~~
 
 The tree is built from LVT buffers with wires estimated on M5, and its skew is
 held to 30 ps so that the port registers stay near the mean arrival. The
@@ -273,86 +317,306 @@ it. After the tree the constraints are read again, so that the port budgets
 count from the registers' mean clock arrival, and setup and hold are repaired
 at both corners.
 
-Results
+The top
 -------
 
-The slice's RTL as it stood when the flow first routed it:
+The top's floorplan follows from the slice's abstract. The Chickweed-ROP
+power grid, section Floorplan that the grid serves, describes it with its
+grid and bumps, and the Chickweed-ROP plan, section Outline at RTL freeze,
+gives its figures. Rows stand only in the spine, so every top cell is placed
+there. The top's static drop is solved on the floorplan with estimated
+currents (``make rop_cluster-ir-floorplan``), as the Chickweed-ROP power
+grid, section IR run on the floorplan, describes.
+
+The floorplan stage also places the cells that the top needs at fixed
+places. The clock port feeds an entry buffer at the pin, which drives a trunk
+to the test clock mux in the middle of the spine, where the tree starts. Each
+of the 16 slice chains runs from ``slice_scan_in[k]`` through ``u_slice0`` to
+``u_slice5`` to ``slice_scan_out[k]`` with a lockup latch on the slices'
+clock at every hop and at both ends. A latch between two slices stands beside
+the pin that feeds it. The top's own 8 chains start and end at the spine's
+south side.
+
+Settings
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - cells
-     - cell area (um2)
-     - utilization
-     - SLVT
-     - WNS SS (ps)
-     - TNS SS (ps)
-     - hold SS (ps)
-     - WNS FF (ps)
-     - hold FF (ps)
-   * - synthesis
-     - 36,752
-     - 5,696
-     -
-     - 13.0%
-     -
-     -
-     -
-     -
-     -
+     - setting
+     - ``rop_slice``
+     - ``rop_cluster``
+   * - floorplan
+     - resolved-port region
+     - none
+     - east 15 um of the spine, with a strip 10 um wide beside it at half
+       density
    * - placement
-     - 39,183
-     - 6,659
-     - 63.7%
-     - 4.3%
-     - 30.0
-     - 0
-     - 32.3
-     - 167.2
-     - -2.0
+     - density
+     - 0.70
+     - 0.55
+   * - placement
+     - input buffers
+     - placed freely
+     - held at their ports, port nets left alone
+   * - all repairs
+     - setup and hold margin
+     - 0 and 10 ps
+     - 0 and 10 ps
+   * - all repairs
+     - delay cells (``HB*xp67``)
+     - every repair
+     - hold repair only
+   * - constraints
+     - hold at the inputs repaired against
+     - 0 ps
+     - the constraints' own least delays
    * - clock tree
-     - 40,640
-     - 6,842
-     - 64.8%
-     - 9.8%
-     - -25.0
-     - -25.0
-     - 17.9
-     - 127.3
-     - 10.0
-   * - global routes
-     - 40,640
-     - 6,842
-     - 64.8%
-     - 9.8%
-     - -25.7
-     - -43.1
-     - 18.6
-     - 125.5
-     - -4.1
-   * - detailed routes
-     - 42,113
-     - 6,934
-     - 65.4%
-     - 9.9%
-     - -26.1
-     - -26.1
-     - 26.9
-     - 125.3
-     - 10.1
+     - slices' clock pins
+     -
+     - a trunk of their own, balanced with delay cells
+   * - routing
+     - signal and clock layers
+     - M2 to M6, M4 to M6
+     - M2 to M7, M4 to M7
+   * - routing
+     - capacity held back in global routing
+     - 0.25
+     - 0.05
+   * - routing
+     - input wires reaching 50 um or more
+     - normal rule
+     - twice the spacing
+   * - routing
+     - repairs on the global routes, in order
+     - setup, hold, design, hold
+     - design, setup, hold, setup, hold
+   * - ECO
+     - repairs on the extracted wires, in order
+     - hold, design, setup
+     - setup with 5 ps in hand, then hold
 
-The 10,325 scan flops form 16 chains of 644 and 645 flops, and repair gave
-``scan_en`` a tree of 562 buffers. Hold at placement is before the tree and
-is repaired after it.
+Signal wires start at M2 at both levels, since an M1 wire across a cell's pin
+breaks the kit's rule V0.M1.AUX.3, which the router does not know (run
+record rop_slice: signal wires off M1).
 
-The one path that fails after the tree runs from ``rst_n`` to the enable of
-the root clock gate, which takes the reset straight from the port. The gate
-stands at the clock entry, where the clock arrives about 250 ps before the
-registers' mean arrival from which the 400 ps input budget counts, and its
-enable needs 60 ps of setup. So the reset arrives at 684 ps against a
-required 689 ps before it has passed the port buffer and one gate, and the
-path misses by 26 ps. A register for the enable on the ungated clock, as the
-Chickweed-ROP plan (section Clocks, resets and modes) has it, removes the
-path. Global routing left no gcell edge over its
-capacity, and detailed routing ended with no violation.
+Why the top differs
+~~~~~~~~~~~~~~~~~~~
+
+The run record rop_cluster: setup closure after routing tells how the top's
+routed setup was closed. These are the settings it left.
+
+Delay cells only for hold repair. The slice frees the kit's delay cells for
+every repair, for the sake of hold repair at its memories' inputs. At the
+top, setup and design repair took
+them as their weakest buffers, at 70 to 90 ps each on the spine's long wires,
+and the routed top of run cluster-route-18 held 12,119 of them. The top now
+frees them only while hold repair runs (``block_hold_cells_hold_only``).
+
+Design repair first on the global routes. In run cluster-route-19, design
+repair after setup repair took setup from +11.5 ps to -156.7 ps with 3,506
+buffers on long wires and nets over the slices. The top repairs the design
+rules first and setup again after hold, which then only pads what setup
+leaves (``block_route_repairs``).
+
+An ECO round on the extracted wires. The flow's figure after detailed routing
+rests on the global routes' estimate. The ECO stage extracts the routed
+wires, repairs setup and then hold on them, and routes the touched nets
+again. Sign-off's extraction
+read five paths from ``frag0_data`` 2.3 ps slower than the flow's in run
+cluster-route-24, so the round keeps 5 ps in hand.
+
+Input buffers held at their ports. The south edge's pins face a slice, and
+the nearest rows are at the spine, about 160 um up the channel. The placer
+pulled each input's buffer to its loads, and eight south pins broke the
+320 ps slew limit in run cluster-route-21. Each input's buffer now goes to the
+legal site nearest its pin and is held there
+(``block_hold_input_buffers``). In run cluster-route-22 setup repair still
+replaced the held buffers with its own at the spine, so the port's net is
+also left alone by every repair, which keeps a buffer on every port.
+
+The spaced rule on long input wires. A held buffer on the south edge still
+stands at the spine, and the outside driver sees the whole wire up the
+channel. Sign-off read 332 ps and 321 ps at two such pins in run
+cluster-route-24. Every input whose wire reaches 50 um or more to its buffer
+now routes with twice the spacing (``block_input_net_spacing``), which takes
+coupling off the driver's load.
+
+Hold at the inputs. Repairing the top's inputs against 0 ps, as the slice
+does, was tried in run cluster-route-21 and taken out again. The functional
+constraints already exempt the reset inputs from hold, and the least delay
+made the flow report a setup miss on them.
+
+The clock trunk. Each slice has a deep tree behind its clock pin, so the
+slices come off the root while the builder grows the spine's tree over the
+top's registers, latches and gates. They then get a trunk of their own: a
+buffer at the root and one in the spine for each column, midway between the
+clock pins of its lower and upper slice. The slices' insertion delay is read
+from the slice's slow timing view, as the mean of its shortest and longest
+clock-tree paths at 20 ps of slew at the pin (or from the slice's clock tree
+report until the view exists). Delay cells (``BUFx4_ASAP7_75t_R``) then go in
+front of the trunk or of the spine's tree, whichever is early, until the two
+mean arrivals are within 10 ps or within half a delay cell, with at most 12
+cells. ``reports/5_cts_clock.rpt`` gives the figures. The delay cells' output
+nets are named ``clock_delayed_N``, apart from their cells, because a netlist
+holds both in one namespace and four such nets got no parasitics in
+sign-off (run cluster-route-20).
+
+The resolved-port region. The address registers of ``res_*`` take their tile
+coordinates from the router at the spine's west end, and the placer left some
+of them up to 250 um from their east-edge pins (run cluster-route-9, worst
+slack -150.1 ps). The port's registers, and the cells between them and the
+``res_*`` pins, are therefore held to the east 15 um of the spine (run
+cluster-route-10, -13.9 ps). At 30 um a clock gate went back to the root (run
+cluster-route-11), and at 20 um the router left nine violations at the
+region's west side (run cluster-route-13). The partial blockage beside the
+region cleared those (run cluster-route-14). The region still helps since
+the port got its two-entry output buffer, with -127.9 ps without it (run
+cluster-route-16) and -56.9 ps with it (run cluster-route-17), both before
+the changes above. The gates of the two entries are split into copies of about
+32 registers each, so that the tree places each copy beside its registers.
+The run record rop_cluster: the resolved-beat port's gate and registers has
+the whole story.
+
+Final stage, GDS and hand-off views
+-----------------------------------
+
+The final stage fills every gap in the rows with fill cells of all three
+flavors, since a gap takes the implant of its neighbours, and uses no decap
+cells, whose M1 can break spacing to routed wires. It saves the database and
+DEF before extraction, writes the netlist without taps and fill
+(``6_final.v``), and extracts the parasitics into ``6_final.spef``. The kit
+has one set of extraction rules, so ``6_final_<corner>.spef`` for the slow,
+fast and typical corners are links to the same file. Last it writes
+``6_final.stream``, the list of files that the GDS stream reads.
+
+The GDS is streamed from the final DEF with every cell as an instance of its
+layout, never of its LEF geometry. The kit's memories have no layout and stay
+black boxes. At the top each slice takes the slice's own ``6_final.gds``, so
+the top's GDS holds the slices' layouts merged. The stream fails when any
+other master has no layout or when the routing has no vias from V2 up.
+
+The slice hands the top its abstract and one Liberty view a corner. The
+abstract is written from the final database with every occupied layer
+blocked. Each timing view is written in a session of its own, because with
+several corners loaded every view got the slow corner's clock to output. The
+session reads the final database and that corner's parasitics, with a copy of
+the functional constraints that has no ``set_driving_cell``, since the clock
+port's driver would otherwise be counted into every arc. ``scan_en`` is freed
+as in the flow, so the view also has the shift paths' arcs. The netlist,
+parasitics and constraints of the hand-off are ``6_final.v``,
+``6_final.spef`` and the level's SDC files.
+
+Checks
+------
+
+``make ci``
+~~~~~~~~~~~
+
+``make ci`` is the test of every landing. It runs these steps, each with its
+log in ``build/ci/``:
+
+- in the background: sign-off's lock, design, bench, coverage and mutants
+  checks at both levels, and the four-state reset check with its fault run
+- the slice through detailed routing, the ECO round, the final stage, its
+  abstract and timing views
+- the flow check on the slice's routed database, its floorplan check, early
+  sign-off on its placed DEF, its equivalence and the equivalence fault run
+- the top through detailed routing
+- the same checks on the top, without the equivalence fault run
+- the fault runs of the floorplan and flow checks
+
+A failed step does not stop the next. The run fails at the end if any step
+failed.
+
+The equivalence proof runs in two steps, since a direct proof of the RTL
+against the layout netlist ended without an answer at both levels. The RTL is
+proved against ``1_synth.v``, and ``1_synth.v`` against the netlist of the
+level's newest layout database among ``6_final``, ``6_route`` and
+``4_place``. A level passes only when both steps prove. The scan enable is
+held at 0 (and ``test_mode`` at the top), the scan outputs are left out, the
+lockup latches are bridged and the top's test clock mux is folded to its
+``clk`` input. At the top each slice is a box with its ports alone, which the
+slice's own proof covers.
+
+``make signoff``
+~~~~~~~~~~~~~~~~
+
+``make signoff`` builds every level to GDS and signs it off, slice first,
+since the top takes the slice's views and GDS and its own sign-off checks the
+slice's whole run. It runs ``make rop_slice-handoff rop_slice-ir``, sign-off
+of the slice, ``make rop_cluster-gds rop_cluster-ir-floorplan`` and sign-off
+of the top. Make reruns only the stages whose inputs changed, so on a clean
+build folder every stage runs. It then runs the own checks: both floorplan checks, the four-state reset check,
+``own-checks`` (scan shift at both levels, cells, idle power, IR drop), flat
+timing, and every fault run. The run fails if any step fails or if either
+level gives less than SIGNOFF PASS, since an open verdict also exits with 0.
+The logs are in ``build/signoff/logs/``.
+
+Own checks
+~~~~~~~~~~
+
+These cover what sign-off does not measure. Each fails on its damaged input
+in a fault run, and a check that can't run (a missing report, a crash, a
+time-out) fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+     - its fault run
+   * - ``check-floorplan``
+     - the placed level against the floorplan and scan targets: outline,
+       starting utilization, pin sides and layers, macro orientation, halos,
+       channels, chains and their balance within 2%, routing layers
+     - ``check-faults``, a placed slice with one memory turned outward, one
+       pin on the west edge and one chain cut
+   * - ``check-flow``
+     - constraints that match nothing, unconstrained endpoints, illegal
+       macros, loose supply pins and, once routed, unrouted nets, router
+       violations and negative slack that ``signoff/pending`` doesn't list
+     - ``check-faults``, slice constraints with one output delay gone and one
+       line naming no port
+   * - ``xcheck``
+     - four-state simulation of each level's RTL: no control output unknown
+       after reset
+     - ``xcheck-fault``, a copy in which the tracker's request valid has no
+       reset
+   * - ``equiv-slice``, ``equiv-cluster``
+     - the RTL against the synthesized netlist, and that against the last
+       layout netlist
+     - ``equiv-fault``, the slice's layout netlist with one XOR2 turned into
+       an XNOR2
+   * - ``own-scan-slice``, ``own-scan-cluster``
+     - a pattern shifted through every chain of the layout netlist, against
+       the chains traced in it and the flow's record, with a lockup latch at
+       every hop between slices
+     - ``own-fault-scan``, one flop of chain 2 with its scan enable tied low,
+       one flop of chain 9 bypassed
+   * - ``own-cells``
+     - SLVT at most 28% of cells at each level and over the cluster, and the
+       slice's starting utilization within 1.5 points of 63%
+     - ``own-fault-cells``, a fifth of the cells removed at the floorplan,
+       every second cell made SLVT in the routed layout
+   * - ``own-power``
+     - standard-cell idle power at most 15% of full load, from bench runs on
+       the netlists, at the typical corner with parasitics
+     - ``own-fault-power``, slices whose root clock gate is held open
+   * - ``own-ir``
+     - the slice's drop and the top's drop added per rail, times 1.25, at
+       most 3%
+     - ``own-fault-ir``, a slice report at 2% on VDD, a top report without its
+       VSS spine line
+   * - ``own-flat-timing``
+     - the top with every slice copy on the slice's routed netlist and
+       parasitics, in both modes at both corners: parasitics, constraints,
+       setup and hold between registers and memories (port paths are
+       reported, not judged)
+     - ``own-fault-flat-timing``, one copy at ten times its resistance and
+       capacitance, one with a single net's parasitics, and a missing
+       netlist
+
+The runs cited here stand in the table of runs in ``runs/``, and each run
+that decided something has a record there.
