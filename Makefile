@@ -16,6 +16,7 @@ LEVEL ?= rop_slice
 -include scripts/own.mk
 -include scripts/equiv.mk
 -include scripts/flat.mk
+-include scripts/clock.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -ec

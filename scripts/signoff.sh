@@ -46,7 +46,8 @@ step cluster_floorplan make check-floorplan LEVEL=rop_cluster
 step reset_xcheck make xcheck
 step own_checks make own-checks
 step flat_timing make own-flat-timing
-step own_faults make own-faults own-fault-flat-timing check-faults xcheck-fault
+step clock_report make own-clock
+step own_faults make own-faults own-fault-flat-timing own-fault-clock check-faults xcheck-fault
 
 if [ -n "$failed" ]; then
   echo "signoff: failed:$failed"
