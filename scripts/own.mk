@@ -186,7 +186,10 @@ own-power: $(OWN_POWER)/idle.results $(OWN_POWER)/workload.results
 
 # IR drop over both levels at 1.25 times peak power: the slice's own run in
 # the flow and in sign-off, and the top's run from the bumps
-OWN_IR_SLICE_FLOW    ?= build/rop_slice/reports/ir.rpt
+# The slice's figures are read from the table that its IR run writes before
+# it judges the slice's own share, so that the sum is judged also where that
+# share is missed.
+OWN_IR_SLICE_FLOW    ?= build/rop_slice/reports/ir_drop.txt
 OWN_IR_SLICE_SIGNOFF ?= build/signoff/rop_slice/ir
 OWN_IR_TOP           ?= build/rop_cluster/ir_floorplan/ir_floorplan.rpt
 

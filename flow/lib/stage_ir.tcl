@@ -2,7 +2,7 @@
 # at its supply pins, with the memories at their specified power. The run
 # fails where a rail drops more than the level's limit.
 
-file delete -force $flow_reports/ir.rpt
+file delete -force $flow_reports/ir.rpt $flow_reports/ir_drop.txt
 set supply_volts 0.7
 kit_read_libs $block_macros typical
 read_db $flow_build/5_cts.odb
