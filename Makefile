@@ -46,8 +46,12 @@ all: route
 # The source list follows the level named here, not the one of this call or
 # of a make above it, which exports its own.
 LEVEL_ENV = env -u RTL_FILELIST -u LEVEL
-rop_slice-% rop_cluster-%:
-	$(LEVEL_ENV) $(MAKE) LEVEL=$(firstword $(subst -, ,$@)) $*
+# Two rules, since one pattern rule with two targets would make one call
+# stand for both levels when the stage is the same.
+rop_slice-%:
+	$(LEVEL_ENV) $(MAKE) LEVEL=rop_slice $*
+rop_cluster-%:
+	$(LEVEL_ENV) $(MAKE) LEVEL=rop_cluster $*
 rop_slice rop_cluster:
 	$(LEVEL_ENV) $(MAKE) LEVEL=$@ all
 
