@@ -25,6 +25,8 @@ EQUIV_DIR    = $(EQUIV_ROOT)/$(LEVEL)
 # the newest of these databases: a final one left by an earlier run is older
 # than the routed one that CI has just made
 EQUIV_STAGES := 6_final 6_route 4_place
+EQUIV_FOUND   = $(wildcard $(EQUIV_STAGES:%=$(BUILD)/%.odb))
+EQUIV_DB      = $(if $(EQUIV_FOUND),$(firstword $(shell ls -t $(EQUIV_FOUND))))
 EQUIV_LEVEL_FACT = $(shell echo 'source $(SETUP); if {[info exists $(1)]} { puts [set $(1)] }' | tclsh)
 EQUIV_BOXES  = $(call EQUIV_LEVEL_FACT,block_macros)
 EQUIV_LOCKUP = $(call EQUIV_LEVEL_FACT,block_lockup_latch)
@@ -47,7 +49,7 @@ equiv-slice equiv-cluster: equiv-%:
 equiv-inputs: $(MACRO_VIEWS)
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/in $(EQUIV_DIR)/out
-	@db=$$(ls -t $(EQUIV_STAGES:%=$(BUILD)/%.odb) 2>/dev/null | head -n 1); \
+	@db="$(EQUIV_DB)"; \
 	if [ -z "$$db" ]; then echo "equiv $(LEVEL): no database of $(EQUIV_STAGES) in $(BUILD)"; exit 1; fi; \
 	if [ ! -f $(BUILD)/1_synth.v ]; then echo "equiv $(LEVEL): no $(BUILD)/1_synth.v"; exit 1; fi; \
 	echo "equiv $(LEVEL): layout netlist of $$db"; \
