@@ -37,3 +37,10 @@ cluster-route-21,2026-12-22,uncommitted,rop_cluster,gds,-0.0,0.0,11.4,0,0,133109
 cluster-route-22,2026-12-22,uncommitted,rop_cluster,gds,-0.9,-0.9,10.3,0,0,133109.3,input buffers held at their ports: sign-off setup +4.9 ps and hold +10.0 ps; still 8 slew pins because setup repair replaced the held buffers with its own at the spine; the flow's -0.9 ps is the reset inputs' max delay seen from the mean clock arrival
 slice-signoff-7,2026-12-22,9540ff0,rop_slice,gds,16.0,0.0,12.0,0,0,16695.3,SIGNOFF PASS on the slice rebuilt from a clean build folder; the layout's DEF equals that of slice-signoff-6; figures equal runs/signoff.csv
 cluster-route-24,2026-12-22,a5df814,rop_cluster,gds,-0.0,0.0,10.9,0,0,133109.3,input buffers held at their ports with their port nets left alone; no hold repair against 0 ps at the inputs; sign-off --only timing: setup -2.3 ps (5 endpoints from frag0_data) and 2 pins over the slew limit (332 and 321 ps; the flow's extraction reads 273 ps at the first); flat timing passes between registers
+cluster-route-25,2026-12-22,9f1238c,rop_cluster,gds,16.9,0.0,10.4,0,0,133109.3,input wires over 50 um at twice the spacing; ECO round keeps 5 ps; 6_route +7.6 ps; extracted +18.7 ps before the ECO round; sign-off --only slack electrical parasitics: all pass; setup +14.6 ps; hold +11.1 ps
+cluster-signoff-1,2026-12-22,a5df814,rop_cluster,gds,-2.3,-6.0,10.5,0,0,133109.3,SIGNOFF FAIL on the layout of cluster-route-24: structure (lockup latches and OKAY responses not listed); equiv and rtl (slices' scan inputs behind the lockup latches); electrical (2 slew pins); record (no row); slack open; 68 minutes; runs/rop_cluster_signoff_1.rst
+cluster-route-27,2026-12-22,2e14a7d,rop_cluster,gds,16.9,0.0,10.4,0,0,133109.3,the layout of cluster-route-25 rebuilt with the slice's views among the top's inputs; same DEF
+cluster-signoff-2,2026-12-22,2e14a7d,rop_cluster,gds,14.6,0.0,11.1,0,0,133109.3,with --record on the layout of cluster-route-27; stopped after 27 minutes once clocks had failed: port_skew 0.0371 ns against 0.037035 ns at scan_lockup_13_6 (5 of 2615 port registers over); the 23 checks that had run passed; runs/rop_cluster_signoff_1.rst
+cluster-route-28,2026-12-22,uncommitted,rop_cluster,gds,16.9,0.0,10.4,0,0,133109.3,clock drivers of the port lockup latches made BUFx16f in the ECO round: the latches came 1.8 ps later, not earlier; dropped
+cluster-route-29,2026-12-22,e67ef5e,rop_cluster,gds,16.9,0.0,10.4,0,0,133109.3,port lockup latches fed from their leaf's input net in the ECO round, about 16 ps earlier; sign-off --only clocks slack electrical parasitics routing: all pass; setup +8.0 ps; hold +11.1 ps
+cluster-signoff-3,2026-12-22,e67ef5e,rop_cluster,gds,8.0,0.0,11.1,0,0,133109.3,SIGNOFF PASS with --record on the layout of cluster-route-29 (29 passed; frozen, antenna, rebuilt, faults and record not applicable; record wrote its 17 figures); power 283.4 mW; DRC on 289 of 1443 windows; 55 minutes; runs/rop_cluster_signoff_1.rst
