@@ -31,6 +31,7 @@ the Chickweed-ROP protocol models, section Counterexamples.
        plan, section Flag to request).
      - bench assertion of flag-to-``req_valid`` latency in cluster
        ``throughput``, ``workload`` and ``refine``; routed timing of the lane
+       in cluster-signoff-3
    * - 2
      - Two primitives flag the same quad four cycles apart. Their requests
        differ only in tags that the shader never saw, so it cannot tell which
@@ -97,6 +98,7 @@ the Chickweed-ROP protocol models, section Counterexamples.
        shared as 0.4% in a slice and 2.0% at the top at peak power, and a
        wide, dense M7 to M9 grid is sized by an IR run on the floorplan.
      - IR run on the floorplan; sign-off IR check at both levels
+       (slice-signoff-7, cluster-signoff-3); ``own-ir``
    * - 9
      - ``axi_phase`` as a core-clock output left 118.7 ps under the AXI
        budget against about 127 ps of derate, clock-to-output and buffer.
@@ -160,7 +162,8 @@ the Chickweed-ROP protocol models, section Counterexamples.
      - moderate
      - ``ctl_phase`` is a core-clock register, high in each core cycle that
        ends with a rising edge of ``ctl_clk``.
-     - sign-off timing of the AXI port and ``ctl_phase``; cluster ``axi``
+     - sign-off timing of the AXI port and ``ctl_phase`` (cluster-signoff-3);
+       cluster ``axi``
        (transfers only on the edges that ``ctl_phase`` marks)
 
 The protocol models found further rules that the loop needs: core reset
