@@ -11,9 +11,9 @@ spine.
 
 <img src="doc/images/rop_cluster_placed.png" alt="rop_cluster placed" width="360">
 
-**Status: both levels give SIGNOFF PASS, but the design is not signed off:
-one own check is still missed, and `make signoff` has not yet passed from a
-clean checkout.** The RTL is frozen at commit 5dbe113: the
+**Status: both levels give SIGNOFF PASS, also in a `make signoff` from a
+clean clone (release-signoff-1), but the design is not signed off: that run
+failed on one own check, the flow's IR run on the slice.** The RTL is frozen at commit 5dbe113: the
 slice's outline follows from the frozen scan netlist at 63% starting
 utilization (108.864 x 153.360 um core, 113.184 x 157.680 um die), and the
 top's from the slice's (355.698 x 374.220 um core, 366.066 x 384.480 um die);
@@ -67,8 +67,10 @@ What is open, and listed in `signoff/pending` where it applies:
   `make signoff` fails at its first step. Sign-off's IR check reads 0.289%
   at the workload's power and passes, and the own sum across both levels at
   1.25 times is 1.226% against 3%.
-- A `make signoff` from a clean checkout has not yet finished; the two
-  whole runs above were made step by step on the same commits.
+- `make signoff` from a clean clone of commit 2dd8178 (release-signoff-1)
+  rebuilt both levels, gave SIGNOFF PASS at both (the top's record compared
+  within 2%) and passed every own check and fault run, but failed on the
+  item above.
 
 Known weaknesses, which stay listed until a test or run removes them:
 
