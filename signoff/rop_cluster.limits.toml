@@ -86,3 +86,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_fragments_per_cycle"
 min = 1.49
+
+# outline at RTL freeze: two rows of three slice outlines, 8.064 um channels
+# and a 58.86 um spine give a 366.066 x 384.480 um die
+[[goal]]
+figure = "die_area_um2"
+max = 140750

@@ -27,3 +27,9 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x64 = 3.5, fakeregfile_128x64 = 3.0 }
+
+# outline at RTL freeze: 63% starting utilization of the frozen netlist at
+# 1.4:1 gives a 108.864 x 153.360 um core and a 113.184 x 157.680 um die
+[[goal]]
+figure = "die_area_um2"
+max = 17850
