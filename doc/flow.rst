@@ -436,12 +436,18 @@ legal site nearest its pin and is held there
 replaced the held buffers with its own at the spine, so the port's net is
 also left alone by every repair, which keeps a buffer on every port.
 
-The spaced rule on long input wires. A held buffer on the south edge still
-stands at the spine, and the outside driver sees the whole wire up the
-channel. Sign-off read 332 ps and 321 ps at two such pins in run
-cluster-route-24. Every input whose wire reaches 50 um or more to its buffer
-now routes with twice the spacing (``block_input_net_spacing``), which takes
-coupling off the driver's load.
+Port buffer rows at the channel's mouth. A held buffer on the south edge
+still stood at the spine, because the channel between ``u_slice0`` and
+``u_slice1`` had no rows, and the outside driver saw the whole wire up the
+channel (332 ps and 321 ps of slew at two pins in run cluster-route-24). The
+floorplan now finds the channel that the pins below the core face and lays
+rows across its mouth, between the slices' halos, sized for those ports'
+buffers at a quarter of the rows' sites. The rows are an exclusive fence, and
+the buffers of every port below the core join it during placement. The M5
+strap pairs are shifted so that one pair crosses the rows. ``make own-ports``
+reports the pins' load, slew and reach to their first cell, and fails on an
+input whose first cell lies over 25 um from its pin. Run record: the
+Chickweed-ROP south port rows.
 
 Hold at the inputs. Repairing the top's inputs against 0 ps, as the slice
 does, was tried in run cluster-route-21 and taken out again. The functional

@@ -45,3 +45,4 @@ cluster-route-28,2026-12-22,uncommitted,rop_cluster,gds,16.9,0.0,10.4,0,0,133109
 cluster-route-29,2026-12-22,e67ef5e,rop_cluster,gds,16.9,0.0,10.4,0,0,133109.3,port lockup latches fed from their leaf's input net in the ECO round, about 16 ps earlier; sign-off --only clocks slack electrical parasitics routing: all pass; setup +8.0 ps; hold +11.1 ps
 cluster-signoff-3,2026-12-22,e67ef5e,rop_cluster,gds,8.0,0.0,11.1,0,0,133109.3,SIGNOFF PASS with --record on the layout of cluster-route-29 (29 passed; frozen, antenna, rebuilt, faults and record not applicable; record wrote its 17 figures); power 283.4 mW; DRC on 289 of 1443 windows; 55 minutes; runs/rop_cluster_signoff_1.rst
 release-signoff-1,2026-12-22,2dd8178,both,gds,8.0,0.0,11.1,0,0,133109.3,make signoff from a clean clone: both levels rebuilt to GDS; SIGNOFF PASS rop_slice (28 passed) and SIGNOFF PASS rop_cluster (30 passed; record compared within 2%); every own check and fault run passed; the run failed on its first step alone: make rop_slice-ir reads VDD 0.442% against 0.4% (slice_flow_ir in signoff/pending); 84 minutes
+cluster-route-30,2026-12-22,uncommitted,rop_cluster,gds,0.0,0.0,10.3,0,0,133109.3,port buffer rows at the mouth of the u_slice0-u_slice1 channel for the 156 buffered south pins (47 rows fenced; M5 pairs shifted to cross them); input reach 168 um to 9.9 um mean, slew 284 ps to 27 ps max; sign-off --only slack clocks electrical routing all pass; setup 0.0 ps is a lockup latch borrowing 6.7 ps; 43657 cells (40514 before); global route left 1 gcell edge one track over at the resolved port, detailed route clean; runs/rop_cluster_south_ports.rst

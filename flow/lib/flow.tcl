@@ -147,27 +147,32 @@ proc flow_hold_input_buffers {clock_port} {
   puts "flow: [llength $held] input buffers held at their ports"
 }
 
-# A level may give the wires of inputs that run far to their buffer twice
-# the spacing, which takes coupling off the outside driver's load.
-proc flow_space_input_nets {} {
-  global block_input_net_spacing block_input_net_reach
-  if {![info exists block_input_net_spacing]} return
+# A level may fence rows near a group of pins (a group named after its
+# region); the buffers of the ports whose pins lie below the core join it.
+proc flow_group_port_buffers {} {
   set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  create_ndr -name input_spaced -spacing $block_input_net_spacing
+  set group [$block findGroup south_ports]
+  if {$group eq "NULL"} return
+  set core [$block getCoreArea]
   set count 0
   foreach port [$block getBTerms] {
-    if {[$port getSigType] ne "SIGNAL" || [$port getIoType] ne "INPUT"} continue
+    if {[$port getSigType] ne "SIGNAL" || [[$port getBBox] yMax] > [$core yMin]} continue
     set net [$port getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
-    set pin [$port getBBox]
-    set load [[[lindex [$net getITerms] 0] getInst] getBBox]
-    set reach [expr {(abs([$pin xMin] - [$load xMin]) + abs([$pin yMin] - [$load yMin])) / double($units)}]
-    if {$reach < $block_input_net_reach} continue
-    assign_ndr -ndr input_spaced -net [$net getName]
+    if {$net eq "NULL"} { error "flow: port [$port getName] is not connected" }
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { lappend buffers [$iterm getInst] }
+    }
+    # tied outputs have no buffer
+    if {[llength $buffers] != 1 || [llength [$net getITerms]] != 1} {
+      lappend unbuffered [$port getName]
+      continue
+    }
+    $group addInst [lindex $buffers 0]
     incr count
   }
-  puts "flow: $count input nets over $block_input_net_reach um with the spaced rule"
+  puts "flow: $count port buffers fenced to the rows of group [$group getName]"
+  if {[info exists unbuffered]} { puts "flow: no buffer of its own on [llength $unbuffered] ports: $unbuffered" }
 }
 
 # Put a buffer on every port but the clock, also on inputs that case analysis

@@ -20,6 +20,7 @@ puts [format "scan: %d chains of %d to %d flops, spread %.2f%%" [llength $length
   [expr {100.0 * ($longest - $shortest) / $longest}]]
 
 flow_buffer_ports $block_port_buffer $block_clock_port
+flow_group_port_buffers
 # the scan output buffers are made by database edits, after the grid's connections
 global_connect
 

@@ -5,7 +5,6 @@ flow_constraints 1
 flow_layers
 flow_dont_use
 
-flow_space_input_nets
 set_global_routing_layer_adjustment $block_signal_layers $block_route_adjustment
 file delete -force $flow_reports/6_route_congestion.rpt
 global_route -congestion_iterations 50 -congestion_report_file $flow_reports/6_route_congestion.rpt

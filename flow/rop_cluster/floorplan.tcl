@@ -3,12 +3,14 @@
 # Two rows of three slices with the spine between them:
 #
 #   | u_slice3 | u_slice4 | u_slice5 |   mirrored, pins face down
-#   |============ spine =============|   top cells, rows only here
+#   |============ spine =============|   top cells
 #   | u_slice0 | u_slice1 | u_slice2 |   pins face up
+#              ^ port buffer rows
 #
 # Fragment and request pins are on the west edge at the spine, resolved beats
 # leave from the east edge at the spine, and the control, test and reset pins
-# are on the south edge at the channel between u_slice0 and u_slice1.
+# are on the south edge at the channel between u_slice0 and u_slice1, whose
+# mouth holds their buffers.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -91,7 +93,6 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] < $row_bottom || [$box yMax] > $row_top} { odb::dbRow_destroy $row }
 }
-tapcell -distance $block_tap_distance -tapcell_master $kit_tap -endcap_master $kit_tap
 
 # Resolved-beat port registers
 # Their data comes along the spine from the east column, but the address
@@ -186,6 +187,55 @@ set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 place_pin -pin_name $block_clock_port -layer [lindex $block_pin_layers_horizontal 0] \
   -location [list 0 $spine_middle] -force_to_die_boundary
 place_pins -hor_layers $block_pin_layers_horizontal -ver_layers $block_pin_layers_vertical
+
+# Port buffer rows
+# The south pins face the channel between two slices of the lower row, which
+# had no rows, so their buffers sat in the spine 160 um up and the driver
+# outside saw that wire. Rows across the channel's mouth, between the slices'
+# halos, take the buffers of every pin below the core, in a fence of their own.
+set core [$block getCoreArea]
+set south_ports {}
+set south_x 0.0
+foreach port [$block getBTerms] {
+  if {[$port getSigType] ne "SIGNAL"} continue
+  set box [$port getBBox]
+  if {[$box yMax] > [$core yMin]} continue
+  lappend south_ports $port
+  set south_x [expr {$south_x + [$box xCenter]}]
+}
+if {[llength $south_ports] == 0} { error "floorplan: no pins below the core" }
+set south_x [expr {$south_x / [llength $south_ports]}]
+set west_slice ""
+set east_slice ""
+foreach inst [lrange $slices 0 2] {
+  set box [$inst getBBox]
+  if {[$box xMax] <= $south_x && ($west_slice eq "" || [$box xMax] > [[$west_slice getBBox] xMax])} { set west_slice $inst }
+  if {[$box xMin] >= $south_x && ($east_slice eq "" || [$box xMin] < [[$east_slice getBBox] xMin])} { set east_slice $inst }
+}
+if {$west_slice eq "" || $east_slice eq ""} { error "floorplan: the south pins face no channel" }
+set site_units [$site getWidth]
+set halo_units [expr {round($block_macro_halo * $units)}]
+set mouth_left [expr {int(ceil(double([[$west_slice getBBox] xMax] + $halo_units - [$core xMin]) / $site_units)) * $site_units + [$core xMin]}]
+set mouth_right [expr {int(floor(double([[$east_slice getBBox] xMin] - $halo_units - [$core xMin]) / $site_units)) * $site_units + [$core xMin]}]
+set mouth_sites [expr {($mouth_right - $mouth_left) / $site_units}]
+set buffer_master [[ord::get_db] findMaster $block_port_buffer]
+set buffer_sites [expr {[llength $south_ports] * [$buffer_master getWidth] / double($site_units)}]
+set mouth_rows [expr {int(ceil($buffer_sites / ($mouth_sites * $block_port_row_density)))}]
+set row_units [$site getHeight]
+for {set index 0} {$index < $mouth_rows} {incr index} {
+  set orient [expr {$index % 2 ? "MX" : "R0"}]
+  odb::dbRow_create $block south_port_row_$index $site $mouth_left [expr {[$core yMin] + $index * $row_units}] \
+    $orient HORIZONTAL $mouth_sites $site_units
+}
+set mouth_top [expr {[$core yMin] + $mouth_rows * $row_units}]
+set port_region [odb::dbRegion_create $block south_ports]
+$port_region setRegionType EXCLUSIVE
+odb::dbBox_create $port_region $mouth_left [$core yMin] $mouth_right $mouth_top
+odb::dbGroup_create $port_region south_ports
+puts [format "floorplan: %d rows of %d sites at the mouth of the channel between %s and %s for %d south pins" \
+  $mouth_rows $mouth_sites [$west_slice getName] [$east_slice getName] [llength $south_ports]]
+
+tapcell -distance $block_tap_distance -tapcell_master $kit_tap -endcap_master $kit_tap
 
 # A fixed cell goes on the row nearest to y, at or right of x, two sites clear
 # of the cells already placed there (taps and end caps).

@@ -35,6 +35,11 @@ set block_res_approach_density 50
 set block_pin_layers_horizontal {M4 M6}
 set block_pin_layers_vertical   {M3 M5}
 set block_south_pin_span 20.0
+# Share of the port buffer rows at the channel's mouth that the buffers take
+# at the port buffer's size. The input buffers there drive the channel's
+# 160 um to the spine and grow to two or three times that size, and at 0.5
+# the legalizer came 93 sites short.
+set block_port_row_density 0.25
 
 # power grid: bumps on M9, no supply pins
 set block_supply_volts 0.7
@@ -61,9 +66,10 @@ set block_hold_margin   10
 set block_setup_margin  0
 set block_port_buffer BUFx2_ASAP7_75t_R
 
-# Inputs on the south edge face a slice, and their buffers were placed at the
-# spine, 160 um up, so the outside driver's slew reached 417 ps against
-# 320 ps (run cluster-route-21). Each input's buffer is held at its port.
+# Inputs on the south edge had their buffers in the spine, 160 um up, so the
+# outside driver's slew reached 417 ps against 320 ps (run cluster-route-21).
+# Each input's buffer is held at its port, in the rows at the channel's mouth
+# where the port is on the south edge.
 set block_hold_input_buffers 1
 
 # Hold repair alone takes the kit's delay cells. Setup and design repair took
@@ -103,12 +109,6 @@ set block_split_gate_size   32
 # leaves one to three edges there, and about 15 at the side of the resolved
 # port's region, each one track over, with free tracks.
 set block_route_adjustment 0.05
-
-# The south inputs run 160 um up a channel to their buffers at the spine, and
-# sign-off read up to 332 ps of slew at the far end (run cluster-route-24).
-# Their wires keep twice the spacing from others.
-set block_input_net_spacing *2
-set block_input_net_reach   50
 
 # Repairs on the global routes, in order. Design repair on the top's long
 # wires took setup from +11.5 ps to -156.7 ps after setup repair (run
