@@ -140,10 +140,11 @@ handoff: gds abstract views-liberty
 signoff:
 	bash scripts/signoff.sh
 
-# static IR drop on the block with its clock tree
+# static IR drop on the block with its clock tree, at the workload's power in
+# the run record
 ir: $(REPORTS)/ir.rpt
 $(BUILD)/ir.sum: $(BUILD)/5_cts.odb FORCE
-	$(call checksum,$(BUILD)/5_cts.odb $(call pnr_inputs,ir),$(PNR))
+	$(call checksum,$(BUILD)/5_cts.odb runs/signoff.csv signoff/$(LEVEL).limits.toml $(call pnr_inputs,ir),$(PNR))
 $(REPORTS)/ir.rpt: $(BUILD)/ir.sum
 	STAGE=ir $(PNR_RUN) flow/lib/run.tcl 2>&1 | tee $(LOGS)/ir.log
 

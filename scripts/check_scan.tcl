@@ -1,9 +1,10 @@
 # Judges a level's scan shift run against the chains traced in its netlist.
 # Environment: LEVEL, CHAINS (table of scripts/level_netlist.tcl), LOG and
-# SIM_STATUS (the shift run's output and exit code), EXPECT (chain ends by
-# output port and their count, e.g. "scan_out 16"), RECORD (the flow's own
-# record of the chain order, compared where given, and RECORD_NEWER, set
-# when that record was written after the database).
+# SIM_STATUS (the shift run's output and exit code), SIM_MESSAGES (the
+# simulator's report lines by kind), EXPECT (chain ends by output port and
+# their count, e.g. "scan_out 16"), RECORD (the flow's own record of the
+# chain order, compared where given, and RECORD_NEWER, set when that record
+# was written after the database).
 
 set failures 0
 proc judge {ok item text} {
@@ -23,11 +24,21 @@ proc read_lines {path} {
 }
 
 set level $::env(LEVEL)
-foreach name {CHAINS LOG} {
-  if {![file exists $::env($name)]} {
-    puts "FAIL input: $::env($name) does not exist"
+foreach name {CHAINS LOG SIM_MESSAGES} {
+  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+    puts "FAIL input: $name ([expr {[info exists ::env($name)] ? $::env($name) : {not set}}]) does not exist"
     puts "scan check of $level: 1 failed"
     exit 1
+  }
+}
+
+# Sequential cells that are no scan flop on a chain, by level: a name
+# pattern, where the cell must stand (on_chain or off_chain) and the reason.
+# Every other such cell fails, and so does an entry that matches none.
+set unscanned_allowed {
+  rop_slice {}
+  rop_cluster {
+    scan_lockup_* on_chain "lockup latch on a slice chain, in front of each slice and before slice_scan_out; it holds the shifted bit through the high phase of the clock and is no scan cell"
   }
 }
 
@@ -41,11 +52,22 @@ array set chain_hops {}
 set scan_flops -1
 set on_chains 0
 set current ""
+set census {}
+set unscanned {}
 foreach line [read_lines $::env(CHAINS)] {
   if {[regexp {^level \S+ scan_flops (\d+)} $line -> count]} {
     set scan_flops $count
   } elseif {[regexp {^clock_gates (\d+) test_enable_elsewhere (\d+)(.*)$} $line -> gates stuck examples]} {
     judge [expr {$stuck == 0}] test_enable "$stuck of $gates clock gates take their test enable from elsewhere than scan_en[string trimright $examples]"
+  } elseif {[regexp {^scan_enables (\d+) from_elsewhere (\d+)(.*)$} $line -> enables astray examples]} {
+    judge [expr {$enables > 0 && $astray == 0}] scan_enable \
+      "$astray of $enables scan enable pins (scan flops and blocks) are driven from elsewhere than scan_en through buffers and inverter pairs[string trimright $examples]"
+  } elseif {[regexp {^sequential (\d+) chained (\d+) unscanned (\d+) clock_gates (\d+)$} $line -> sequential chained unscanned_count gates_seen]} {
+    set census [list $sequential $chained $unscanned_count $gates_seen]
+  } elseif {[regexp {^unscanned (\S+) (\S+) (on_chain|off_chain)$} $line -> name cell place]} {
+    lappend unscanned [list $name $cell $place]
+  } elseif {[regexp {^unclassified (\S+) (\S+)$} $line -> name cell]} {
+    judge 0 sequential "$name ($cell) has no Liberty cell of the kit, so it can't be told whether it is sequential"
   } elseif {[regexp {^chain (\S+) from (\S+) flops (\d+) inversions (\d+)} $line -> end start flops inversions]} {
     lappend traced $end
     set chain_start($end) $start
@@ -62,6 +84,8 @@ foreach line [read_lines $::env(CHAINS)] {
     incr on_chains
   } elseif {[regexp {^  (block|latch) } $line -> kind] && $current ne ""} {
     lappend chain_hops($current) $kind
+  } elseif {[regexp {^  gate \S+$} $line] && $current ne ""} {
+    lappend chain_hops($current) gate
   } elseif {[string trim $line] ne "" && ![string match "#*" $line]} {
     judge 0 trace "unparsed line in $::env(CHAINS): $line"
   }
@@ -86,9 +110,46 @@ foreach end $traced {
 }
 judge [expr {$scan_flops > 0 && $on_chains == $scan_flops}] coverage "$on_chains of $scan_flops scan flops of $level on a chain"
 
+# every sequential cell on a chain as a scan flop, or listed with its reason
+if {[llength $census] != 4} {
+  judge 0 sequential "no census of sequential cells in $::env(CHAINS)"
+} else {
+  lassign $census sequential chained unscanned_count gates_seen
+  if {$unscanned_count != [llength $unscanned]} {
+    judge 0 sequential "$::env(CHAINS) counts $unscanned_count sequential cells that are no scan flop on a chain and names [llength $unscanned]"
+  }
+  set entries [expr {[dict exists $unscanned_allowed $level] ? [dict get $unscanned_allowed $level] : {}}]
+  array set matched {}
+  set unlisted {}
+  foreach item $unscanned {
+    lassign $item name cell place
+    set found ""
+    foreach {pattern where reason} $entries {
+      if {[string match $pattern $name] && $place eq $where} { set found $pattern ; break }
+    }
+    if {$found eq ""} {
+      lappend unlisted "$name ($cell, $place)"
+    } else {
+      incr matched($found)
+    }
+  }
+  set listed 0
+  foreach {pattern where reason} $entries {
+    if {![info exists matched($pattern)]} {
+      judge 0 sequential "the entry $pattern ($where) of $level matches no sequential cell"
+      continue
+    }
+    incr listed $matched($pattern)
+    judge 1 listed "$matched($pattern) sequential cells $pattern ($where): $reason"
+  }
+  judge [expr {[llength $unlisted] == 0 && $sequential > 0}] sequential \
+    "$sequential sequential cells of $level: $chained scan flops on a chain, $listed listed, [llength $unlisted] neither[expr {[llength $unlisted] ? ", first [join [lrange $unlisted 0 2] {, }]" : ""}]; $gates_seen clock gates apart"
+}
+
 # shift run
 set measured {}
 set done 0
+set reports {}
 foreach line [read_lines $::env(LOG)] {
   if {[regexp {^SCAN chain (\S+) length (\d+) inverting ([01]) compared (\d+)} $line -> end length inverting compared]} {
     dict set measured $end [list $length $inverting $compared]
@@ -96,9 +157,33 @@ foreach line [read_lines $::env(LOG)] {
     dict set measured $end [list none $cycles $unknown]
   } elseif {[regexp {^SCAN DONE} $line]} {
     set done 1
+  } elseif {[string trim $line] ne ""} {
+    lappend reports $line
   }
 }
 judge [expr {$::env(SIM_STATUS) == 0 && $done}] simulation "shift run exit $::env(SIM_STATUS), [expr {$done ? {finished} : {did not finish}}] ($::env(LOG))"
+
+# Every other line of the log is a report of the simulator or the bench, and
+# fails the run by its kind; a line of no known kind fails as unparsed.
+source $::env(SIM_MESSAGES)
+set kinds [dict keys $sim_message_kinds]
+array set kind_lines {}
+set previous ""
+foreach line $reports {
+  if {$previous ne "" && [regexp $sim_message_continuation $line]} continue
+  set previous unparsed
+  dict for {kind pattern} $sim_message_kinds {
+    if {[regexp $pattern $line]} { set previous $kind ; break }
+  }
+  lappend kind_lines($previous) $line
+}
+foreach kind [concat $kinds unparsed] {
+  if {![info exists kind_lines($kind)]} continue
+  judge 0 log "[llength $kind_lines($kind)] $kind lines in $::env(LOG), first: [string range [lindex $kind_lines($kind) 0] 0 200]"
+}
+if {[array size kind_lines] == 0} {
+  judge 1 log "no report of the simulator or the bench in $::env(LOG) (kinds [join $kinds {, }])"
+}
 foreach end $traced {
   if {![dict exists $measured $end]} {
     judge 0 shift "$end was not measured"

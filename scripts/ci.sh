@@ -44,6 +44,7 @@ step slice_floorplan_check make check-floorplan LEVEL=rop_slice
 step slice_early signoff run signoff/rop_slice.toml --early build/rop_slice/4_place.def -j 4 --out build/signoff/ci_slice_early
 step slice_equiv make equiv-slice
 step slice_equiv_fault make equiv-fault
+step slice_equiv_scan_fault make equiv-fault-scan
 step cluster_flow make rop_cluster-route
 step cluster_flow_check make check-flow LEVEL=rop_cluster CHECK_STAGE=6_route ROUTED=1
 step cluster_floorplan_check make check-floorplan LEVEL=rop_cluster

@@ -40,7 +40,7 @@ EQUIV_FOLD    = python3 scripts/equiv_prepare.py \
   $(if $($(LEVEL)_EQUIV_FOLDS),$(addprefix --fold ,$($(LEVEL)_EQUIV_FOLDS)) --buffer $(EQUIV_FOLD_BUFFER))
 EQUIV_PREPARE = $(EQUIV_FOLD) $(addprefix --drop-output ,$($(LEVEL)_EQUIV_SCAN_OUTPUTS))
 
-.PHONY: equiv equiv-inputs equiv-slice equiv-cluster equiv-fault
+.PHONY: equiv equiv-inputs equiv-slice equiv-cluster equiv-fault equiv-fault-scan
 
 equiv-slice equiv-cluster: equiv-%:
 	$(LEVEL_ENV) $(MAKE) --no-print-directory LEVEL=rop_$* equiv
@@ -97,4 +97,26 @@ equiv-fault:
 	  echo "equiv-fault: the damaged netlist failed with a difference, as it must"; \
 	else \
 	  echo "equiv-fault: FAIL, exit $$status on the damaged netlist, where a difference (exit 1) was due"; exit 1; \
+	fi
+
+# The second step leaves the slice's scan_in free, and the top's multicycle on
+# the scan hops into the slices rests on that. A layout netlist in which
+# scan_in[0] also reaches the data input of its chain's first flop must fail
+# it with a difference (exit 1).
+EQUIV_SCAN_FAULT_DIR = $(EQUIV_ROOT)/rop_slice_scan_fault
+
+equiv-fault-scan:
+	$(LEVEL_ENV) $(MAKE) --no-print-directory LEVEL=rop_slice equiv-inputs
+	@rm -rf $(EQUIV_SCAN_FAULT_DIR)
+	@mkdir -p $(EQUIV_SCAN_FAULT_DIR)/in
+	@cp $(EQUIV_ROOT)/rop_slice/in/synth.v $(EQUIV_ROOT)/rop_slice/in/boxes.v $(EQUIV_SCAN_FAULT_DIR)/in/
+	@cp $(EQUIV_ROOT)/rop_slice/synth_layout.yaml $(EQUIV_SCAN_FAULT_DIR)/
+	@if [ "$(strip $(rop_slice_EQUIV_HELD))" != scan_en=0 ]; then \
+	  echo "equiv-fault-scan: FAIL, the slice's step holds $(rop_slice_EQUIV_HELD), not scan_en alone"; exit 1; fi
+	python3 tests/faults/equiv_scan_feed.py $(EQUIV_ROOT)/rop_slice/in/layout.v $(EQUIV_SCAN_FAULT_DIR)/in/layout.v 0
+	@if $(call equiv_run,$(EQUIV_SCAN_FAULT_DIR),synth_layout.yaml); then status=0; else status=$$?; fi; \
+	if [ $$status -eq 1 ]; then \
+	  echo "equiv-fault-scan: the netlist whose scan input feeds a flop failed with a difference, as it must"; \
+	else \
+	  echo "equiv-fault-scan: FAIL, exit $$status on the damaged netlist, where a difference (exit 1) was due"; exit 1; \
 	fi

@@ -1,6 +1,7 @@
-# Stitched netlist, scan chains and parasitics of a level, all from one
-# database. Environment: LEVEL, DB (placed or routed), OUT (folder), and at
-# the top SLICE_CHAINS (the slice's own chain table from this script).
+# Stitched netlist, scan chains, scan enables, sequential cells and
+# parasitics of a level, all from one database. Environment: LEVEL, DB
+# (placed or routed), OUT (folder), and at the top SLICE_CHAINS (the slice's
+# own chain table from this script).
 
 source flow/lib/kit.tcl
 set level $::env(LEVEL)
@@ -109,6 +110,9 @@ proc trace_chain {port_name} {
     } elseif {[regexp {^(CK)?INV} $cell]} {
       incr inversions
       set input [$inst findITerm A]
+    } elseif {[regexp {^AND2} $cell] && [buffered_source [[$inst findITerm B] getNet]] eq "scan_en"} {
+      lappend elements "gate [$inst getName]"
+      set input [$inst findITerm A]
     } elseif {[regexp {^(DLL|DHL)} $cell]} {
       lappend elements "latch [$inst getName]"
       incr latches
@@ -166,25 +170,130 @@ foreach inst [$block getInsts] {
   if {$source ne "scan_en"} { lappend stuck "[$inst getName] ($source)" }
 }
 
-set writer [open $out/chains.txt.tmp w]
-puts $writer "# scan chains of $level traced in $::env(DB); written by scripts/level_netlist.tcl"
-puts $writer "level $level scan_flops $scan_flops"
-puts $writer "clock_gates $gates test_enable_elsewhere [llength $stuck] [lrange $stuck 0 2]"
+# source of a net through buffers and inverters, remembered by net
+array set source_of {}
+proc buffered_source {net} {
+  global source_of
+  set path {}
+  set source "no driver"
+  set inverted 0
+  for {set steps 0} {$net ne "NULL" && $steps < 100} {incr steps} {
+    set name [$net getName]
+    if {[info exists source_of($name)]} {
+      lassign $source_of($name) source parity
+      set inverted [expr {$inverted ^ $parity}]
+      break
+    }
+    lappend path [list $name $inverted]
+    set port ""
+    foreach term [$net getBTerms] {
+      if {[$term getIoType] eq "INPUT"} { set port [$term getName] }
+    }
+    if {$port ne ""} { set source $port ; break }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    set cell [[[$driver getInst] getMaster] getName]
+    if {[regexp {^(CK)?INV} $cell]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {^(BUF|HB)} $cell]} {
+      set source "$cell [[$driver getInst] getName]"
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  foreach step $path {
+    lassign $step name before
+    set source_of($name) [list $source [expr {$inverted ^ $before}]]
+  }
+  return [expr {$inverted ? "$source inverted" : $source}]
+}
+
+# chains, from their output ports back
+set chain_lines {}
+array set on_chain {}
 set own_flops 0
 foreach end $ends {
   set result [trace_chain $end]
   if {[lindex $result 0] eq "error"} {
-    puts $writer "broken $end [lindex $result 1]"
+    lappend chain_lines "broken $end [lindex $result 1]"
     puts "level_netlist: [lindex $result 1]"
     continue
   }
   lassign $result status start flops inversions latches blocks elements
-  puts $writer "chain $end from $start flops $flops inversions $inversions latches $latches blocks $blocks"
+  lappend chain_lines "chain $end from $start flops $flops inversions $inversions latches $latches blocks $blocks"
   foreach element $elements {
-    puts $writer "  $element"
-    if {[string match "flop *" $element]} { incr own_flops }
+    lappend chain_lines "  $element"
+    if {[regexp {^(flop|latch) (\S+)$} $element -> kind name]} {
+      set on_chain($name) $kind
+      if {$kind eq "flop"} { incr own_flops }
+    }
   }
 }
+
+# Scan enables: every scan flop, and every hardened block's scan_en pin, is
+# driven from the scan_en port through buffers and pairs of inverters, which
+# timing repair puts on its tree.
+set enables 0
+set astray {}
+foreach inst [$block getInsts] {
+  set pin "NULL"
+  if {[$inst findITerm SI] ne "NULL"} {
+    set pin [$inst findITerm SE]
+  } elseif {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm scan_en]
+  }
+  if {$pin eq "NULL"} continue
+  incr enables
+  set source [expr {[$pin getNet] eq "NULL" ? "no net" : [buffered_source [$pin getNet]]}]
+  if {$source ne "scan_en"} { lappend astray "[$inst getName] ($source)" }
+}
+
+# Sequential cells by the kit's Liberty: every one that is not a clock gate
+# or a scan flop on a traced chain is named, for the check to find in its
+# list. A cell that the Liberty lacks is named too, unless it is a block or
+# has no function.
+foreach lib [kit_cell_libs slow] { read_liberty $lib }
+array set cell_kind {}
+set sequential 0
+set gates_seen 0
+set chained 0
+set census_lines {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell [$master getName]
+  if {[$master isBlock] || $cell in $physical} continue
+  set name [$inst getName]
+  if {![info exists cell_kind($cell)]} {
+    set lib_cell [lindex [get_lib_cells -quiet */$cell] 0]
+    if {$lib_cell eq ""} {
+      set cell_kind($cell) unknown
+    } elseif {[get_property $lib_cell is_clock_gate]} {
+      set cell_kind($cell) gate
+    } elseif {[get_property $lib_cell is_sequential]} {
+      set cell_kind($cell) sequential
+    } else {
+      set cell_kind($cell) logic
+    }
+  }
+  switch $cell_kind($cell) {
+    unknown { lappend census_lines "unclassified $name $cell" ; continue }
+    gate { incr gates_seen ; continue }
+    logic continue
+  }
+  incr sequential
+  if {[info exists on_chain($name)] && $on_chain($name) eq "flop"} { incr chained ; continue }
+  set place [expr {[info exists on_chain($name)] ? "on_chain" : "off_chain"}]
+  lappend census_lines "unscanned $name $cell $place"
+}
+
+set writer [open $out/chains.txt.tmp w]
+puts $writer "# scan chains of $level traced in $::env(DB); written by scripts/level_netlist.tcl"
+puts $writer "level $level scan_flops $scan_flops"
+puts $writer "clock_gates $gates test_enable_elsewhere [llength $stuck] [lrange $stuck 0 2]"
+puts $writer "scan_enables $enables from_elsewhere [llength $astray] [lrange $astray 0 2]"
+puts $writer "sequential $sequential chained $chained unscanned [expr {$sequential - $chained}] clock_gates $gates_seen"
+foreach line $census_lines { puts $writer $line }
+foreach line $chain_lines { puts $writer $line }
 close $writer
 file rename -force $out/chains.txt.tmp $out/chains.txt
-puts "level_netlist: [llength $ends] chain ends, $own_flops of $scan_flops scan flops of $level on them, netlist $out/$level.v"
+puts "level_netlist: [llength $ends] chain ends, $own_flops of $scan_flops scan flops of $level on them, $chained of $sequential sequential cells on a chain as scan flops, netlist $out/$level.v"

@@ -69,8 +69,11 @@ $(OWN)/rop_cluster/chains.txt: $(OWN)/rop_slice/chains.txt FORCE
 	$(call own_netlist,rop_cluster,SLICE_CHAINS=$(OWN)/rop_slice/chains.txt,$(OWN)/rop_slice/chains.txt)
 
 # Scan shift: a pattern through every chain of a level in shift mode, judged
-# against the chains traced in the same netlist and the flow's record.
-# Level $(1), bench $(2), netlists $(3), chain ends by port $(4).
+# against the chains traced in the same netlist and the flow's record, with
+# every sequential cell and scan enable of the netlist and every report line
+# of the run. Level $(1), bench $(2), netlists $(3), chain ends by port $(4).
+OWN_SIM_MESSAGES := tools/sim_messages.tcl
+
 define own_scan
 	$(own_need_sim)
 	@mkdir -p $(OWN)/$(1)/scan
@@ -78,7 +81,7 @@ define own_scan
 	if timeout $(OWN_TIMEOUT) $(call SIM_NETLIST,$(2),$(OWN)/$(1)/scan) $(CELL_MODELS) $(MEMORY_MODELS) $(3) \
 	     tb/rop_scan_pkg.sv tb/$(2).sv +max_length=$$longest +seed=$(SEED) > $(OWN)/$(1)/scan/shift.log 2>&1; \
 	then status=0; else status=$$?; fi; \
-	LEVEL=$(1) CHAINS=$(OWN)/$(1)/chains.txt LOG=$(OWN)/$(1)/scan/shift.log SIM_STATUS=$$status \
+	LEVEL=$(1) CHAINS=$(OWN)/$(1)/chains.txt LOG=$(OWN)/$(1)/scan/shift.log SIM_STATUS=$$status SIM_MESSAGES=$(OWN_SIM_MESSAGES) \
 	  EXPECT="$(4)" RECORD=$(OWN)/$(1)/scan_chains.txt RECORD_NEWER=$$(cat $(OWN)/$(1)/scan_chains.newer 2>/dev/null) \
 	  tclsh scripts/check_scan.tcl | tee $(OWN)/$(1)/scan/check.log
 endef
@@ -129,6 +132,7 @@ own-cells: own-census-rop_slice own-census-rop_cluster
 OWN_POWER           ?= $(OWN)/power
 OWN_IDLE_LIMIT      := 15
 OWN_MIN_ANNOTATED   := 95
+POWER_CORNERS       := typical slow
 POWER_SLICE_NETLIST ?= $(OWN)/rop_slice/rop_slice.v
 POWER_TOP_NETLIST   ?= $(OWN)/rop_cluster/rop_cluster.v
 POWER_SCOPE         := rop_power_cluster_tb/bench/dut
@@ -138,7 +142,7 @@ BENCH_FILES          = $(shell python3 -c 'import json; print(" ".join(json.load
 # one power session: level $(1), run $(2), scopes $(3), window $(4) $(5), results $(6)
 define own_power_level
 LEVEL=$(1) DB=$(OWN)/$(1)/layout.odb SPEF=$$(test -f $(OWN)/$(1)/$(1).spef && echo $(OWN)/$(1)/$(1).spef) \
-  VCD=$(OWN_POWER)/$(2).vcd RUN=$(2) SCOPES="$(3)" BEGIN_PS=$(4) END_PS=$(5) OUT=$(6) \
+  VCD=$(OWN_POWER)/$(2).vcd RUN=$(2) SCOPES="$(3)" BEGIN_PS=$(4) END_PS=$(5) CORNERS="$(POWER_CORNERS)" OUT=$(6) \
   VCD_NETS="$(PNR_VCD_NETS)" VCD_BEGIN="$(PNR_VCD_BEGIN)" VCD_END="$(PNR_VCD_END)" \
   timeout $(OWN_TIMEOUT) $(PNR_RUN) scripts/power_level.tcl > $(6).log 2>&1 || { tail -n 5 $(6).log; echo "own checks: power session $(6) failed"; }
 endef
@@ -177,25 +181,55 @@ define own_power_check
 	@cat $(1) $(2) > $(OWN_POWER)/results.txt
 	@RESULTS=$(OWN_POWER)/results.txt IDLE_LOG=$(dir $(1))idle.log IDLE_STATUS=$$(cat $(dir $(1))idle.status) \
 	  WORKLOAD_LOG=$(dir $(2))workload.log WORKLOAD_STATUS=$$(cat $(dir $(2))workload.status) \
-	  SCOPES="$(POWER_SCOPE) $(POWER_SLICE_SCOPES)" LIMIT=$(OWN_IDLE_LIMIT) MIN_ANNOTATED=$(OWN_MIN_ANNOTATED) \
+	  SCOPES="$(POWER_SCOPE) $(POWER_SLICE_SCOPES)" CORNERS="$(POWER_CORNERS)" \
+	  LIMIT=$(OWN_IDLE_LIMIT) MIN_ANNOTATED=$(OWN_MIN_ANNOTATED) \
 	  tclsh scripts/check_power.tcl | tee $(OWN_POWER)/check.log
 endef
 
 own-power: $(OWN_POWER)/idle.results $(OWN_POWER)/workload.results
 	$(call own_power_check,$(OWN_POWER)/idle.results,$(OWN_POWER)/workload.results)
 
-# IR drop over both levels at 1.25 times peak power: the slice's own run in
-# the flow and in sign-off, and the top's run from the bumps
-# The slice's figures are read from the table that its IR run writes before
-# it judges the slice's own share, so that the sum is judged also where that
-# share is missed.
-OWN_IR_SLICE_FLOW    ?= build/rop_slice/reports/ir_drop.txt
-OWN_IR_SLICE_SIGNOFF ?= build/signoff/rop_slice/ir
-OWN_IR_TOP           ?= build/rop_cluster/ir_floorplan/ir_floorplan.rpt
+# Standard-cell power of every bench run in the cluster's design file, by
+# level, at the typical corner, against the power workload
+POWER_RUNS = $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"] if arg.startswith("+test=")))' 2>/dev/null)
+
+# judge results $(1) of runs $(2) into folder $(3)
+define own_power_runs_check
+	@cat $(1) > $(3)/runs.txt
+	@RESULTS=$(3)/runs.txt RUNS="$(2)" FOLDER=$(OWN_POWER) PEAK=workload CORNER=typical \
+	  TOP_SCOPE=$(POWER_SCOPE) SLICE_SCOPES="$(POWER_SLICE_SCOPES)" \
+	  SLICE_ESTIMATE=build/rop_slice/reports/ir_power.rpt TOP_ESTIMATE=build/rop_cluster/ir_floorplan/ir_floorplan.rpt \
+	  tclsh scripts/check_power_runs.tcl | tee $(3)/runs_check.log
+endef
+
+.PHONY: own-power-runs own-fault-power-runs
+own-power-runs: $(POWER_RUNS:%=$(OWN_POWER)/%.results)
+	@test -n "$(POWER_RUNS)" || { echo "own checks: no bench runs in design.json"; exit 1; }
+	$(call own_power_runs_check,$(POWER_RUNS:%=$(OWN_POWER)/%.results),$(POWER_RUNS),$(OWN_POWER))
+
+# A run other than the workload that draws more at the top, and a run
+# without figures
+own-fault-power-runs: $(POWER_RUNS:%=$(OWN_POWER)/%.results)
+	@mkdir -p $(OWN_FAULT)/power_runs
+	cat $^ | sed -f tests/faults/power_runs_damage.sed > $(OWN_FAULT)/power_runs/damaged.results
+	@if cat $^ | cmp -s - $(OWN_FAULT)/power_runs/damaged.results; then echo "own-fault-power-runs: the damage changed nothing"; exit 1; fi
+	! $(MAKE) --no-print-directory own-power-runs-fault-check > $(OWN_FAULT)/power_runs.log 2>&1
+	grep -q '^FAIL peak_top: +test=rules draws more' $(OWN_FAULT)/power_runs.log
+	grep -q '^FAIL levels: +test=axi has no typical figure' $(OWN_FAULT)/power_runs.log
+	@echo "own-fault-power-runs: the power runs check failed on its damaged results as expected"
+
+.PHONY: own-power-runs-fault-check
+own-power-runs-fault-check:
+	$(call own_power_runs_check,$(OWN_FAULT)/power_runs/damaged.results,$(POWER_RUNS),$(OWN_FAULT)/power_runs)
+
+# IR drop over both levels at 1.25 times the workload's power, from sign-off's
+# ir checks of the final layouts: the slice's own drop from its supply pins,
+# and the top's from the bumps, at the slices and at the spine's cells
+OWN_IR_SLICE ?= build/signoff/rop_slice/ir
+OWN_IR_TOP   ?= build/signoff/rop_cluster/ir
 
 own-ir:
-	@SLICE_FLOW=$(OWN_IR_SLICE_FLOW) SLICE_SIGNOFF=$(OWN_IR_SLICE_SIGNOFF) TOP=$(OWN_IR_TOP) \
-	  SCALE=1.25 LIMIT=3.0 tclsh scripts/check_ir.tcl
+	@SLICE=$(OWN_IR_SLICE) TOP=$(OWN_IR_TOP) SCALE=1.25 LIMIT=3.0 tclsh scripts/check_ir.tcl
 
 # Each check must fail on its damaged input, with the failures named here.
 OWN_FAULT := $(OWN)/fault
@@ -203,15 +237,25 @@ OWN_FAULT := $(OWN)/fault
 own-faults: own-fault-scan own-fault-cells own-fault-power own-fault-ir
 	@echo "own-faults: every check failed on its damaged input as expected"
 
-own-fault-scan: $(OWN)/rop_slice/chains.txt
+# The damaged slice's netlist also gets a second definition of a kit cell,
+# which the simulator reports and runs with, after it is written and before
+# the shift run.
+own-fault-scan: $(OWN)/rop_slice/chains.txt $(CELL_MODELS)
 	@mkdir -p $(OWN_FAULT)
 	DB=$(OWN)/rop_slice/layout.odb DAMAGED=$(OWN_FAULT)/scan_slice.odb \
 	  timeout $(OWN_TIMEOUT) $(PNR_RUN) tests/faults/scan_damage.tcl > $(OWN_FAULT)/scan_damage.log 2>&1
+	rm -rf $(OWN_FAULT)/scan
+	$(MAKE) --no-print-directory OWN=$(OWN_FAULT)/scan OWN_DB_rop_slice=$(OWN_FAULT)/scan_slice.odb \
+	  $(OWN_FAULT)/scan/rop_slice/chains.txt > $(OWN_FAULT)/scan_netlist.log 2>&1
+	cat tests/faults/scan_cell_twice.v >> $(OWN_FAULT)/scan/rop_slice/rop_slice.v
 	! $(MAKE) --no-print-directory OWN=$(OWN_FAULT)/scan OWN_DB_rop_slice=$(OWN_FAULT)/scan_slice.odb \
 	  CELL_MODELS=$(CELL_MODELS) own-scan-slice > $(OWN_FAULT)/scan.log 2>&1
 	grep -q '^FAIL shift: scan_out\[2\]: the pattern never arrived' $(OWN_FAULT)/scan.log
 	grep -q '^FAIL coverage: 10' $(OWN_FAULT)/scan.log
 	grep -q '^FAIL record: scan_out\[9\]' $(OWN_FAULT)/scan.log
+	grep -q '^FAIL scan_enable: 1 of ' $(OWN_FAULT)/scan.log
+	grep -q '^FAIL sequential: .* 2 neither, first .*DFFHQNx1_ASAP7_75t_R, off_chain' $(OWN_FAULT)/scan.log
+	grep -q '^FAIL log: 1 module_twice lines' $(OWN_FAULT)/scan.log
 	@echo "own-fault-scan: the scan check failed on its damaged slice as expected"
 
 own-fault-cells:
@@ -243,12 +287,23 @@ own-fault-power: $(OWN_POWER)/workload.results
 own-power-fault-check:
 	$(call own_power_check,$(OWN_FAULT)/power/idle.results,$(OWN)/power/workload.results)
 
+# The summed check on a slice with a cell 2% low on its power rail and a top
+# whose ground table has lost the spine, then the flow's slice run on a record
+# that puts the slice at 150 mW
 own-fault-ir:
-	@mkdir -p $(OWN_FAULT)/ir
-	sed -f tests/faults/ir_slice_damage.sed $(OWN_IR_SLICE_FLOW) > $(OWN_FAULT)/ir/slice_ir.rpt
-	sed -f tests/faults/ir_top_damage.sed $(OWN_IR_TOP) > $(OWN_FAULT)/ir/top_ir.rpt
-	! $(MAKE) --no-print-directory OWN_IR_SLICE_FLOW=$(OWN_FAULT)/ir/slice_ir.rpt OWN_IR_TOP=$(OWN_FAULT)/ir/top_ir.rpt \
+	@mkdir -p $(OWN_FAULT)/ir/slice $(OWN_FAULT)/ir/top $(OWN_FAULT)/ir/stage
+	cp $(OWN_IR_SLICE)/VDD.log $(OWN_IR_SLICE)/VSS.log $(OWN_IR_SLICE)/VSS.voltage.csv $(OWN_FAULT)/ir/slice/
+	sed -f tests/faults/ir_slice_damage.sed $(OWN_IR_SLICE)/VDD.voltage.csv > $(OWN_FAULT)/ir/slice/VDD.voltage.csv
+	cp $(OWN_IR_TOP)/VDD.log $(OWN_IR_TOP)/VSS.log $(OWN_IR_TOP)/VDD.voltage.csv $(OWN_FAULT)/ir/top/
+	sed -f tests/faults/ir_top_damage.sed $(OWN_IR_TOP)/VSS.voltage.csv > $(OWN_FAULT)/ir/top/VSS.voltage.csv
+	! $(MAKE) --no-print-directory OWN_IR_SLICE=$(OWN_FAULT)/ir/slice OWN_IR_TOP=$(OWN_FAULT)/ir/top \
 	  own-ir > $(OWN_FAULT)/ir.log 2>&1
-	grep -q '^FAIL VDD: ' $(OWN_FAULT)/ir.log
-	grep -q '^FAIL report: no VSS spine drop' $(OWN_FAULT)/ir.log
-	@echo "own-fault-ir: the IR check failed on its damaged reports as expected"
+	grep -q '^FAIL VDD: in a slice: ' $(OWN_FAULT)/ir.log
+	grep -q '^FAIL report: no VSS drop at the spine' $(OWN_FAULT)/ir.log
+	grep -q '^PASS VDD: in the spine: ' $(OWN_FAULT)/ir.log
+	sed -f tests/faults/ir_record_damage.sed runs/signoff.csv > $(OWN_FAULT)/ir/stage/signoff.csv
+	! LEVEL=rop_slice STAGE=ir IR_RECORD=$(OWN_FAULT)/ir/stage/signoff.csv IR_REPORTS=$(OWN_FAULT)/ir/stage \
+	  timeout $(OWN_TIMEOUT) $(PNR_RUN) flow/lib/run.tcl > $(OWN_FAULT)/ir_stage.log 2>&1
+	grep -q 'ir: over the share of 0.5% at 1.25 times the workload' $(OWN_FAULT)/ir_stage.log
+	grep -q '^workload power 150.000 mW' $(OWN_FAULT)/ir/stage/ir_drop.txt
+	@echo "own-fault-ir: the summed IR check and the slice's IR run failed on their damaged inputs as expected"

@@ -2,7 +2,8 @@
 # Environment: LEVEL, DB, SPEF (parasitics of that database, or empty),
 # VCD, SCOPES (instances of the level in the dump, each given its own
 # activity in turn), RUN (name of the bench run), BEGIN_PS and END_PS (the
-# window in the dump, or empty for all of it), OUT (results, a line a scope),
+# window in the dump, or empty for all of it), CORNERS (the kit's corners to
+# report, typical when empty), OUT (results, a line a scope and corner),
 # and VCD_NETS, VCD_BEGIN and VCD_END, the options of the layout tool's
 # read_vcd that give a net's activity to all of its pins and bound the window.
 
@@ -10,8 +11,10 @@ source flow/lib/kit.tcl
 source flow/lib/flow.tcl
 source flow/$::env(LEVEL)/setup.tcl
 
-# typical corner, as the activity carries no delay
-kit_read_libs $block_macros typical
+# The activity carries no delay, so one dump serves every corner.
+set corners typical
+if {[info exists ::env(CORNERS)] && [string trim $::env(CORNERS)] ne ""} { set corners $::env(CORNERS) }
+kit_read_libs $block_macros $corners
 read_db $::env(DB)
 set ::clock_tree_built 1
 read_sdc $block_sdc
@@ -48,24 +51,35 @@ foreach scope $::env(SCOPES) {
     error "power_level: no annotation counts for $scope in $annotation"
   }
 
-  set report $folder/$::env(RUN).$tag.power.txt
-  report_power -digits 4 > $report
-  set reader [open $report r]
-  set text [read $reader]
-  close $reader
-  set groups {}
-  foreach group {Sequential Combinational Clock Macro Pad Total} {
-    if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)" $text -> watts] || ![string is double -strict $watts]} {
-      error "power_level: no $group row in $report"
+  foreach corner $corners {
+    set report $folder/$::env(RUN).$tag.$corner.power.txt
+    report_power -corner $corner -digits 4 > $report
+    set reader [open $report r]
+    set text [read $reader]
+    close $reader
+    set groups {}
+    set leakages {}
+    foreach group {Sequential Combinational Clock Macro Pad Total} {
+      if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+(\\S+)\\s+(\\S+)" $text -> leakage watts]
+          || ![string is double -strict $watts] || ![string is double -strict $leakage]} {
+        error "power_level: no $group row in $report"
+      }
+      dict set groups $group [expr {1000.0 * $watts}]
+      dict set leakages $group [expr {1000.0 * $leakage}]
     }
-    dict set groups $group [expr {1000.0 * $watts}]
-  }
-  set standard [expr {[dict get $groups Sequential] + [dict get $groups Combinational] + [dict get $groups Clock]}]
+    set standard 0.0
+    set standard_leakage 0.0
+    foreach group {Sequential Combinational Clock} {
+      set standard [expr {$standard + [dict get $groups $group]}]
+      set standard_leakage [expr {$standard_leakage + [dict get $leakages $group]}]
+    }
 
-  set writer [open $::env(OUT) a]
-  puts $writer [format "power %s %s %s std_mw %.4f sequential_mw %.4f combinational_mw %.4f clock_mw %.4f macro_mw %.4f total_mw %.4f annotated %d unannotated %d" \
-    $::env(RUN) $::env(LEVEL) $scope $standard [dict get $groups Sequential] [dict get $groups Combinational] \
-    [dict get $groups Clock] [dict get $groups Macro] [dict get $groups Total] $annotated $unannotated]
-  close $writer
-  puts [format "power_level: %s %s %.3f mW of standard cells" $::env(RUN) $scope $standard]
+    set writer [open $::env(OUT) a]
+    puts $writer [format "power %s %s %s corner %s std_mw %.4f leakage_mw %.4f sequential_mw %.4f combinational_mw %.4f clock_mw %.4f macro_mw %.4f total_mw %.4f annotated %d unannotated %d" \
+      $::env(RUN) $::env(LEVEL) $scope $corner $standard $standard_leakage [dict get $groups Sequential] \
+      [dict get $groups Combinational] [dict get $groups Clock] [dict get $groups Macro] [dict get $groups Total] \
+      $annotated $unannotated]
+    close $writer
+    puts [format "power_level: %s %s %s corner %.3f mW of standard cells" $::env(RUN) $scope $corner $standard]
+  }
 }

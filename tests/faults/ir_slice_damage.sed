@@ -1,2 +1,3 @@
-# Deliberate test damage of the slice's IR report: the power rail drops 2%.
-s/^VDD worst drop .*$/VDD worst drop 14.00 mV, 2.000% of 0.70 V/
+# Deliberate test damage of the slice's power-rail voltages: the first memory's
+# clock buffer sits 14 mV (2%) low.
+/^clkbuf_memory_0,/s/,[0-9.e+-]*$/,0.686000/

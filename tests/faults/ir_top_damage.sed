@@ -1,2 +1,2 @@
-# Deliberate test damage of the top's IR report: the ground rail's spine line is lost.
-/^VSS spine /d
+# Deliberate test damage of the top's ground voltages: only the slices are left.
+1!{/^u_slice[0-9]*,/!d}

@@ -1,6 +1,7 @@
 # Deliberate test damage of a stitched slice for the scan check: the scan
 # enable of one flop on chain 2 is tied low, so that it captures its
-# functional input while shifting, and one flop on chain 9 is bypassed.
+# functional input while shifting, one flop on chain 9 is bypassed, and one
+# flop on chain 5 is put back to a plain flop and bypassed.
 read_db $::env(DB)
 set block [ord::get_db_block]
 
@@ -40,5 +41,27 @@ set input [$next findITerm SI]
 $input disconnect
 $input connect [[$bypassed findITerm SI] getNet]
 puts "scan_damage: [$bypassed getName] is left out of its chain"
+
+set plain [flop_from_end "scan_out\[5\]" 30]
+set next [flop_from_end "scan_out\[5\]" 29]
+set input [$next findITerm SI]
+$input disconnect
+$input connect [[$plain findITerm SI] getNet]
+set name [$plain getName]
+set nets {}
+foreach term {CLK D QN} {
+  dict set nets $term [[$plain findITerm $term] getNet]
+}
+lassign [$plain getLocation] x y
+set orient [$plain getOrient]
+odb::dbInst_destroy $plain
+set flop [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R] $name]
+dict for {term net} $nets {
+  [$flop findITerm $term] connect $net
+}
+$flop setOrient $orient
+$flop setLocation $x $y
+$flop setPlacementStatus PLACED
+puts "scan_damage: $name is a plain flop off its chain"
 
 write_db $::env(DAMAGED)
