@@ -73,7 +73,8 @@
       "+test=ctl_reset",
       "+test=axi",
       "+test=idle",
-      "+test=rules"
+      "+test=rules",
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/interface.rst",

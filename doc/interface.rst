@@ -139,6 +139,42 @@ signals on those edges alone. During a control reset ``ctl_clk`` runs at the
 core rate and ``ctl_phase`` is high in every cycle (see Resets), and after it
 the two alternate regularly.
 
+Idle clocks
+~~~~~~~~~~~
+
+Standard-cell idle power, with clocks running and no traffic, must stay under
+15% of full load, so the core clock is gated near its root as well as at the
+register groups. Each slice has a root clock gate, and so does each spine
+group (fragment lanes, requests, resolved beats). A gate opens for its own
+unit's activity and during a core reset, and closes when the unit is idle, as
+the table below states. A testbench sees a slice's gated clock and its color
+banks' enables at the pins ``clk``, ``ce_in`` and ``we_in`` of the slice's
+four ``fakeram_256x64`` macros, which keep their names through synthesis and
+layout. The spine groups' gated clocks can be seen only inside the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - rule
+   * - slice
+     - A slice holds a tile from the tile's first coarse beat to the transfer
+       of its last resolved beat. Once the slice has held no tile, had no
+       reset and shown no ``in_valid``, ``cfg_valid``, ``in_credit``,
+       ``req_valid``, ``req_done``, ``res_valid`` or ``stat_*`` pulse for 16
+       core cycles, its gated clock has no rising edge until one of these
+       comes again.
+   * - cluster
+     - Once no tile is unretired, neither reset is low, and no fragment beat,
+       request, resolved beat or AXI transfer has been presented for 32 core
+       cycles, no slice's and no spine group's gated clock has a rising edge
+       until that changes.
+   * - memories
+     - A memory is enabled only in a cycle whose access is needed. A color
+       bank is written by broadcast and fine fragments and read only by
+       resolve, so it is read only from its tile's end-of-tile beat to the
+       transfer of the tile's last resolved beat.
+
 Fragment beats
 --------------
 

@@ -22,21 +22,35 @@ module rop_cluster_tb;
   int    seed;
   real   period_ns;
 
-  // clocks
+  // Clocks. The bench steps on clk, which is the clock that the core runs from: the clk pin in every run
+  // but scan_clock, where test_mode is high and the core runs from scan_clk at its 10 ns period while the
+  // clk pin keeps toggling at the core rate.
   logic clk;
-  logic scan_clk;
+  logic clk_pin;
+  logic scan_clk_pin;
+  bit   scan_clock_run;
 
-  // scan clock at its shift rate; test_mode stays low, so it never reaches the core
   initial begin
-    scan_clk = 1'b0;
-    forever #5.0 scan_clk = ~scan_clk;
+    string name;
+    scan_clock_run = $value$plusargs("test=%s", name) && name == "scan_clock";
+    period_ns = 0.7407;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    clk_pin = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk_pin = ~clk_pin;
+      if (!scan_clock_run) clk = clk_pin;
+    end
   end
 
   initial begin
-    clk = 1'b0;
-    period_ns = 0.7407;
-    void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    scan_clk_pin = 1'b0;
+    forever begin
+      #5.0;
+      scan_clk_pin = ~scan_clk_pin;
+      if (scan_clock_run) clk = scan_clk_pin;
+    end
   end
 
   // ports of rop_cluster
@@ -89,7 +103,7 @@ module rop_cluster_tb;
   assign frag1_data  = frag_data_d[1];
 
   rop_cluster dut (
-    .clk            (clk),
+    .clk            (clk_pin),
     .rst_n          (rst_n),
     .ctl_rst_n      (ctl_rst_n),
     .frag0_valid    (frag0_valid),
@@ -123,7 +137,7 @@ module rop_cluster_tb;
     .axi_rdata      (axi_rdata),
     .axi_rresp      (axi_rresp),
     .ctl_phase      (ctl_phase),
-    .scan_clk       (scan_clk),
+    .scan_clk       (scan_clk_pin),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in),
@@ -349,6 +363,7 @@ module rop_cluster_tb;
       end
       if (f.end_of_tile) begin
         t.end_taken = 1;
+        t.end_take_cycle = cycle;
         if (window_active) window_end_tiles++;
       end
     end else begin
@@ -489,6 +504,7 @@ module rop_cluster_tb;
         if (t.model.live_entries() != 0)
           fail($sformatf("tile (%0d,%0d) retired with %0d refinements outstanding", t.x, t.y, t.model.live_entries()));
         if (!t.end_taken) fail($sformatf("tile (%0d,%0d) retired before its end of tile", t.x, t.y));
+        check_flush_reads(t);
         t.retired = 1;
         retired_seen++;
         remove_active(t.id);
@@ -659,6 +675,7 @@ module rop_cluster_tb;
     both_reset = 0;
     expect_new_epoch = 1;
     core_release_cycle = cycle;
+    foreach (first_read[s]) first_read[s] = -1;
     ready_seen[0] = 0;
     ready_seen[1] = 0;
     first_take[0] = -1;
@@ -978,6 +995,106 @@ module rop_cluster_tb;
   always @(posedge clk) begin
     if (!finishing) step();
   end
+
+  // Root clock gates and color bank reads, seen at the color banks' models. Once the cluster has been quiet
+  // (no tile unretired, no beat, request, resolved beat, AXI transfer or reset) for IDLE_CYCLES cycles, no
+  // slice clock may run. A color bank is read only in its tile's flush: the first read in a slice after its
+  // last tile-retired message must not come before the next tile's end-of-tile beat was taken, which is
+  // judged at that tile's retirement, when its slice is known.
+  localparam int IDLE_CYCLES = 32;
+  localparam int COLOR_BANKS = 4 * SLICES;
+
+  int     bank_slice [COLOR_BANKS];
+  bit     banks_mapped;
+  int     quiet_cycles;
+  int     idle_cycles_checked;
+  bit     idle_reported [SLICES];
+  longint slice_edges_before [SLICES];
+  longint slice_reads_before [SLICES];
+  int     first_read [SLICES];
+
+  function automatic bit cluster_quiet();
+    return rst_n === 1'b1 && ctl_rst_n === 1'b1 && bench_idle() && source_unretired == 0 &&
+           frag_valid_d[0] !== 1'b1 && frag_valid_d[1] !== 1'b1 && req_valid !== 1'b1 && res_valid !== 1'b1 &&
+           !axi_busy && axi_awvalid !== 1'b1 && axi_wvalid !== 1'b1 && axi_arvalid !== 1'b1 &&
+           axi_bvalid !== 1'b1 && axi_rvalid !== 1'b1;
+  endfunction
+
+  task automatic map_color_banks();
+    int found [SLICES];
+    foreach (found[s]) found[s] = 0;
+    if (fakeram_256x64_activity::instances != COLOR_BANKS)
+      fail($sformatf("%0d color bank models found, %0d expected", fakeram_256x64_activity::instances, COLOR_BANKS));
+    for (int i = 0; i < COLOR_BANKS; i++) begin
+      bank_slice[i] = -1;
+      if (i >= fakeram_256x64_activity::instances) continue;
+      bank_slice[i] = memory_slice(fakeram_256x64_activity::name[i]);
+      if (bank_slice[i] < 0 || bank_slice[i] >= SLICES)
+        fail($sformatf("color bank model %s is in no slice", fakeram_256x64_activity::name[i]));
+      else found[bank_slice[i]]++;
+    end
+    foreach (found[s]) if (found[s] != 4) fail($sformatf("slice %0d has %0d color bank models", s, found[s]));
+    banks_mapped = 1;
+  endtask
+
+  always @(negedge clk) begin
+    longint edges [SLICES];
+    longint reads [SLICES];
+    int     bank;
+    if (!banks_mapped) map_color_banks();
+    foreach (edges[s]) begin
+      edges[s] = 0;
+      reads[s] = 0;
+    end
+    for (int i = 0; i < fakeram_256x64_activity::instances && i < COLOR_BANKS; i++) begin
+      bank = bank_slice[i];
+      if (bank < 0 || bank >= SLICES) continue;
+      edges[bank] += fakeram_256x64_activity::clock_edges[i];
+      reads[bank] += fakeram_256x64_activity::reads[i];
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (reads[s] != slice_reads_before[s] && first_read[s] < 0) first_read[s] = cycle;
+      if (quiet_cycles >= IDLE_CYCLES && edges[s] != slice_edges_before[s] && !idle_reported[s]) begin
+        fail($sformatf("slice %0d clock runs at its color banks %0d cycles after the cluster went quiet", s, quiet_cycles));
+        idle_reported[s] = 1;
+      end
+      slice_edges_before[s] = edges[s];
+      slice_reads_before[s] = reads[s];
+    end
+    if (quiet_cycles >= IDLE_CYCLES) idle_cycles_checked++;
+    if (cluster_quiet()) begin
+      quiet_cycles++;
+    end else begin
+      quiet_cycles = 0;
+      foreach (idle_reported[s]) idle_reported[s] = 0;
+    end
+  end
+
+  // a tile-retired message: the slice's color banks were read only after the tile's end-of-tile beat
+  task automatic check_flush_reads(bench_tile t);
+    if (first_read[t.slice] >= 0 && first_read[t.slice] < t.end_take_cycle)
+      fail($sformatf("slice %0d read a color bank at cycle %0d, before tile (%0d,%0d) took its end-of-tile beat at cycle %0d",
+                     t.slice, first_read[t.slice], t.x, t.y, t.end_take_cycle));
+    first_read[t.slice] = -1;
+  endtask
+
+  // idle tail of a run: every slice clock stops, and no color bank was read without a tile to flush
+  task automatic idle_tail();
+    int guard;
+    guard = 0;
+    while (quiet_cycles < IDLE_CYCLES + 32) begin
+      @(posedge clk);
+      guard++;
+      if (guard > 4000) begin
+        fail("the cluster did not go quiet at the end of the run");
+        return;
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (first_read[s] >= 0) fail($sformatf("slice %0d read a color bank at cycle %0d with no tile to flush", s, first_read[s]));
+      if (slice_edges_before[s] == 0) fail($sformatf("no clock edge seen at the color banks of slice %0d", s));
+    end
+  endtask
 
   // test helpers
   task automatic wait_cycles(int n);
@@ -2129,6 +2246,28 @@ module rop_cluster_tb;
     $display("FIGURE idle_end_ns %0d", int'($realtime));
   endtask
 
+  // test_mode high and scan_en low from power-up, as in a capture: the core and the control registers run
+  // from scan_clk, with every clock gate on its functional enable
+  task automatic test_scan_clock();
+    int id;
+    rop_config_t cfg;
+    cfg = config_basic();
+    cfg.edge_threshold = 32'h100;
+    configure(cfg);
+    shader_delay_min = 2;
+    shader_delay_max = 16;
+    shader_extra = 0;
+    special_percent = 2;
+    for (int k = 0; k < 3; k++) begin
+      id = gen_tile(7'(60 + k), 7'(30 + k), k % 2);
+      gen_random_program(id, 24, 60, PLANE_STEEP, 24'h200000, 24'hE00000);
+    end
+    wait_idle();
+    if (requests_seen == 0) fail("no refinement request in the scan clock run");
+    reg_check(REG_STATUS, "status after the scan clock run");
+    check_counters("scan clock");
+  endtask
+
   task automatic test_rules();
     int          id;
     int          six [6];
@@ -2313,6 +2452,15 @@ module rop_cluster_tb;
     r_wait = 0;
     window_active = 0;
     max_cycles = 60000;
+    banks_mapped = 0;
+    quiet_cycles = 0;
+    idle_cycles_checked = 0;
+    foreach (first_read[s]) begin
+      first_read[s] = -1;
+      idle_reported[s] = 0;
+      slice_edges_before[s] = 0;
+      slice_reads_before[s] = 0;
+    end
 
     rst_n = 1'b0;
     ctl_rst_n = 1'b0;
@@ -2339,6 +2487,7 @@ module rop_cluster_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
+    test_mode = test_name == "scan_clock";
     case (test_name)
       "throughput": max_cycles = 20000;
       "workload": max_cycles = 30000;
@@ -2358,9 +2507,11 @@ module rop_cluster_tb;
       "axi":          test_axi();
       "idle":         test_idle();
       "rules":        test_rules();
+      "scan_clock":   test_scan_clock();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     if (!bench_idle()) fail("traffic left at the end of the run");
+    idle_tail();
     note($sformatf("largest request latency from the port: %0d cycles", latency_max));
     finish_bench();
   end

@@ -44,6 +44,7 @@ package rop_cluster_tb_pkg;
     bit          end_presented;
     bit          taken_any;
     bit          end_taken;
+    int          end_take_cycle;
     int          take_port;
     bit          retired;
     bit          dropped;
@@ -74,6 +75,7 @@ package rop_cluster_tb_pkg;
       end_presented = 0;
       taken_any = 0;
       end_taken = 0;
+      end_take_cycle = 0;
       take_port = -1;
       retired = 0;
       dropped = 0;
@@ -97,6 +99,16 @@ package rop_cluster_tb_pkg;
       return opened && !retired && !dropped;
     endfunction
   endclass
+
+  // slice of a color bank model, from its instance path (u_slice<k> in the path); -1 if none
+  function automatic int memory_slice(string path);
+    byte digit;
+    for (int i = 0; i + 7 < path.len(); i++) begin
+      digit = path.getc(i + 7);
+      if (path.substr(i, i + 6) == "u_slice" && digit >= "0" && digit <= "9") return int'(digit - "0");
+    end
+    return -1;
+  endfunction
 
   // FP16 channel values, with special values now and then
   function automatic logic [15:0] random_half(int special_percent);

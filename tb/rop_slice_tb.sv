@@ -941,6 +941,69 @@ module rop_slice_tb;
     end
   end
 
+  // Root clock gate and color bank reads, seen at the color banks' models. A quiet slice holds no tile and
+  // has had no input, output or reset for IDLE_CYCLES cycles, and then its gated clock must not run. Counts
+  // move at rising edges and are compared at the falling edge after, against the state before that edge.
+  // Reads are judged only once the power-on reset has acted, since a random start may read before it.
+  localparam int IDLE_CYCLES = 16;
+  localparam int COLOR_BANKS = 4;
+
+  int     quiet_cycles;
+  bit     reset_acted;
+  bit     idle_reported;
+  bit     closed_before;
+  longint bank_edges_before;
+  longint bank_reads_before;
+  longint idle_cycles_checked;
+
+  function automatic longint color_bank_edges();
+    longint total;
+    total = 0;
+    for (int i = 0; i < fakeram_256x64_activity::instances; i++) total += fakeram_256x64_activity::clock_edges[i];
+    return total;
+  endfunction
+
+  function automatic longint color_bank_reads();
+    longint total;
+    total = 0;
+    for (int i = 0; i < fakeram_256x64_activity::instances; i++) total += fakeram_256x64_activity::reads[i];
+    return total;
+  endfunction
+
+  function automatic bit slice_quiet();
+    return rst_n === 1'b1 && !tile_open && in_valid === 1'b0 && cfg_valid === 1'b0 && in_credit === 1'b0 &&
+           req_valid === 1'b0 && req_done === 2'd0 && res_valid === 1'b0 && stat_dropped === 1'b0 &&
+           stat_discarded === 1'b0;
+  endfunction
+
+  always @(negedge clk) begin
+    longint edges;
+    longint reads;
+    edges = color_bank_edges();
+    reads = color_bank_reads();
+    if (reset_acted) begin
+      if (reads != bank_reads_before && !tile_closed && !closed_before)
+        fail($sformatf("%0d color bank reads outside a flush", reads - bank_reads_before));
+      if (quiet_cycles >= IDLE_CYCLES) begin
+        idle_cycles_checked++;
+        if (edges != bank_edges_before && !idle_reported) begin
+          fail($sformatf("slice clock runs at the color banks %0d cycles after the slice went idle", quiet_cycles));
+          idle_reported = 1'b1;
+        end
+      end
+    end
+    if (slice_quiet()) begin
+      quiet_cycles++;
+    end else begin
+      quiet_cycles = 0;
+      idle_reported = 1'b0;
+    end
+    closed_before = tile_closed;
+    bank_edges_before = edges;
+    bank_reads_before = reads;
+    if (reset_edges >= 2) reset_acted = 1'b1;
+  end
+
   // common sequences
   localparam logic [23:0] STEEP = 24'h001000;
 
@@ -1905,6 +1968,13 @@ module rop_slice_tb;
     coarse_sent = 0;
     fine_sent = 0;
     stall_count = 0;
+    quiet_cycles = 0;
+    reset_acted = 1'b0;
+    idle_reported = 1'b0;
+    closed_before = 1'b0;
+    bank_edges_before = 0;
+    bank_reads_before = 0;
+    idle_cycles_checked = 0;
 
     rst_n = 1'b0;
     test_mode = 1'b0;
@@ -1934,6 +2004,13 @@ module rop_slice_tb;
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     settle("end of run");
+
+    // idle tail, in which the root clock gate must close
+    step(IDLE_CYCLES + 16);
+    if (fakeram_256x64_activity::instances != COLOR_BANKS)
+      fail($sformatf("%0d color bank models found, %0d expected", fakeram_256x64_activity::instances, COLOR_BANKS));
+    if (color_bank_edges() == 0) fail("no clock edge seen at the color banks");
+    if (idle_cycles_checked < 16) fail($sformatf("slice idle for %0d checked cycles only", idle_cycles_checked));
 
     $display("FIGURE slice_request_latency_idle %0d", idle_latency);
     $display("FIGURE slice_request_latency_max %0d", latency_max);
