@@ -133,7 +133,12 @@ $(BUILD)/liberty_%.sum: $(BUILD)/6_final.odb FORCE
 $(BUILD)/$(LEVEL)_%.lib: $(BUILD)/liberty_%.sum
 	STAGE=liberty CORNER=$* $(PNR_RUN) flow/lib/run.tcl 2>&1 | tee $(LOGS)/liberty_$*.log
 
-handoff: gds abstract views-liberty
+# A level's views for the level above and its hand-off folder; with no level
+# named, make handoff builds both levels.
+ifneq ($(origin LEVEL),file)
+handoff: gds abstract views-liberty handoff-folder
+endif
+-include scripts/handoff.mk
 
 # every level from its sources to GDS, sign-off and the own checks
 .PHONY: signoff

@@ -1,0 +1,161 @@
+# Hand-off views of a level for chip integration, their read-back check and
+# its fault run
+
+HANDOFF        ?= build/handoff
+HANDOFF_DIR     = $(HANDOFF)/$(LEVEL)
+HANDOFF_WORK    = build/handoff_work/$(LEVEL)
+HANDOFF_MODES  := func shift
+HANDOFF_LEVELS := rop_slice rop_cluster
+
+# Sign-off times the slice at the corners named for its views in the top's
+# configuration; both levels hand off a view at each of them.
+HANDOFF_CORNERS := $(shell python3 scripts/handoff_config.py corners signoff/rop_cluster.toml rop_slice 2>/dev/null)
+
+# The hand-off constraints must give sign-off's slacks at this corner.
+HANDOFF_SDC_CORNER    := slow
+HANDOFF_SDC_TOLERANCE := 0.01
+
+HANDOFF_NETLIST  = $(HANDOFF_DIR)/$(LEVEL)_no_physical.v
+HANDOFF_PHYSICAL = $(HANDOFF_DIR)/$(LEVEL)_with_physical.v
+HANDOFF_SPEF     = $(HANDOFF_DIR)/$(LEVEL).spef
+HANDOFF_LIBS     = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(LEVEL)_%.lib)
+HANDOFF_SDCS     = $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(LEVEL).%.sdc)
+HANDOFF_BUMPS    = $(if $(filter rop_cluster,$(LEVEL)),$(HANDOFF_DIR)/$(LEVEL)_bumps.txt)
+HANDOFF_FILES    = $(HANDOFF_DIR)/$(LEVEL).gds $(HANDOFF_DIR)/$(LEVEL).lef $(HANDOFF_LIBS) \
+                   $(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL) $(HANDOFF_SPEF) $(HANDOFF_SDCS) \
+                   $(HANDOFF_DIR)/sdc_check.txt $(HANDOFF_BUMPS)
+
+.PHONY: handoff-folder handoff-check handoff-check-level handoff-check-fault
+
+# every level, slice first: the top's views read the slice's
+ifeq ($(origin LEVEL),file)
+handoff:
+	@if [ -z "$(HANDOFF_CORNERS)" ]; then echo "handoff: no corners from signoff/rop_cluster.toml"; exit 1; fi
+	$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory $(level)-handoff &&) true
+endif
+
+handoff-folder: $(HANDOFF_DIR)/MANIFEST
+
+# views that the level's own stages wrote
+$(HANDOFF_DIR)/$(LEVEL).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(HANDOFF_DIR)/$(LEVEL).lef: $(BUILD)/$(LEVEL).lef
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(HANDOFF_DIR)/$(LEVEL)_%.lib: $(BUILD)/$(LEVEL)_%.lib
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# The kit has one set of extraction rules, so sign-off's slow, typical and
+# fast corners read the same parasitics, and one file serves them all.
+$(HANDOFF_SPEF): $(BUILD)/6_final.spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# both netlists from the final database
+$(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL) &: $(BUILD)/6_final.odb scripts/handoff_netlists.tcl
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	OUT=$(HANDOFF_DIR) $(PNR_RUN) scripts/handoff_netlists.tcl > $(HANDOFF_WORK)/netlists.log 2>&1 || \
+	  { tail -n 20 $(HANDOFF_WORK)/netlists.log; exit 1; }
+	grep '^handoff_netlists' $(HANDOFF_WORK)/netlists.log
+
+# Constraints of each mode as the timer holds them after reading the
+# project's file, with the helper's reference pins written out, and the
+# worst slacks with both files at one corner.
+define handoff_timing
+LEVEL=$(LEVEL) MODE=$(1) CORNER=$(HANDOFF_SDC_CORNER) NETLIST=$(HANDOFF_NETLIST) SPEF=$(HANDOFF_SPEF) \
+  SDC=$(2) OUT=$(3) $(4) $(VIEWER_RUN) scripts/handoff_timing.tcl > $(3:.txt=.log) 2>&1 || \
+  { tail -n 20 $(3:.txt=.log); exit 1; }
+endef
+
+$(HANDOFF_DIR)/$(LEVEL).%.sdc: constraints/$(LEVEL).%.sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEF) scripts/handoff_timing.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	$(call handoff_timing,$*,$<,$(HANDOFF_WORK)/$*_project.txt,WRITE_SDC=$@)
+
+$(HANDOFF_WORK)/%_handoff.txt: $(HANDOFF_DIR)/$(LEVEL).%.sdc
+	$(call handoff_timing,$*,$<,$@,)
+
+$(HANDOFF_DIR)/sdc_check.txt: $(HANDOFF_MODES:%=$(HANDOFF_WORK)/%_handoff.txt) scripts/handoff_compare.tcl
+	tclsh scripts/handoff_compare.tcl $@.tmp $(HANDOFF_SDC_TOLERANCE) \
+	  $(foreach mode,$(HANDOFF_MODES),$(mode) $(HANDOFF_WORK)/$(mode)_project.txt $(HANDOFF_WORK)/$(mode)_handoff.txt)
+	mv $@.tmp $@
+
+# the top's bumps as a plain table
+$(HANDOFF_DIR)/rop_cluster_bumps.txt: signoff/rop_cluster.bumps.toml scripts/handoff_config.py
+	@mkdir -p $(dir $@)
+	python3 scripts/handoff_config.py bumps $< $@
+
+# name, size in bytes and SHA-256 of every file, written last
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES)
+	@if [ -z "$(HANDOFF_CORNERS)" ]; then echo "handoff: no corners from signoff/rop_cluster.toml"; exit 1; fi
+	cd $(HANDOFF_DIR) && for file in $(notdir $^); do \
+	  printf '%s  %s  %s\n' "$$(sha256sum $$file | cut -d' ' -f1)" "$$(stat -c %s $$file)" "$$file"; \
+	done > MANIFEST.tmp && mv MANIFEST.tmp MANIFEST
+	@echo "handoff: $(words $^) files of $(LEVEL) in $(HANDOFF_DIR)"
+
+# Every view read back once by the tool that consumes it, and the manifest
+# against the files. A read that fails or reports an error fails the level.
+HANDOFF_CHECK = $(HANDOFF_WORK)/check
+
+handoff-check:
+	@status=0; \
+	for level in $(HANDOFF_LEVELS); do \
+	  $(LEVEL_ENV) $(MAKE) --no-print-directory LEVEL=$$level handoff-check-level || status=1; \
+	done; \
+	exit $$status
+
+handoff-check-level:
+	@mkdir -p $(HANDOFF_CHECK)
+	@rm -f $(HANDOFF_CHECK)/*.log $(HANDOFF_CHECK)/*.status
+	@status=0; \
+	for file in $(HANDOFF_FILES) $(HANDOFF_DIR)/MANIFEST; do \
+	  [ -f $$file ] || { echo "FAIL $(LEVEL): missing $$file"; status=1; }; \
+	done; \
+	( cd $(HANDOFF_DIR) && while read -r sum size file; do \
+	    [ "$$(stat -c %s $$file 2>/dev/null)" = "$$size" ] && echo "$$sum  $$file" | sha256sum -c --quiet - 2>/dev/null || \
+	      { echo "FAIL manifest: $$file differs from its line"; exit 1; }; \
+	  done < MANIFEST ) || status=1; \
+	LEVEL=$(LEVEL) LEF=$(HANDOFF_DIR)/$(LEVEL).lef LIBS="$(HANDOFF_LIBS)" \
+	  $(PNR_RUN) scripts/handoff_check_layout.tcl > $(HANDOFF_CHECK)/layout.log 2>&1 && echo 0 > $(HANDOFF_CHECK)/layout.status || echo $$? > $(HANDOFF_CHECK)/layout.status; \
+	LEVEL=$(LEVEL) HANDOFF=$(HANDOFF) CORNER=$(HANDOFF_SDC_CORNER) LEF=$(HANDOFF_DIR)/$(LEVEL).lef \
+	  LIBS="$(HANDOFF_LIBS)" NETLIST=$(HANDOFF_NETLIST) SPEF=$(HANDOFF_SPEF) SDC=$(HANDOFF_DIR)/$(LEVEL).func.sdc \
+	  $(VIEWER_RUN) scripts/handoff_check_timing.tcl > $(HANDOFF_CHECK)/timing.log 2>&1 && echo 0 > $(HANDOFF_CHECK)/timing.status || echo $$? > $(HANDOFF_CHECK)/timing.status; \
+	LEVEL=$(LEVEL) HANDOFF=$(HANDOFF) CORNER=$(HANDOFF_SDC_CORNER) NETLIST=$(HANDOFF_PHYSICAL) \
+	  $(VIEWER_RUN) scripts/handoff_check_timing.tcl > $(HANDOFF_CHECK)/physical.log 2>&1 && echo 0 > $(HANDOFF_CHECK)/physical.status || echo $$? > $(HANDOFF_CHECK)/physical.status; \
+	$(STREAM_RUN) -rd gds=$(HANDOFF_DIR)/$(LEVEL).gds -rd top=$(LEVEL) -r scripts/handoff_check_gds.py \
+	  > $(HANDOFF_CHECK)/gds.log 2>&1 && echo 0 > $(HANDOFF_CHECK)/gds.status || echo $$? > $(HANDOFF_CHECK)/gds.status; \
+	for log in layout timing physical gds; do \
+	  code=$$(cat $(HANDOFF_CHECK)/$$log.status); \
+	  grep -E '^(PASS|FAIL)' $(HANDOFF_CHECK)/$$log.log || true; \
+	  if [ "$$code" != 0 ]; then \
+	    status=1; \
+	    grep -q '^FAIL' $(HANDOFF_CHECK)/$$log.log || \
+	      echo "FAIL $$log: the session ended with $$code before its verdict (see $(HANDOFF_CHECK)/$$log.log)"; \
+	  fi; \
+	  grep -q -E '^(PASS|FAIL)' $(HANDOFF_CHECK)/$$log.log || { echo "FAIL $$log: no verdict"; status=1; }; \
+	  if grep -E '^(\[ERROR|Error)' $(HANDOFF_CHECK)/$$log.log; then status=1; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL handoff-check $(LEVEL)"; exit 1; fi; \
+	echo "PASS handoff-check $(LEVEL)"
+
+# A copy of the slice's folder whose slow Liberty has one group opened with
+# the wrong bracket must fail the manifest and both tools' reads of it. The
+# timer ends on that file without a message of its own, so its session
+# counts as failed by its exit.
+HANDOFF_FAULT = build/handoff_fault
+
+handoff-check-fault:
+	@rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/rop_slice
+	cp -l build/handoff/rop_slice/* $(HANDOFF_FAULT)/rop_slice/
+	rm $(HANDOFF_FAULT)/rop_slice/rop_slice_slow.lib
+	sed -f tests/faults/handoff_liberty_damage.sed build/handoff/rop_slice/rop_slice_slow.lib \
+	  > $(HANDOFF_FAULT)/rop_slice/rop_slice_slow.lib
+	! cmp -s build/handoff/rop_slice/rop_slice_slow.lib $(HANDOFF_FAULT)/rop_slice/rop_slice_slow.lib
+	! $(LEVEL_ENV) $(MAKE) --no-print-directory LEVEL=rop_slice HANDOFF=$(HANDOFF_FAULT) \
+	  HANDOFF_WORK=$(HANDOFF_FAULT)/work handoff-check-level > $(HANDOFF_FAULT)/check.log 2>&1
+	grep -q '^FAIL manifest: rop_slice_slow.lib' $(HANDOFF_FAULT)/check.log
+	grep -q '^FAIL liberty $(HANDOFF_FAULT)/rop_slice/rop_slice_slow.lib' $(HANDOFF_FAULT)/work/check/layout.log
+	grep -qE '^FAIL (liberty $(HANDOFF_FAULT)/rop_slice/rop_slice_slow.lib|timing: the session ended)' $(HANDOFF_FAULT)/check.log
+	! grep -q '^PASS liberty $(HANDOFF_FAULT)/rop_slice/rop_slice_slow.lib' $(HANDOFF_FAULT)/check.log
+	@echo "handoff-check-fault: the check failed on a damaged Liberty view as expected"

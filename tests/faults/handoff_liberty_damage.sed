@@ -1,0 +1,2 @@
+# the first timing group of a Liberty view opened with the wrong bracket
+0,/timing() {/s/timing() {/timing() (/
