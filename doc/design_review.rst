@@ -29,9 +29,10 @@ the Chickweed-ROP protocol models, section Counterexamples.
        lane is two slots wide with one register per column stop and through
        traffic first, and a request beat holds two slots (the Chickweed-ROP
        plan, section Flag to request).
-     - bench assertion of flag-to-``req_valid`` latency in cluster
-       ``throughput``, ``workload`` and ``refine``; routed timing of the lane
-       in cluster-signoff-3
+     - cluster ``refine`` and ``backpressure`` (each slice's request latency
+       from the port with all six slices flagging, against its own idle
+       figure); routed timing of the lane in cluster-signoff-3; sign-off
+       faults: request_lane_hold, which the bench does not catch yet
    * - 2
      - Two primitives flag the same quad four cycles apart. Their requests
        differ only in tags that the shader never saw, so it cannot tell which
@@ -40,7 +41,7 @@ the Chickweed-ROP protocol models, section Counterexamples.
      - A 16-bit source ID on every coarse beat, kept in the tracker entry and
        echoed in the request.
      - cluster ``refine`` with two primitives flagged on one quad, checked
-       against the reference model
+       against the reference model; sign-off faults: request_source_pending
    * - 3
      - Tile A ends and the source opens tile G with no slice free, so G parks
        at its port for A's whole flush while beats of the other tiles queue
@@ -50,7 +51,7 @@ the Chickweed-ROP protocol models, section Counterexamples.
        tiles not yet retired.
      - cluster ``throughput`` across tile changes; cluster ``rules`` (a
        seventh tile counted in ``STAT_TILE_VIOLATIONS``); model run
-       messages-limit-ended-tiles
+       messages-limit-ended-tiles; sign-off faults: retire_before_last_beat
    * - 4
      - Quad 62 of tile A waits on ``frag0`` while quad 63 with end of tile
        passes on ``frag1``. A closes without quad 62, which reopens A in a
@@ -59,7 +60,8 @@ the Chickweed-ROP protocol models, section Counterexamples.
      - All coarse beats of a tile use one port, and the router counts
        breaches.
      - cluster ``rules`` (a tile on both ports, ``STAT_PORT_VIOLATIONS``);
-       model run messages-tile-on-both-ports
+       model run messages-tile-on-both-ports; sign-off faults:
+       port_violation_rebind
    * - 5
      - At power-up a slice's root clock gate is off or unknown, so the
        slice sees no clock edge during its synchronous reset and leaves it in
@@ -77,7 +79,8 @@ the Chickweed-ROP protocol models, section Counterexamples.
      - A 2-bit epoch in every tag, advanced by each core reset; fine
        fragments of an old epoch are discarded and counted.
      - cluster ``core_reset`` with fine fragments for requests made before
-       the reset; model run messages-tag-without-epoch
+       the reset; model run messages-tag-without-epoch; sign-off faults:
+       stale_fine_passed
    * - 7
      - The register rewrite after a core reset takes about one cycle per
        register, while a fragment taken in the first cycle after reset
@@ -88,7 +91,8 @@ the Chickweed-ROP protocol models, section Counterexamples.
        slice, at most 40 cycles after ``rst_n`` rises.
      - cluster ``core_reset`` with a fragment presented in the first cycle
        after reset, checked against the programmed depth function; slice
-       ``config``
+       ``config``; sign-off faults: ports_ready_early, which the bench does
+       not catch yet
    * - 8
      - The SRAM views add 2.69 pJ per cycle per clock pin, 268 mW for 48
        macros on top of the specified 156 mW, and the kit's measured grid
@@ -164,7 +168,8 @@ the Chickweed-ROP protocol models, section Counterexamples.
        ends with a rising edge of ``ctl_clk``.
      - sign-off timing of the AXI port and ``ctl_phase`` (cluster-signoff-3);
        cluster ``axi``
-       (transfers only on the edges that ``ctl_phase`` marks)
+       (transfers only on the edges that ``ctl_phase`` marks); sign-off
+       faults: ctl_phase_late
 
 The protocol models found further rules that the loop needs: core reset
 spacing, the source's handling of the new-epoch message, the allocation

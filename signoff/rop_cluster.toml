@@ -103,3 +103,36 @@ reason = "scan lockup latches: each slice chain passes six slices, and a latch a
 what = "constant_output"
 names = ["axi_bresp[0]", "axi_bresp[1]", "axi_rresp[0]", "axi_rresp[1]"]
 reason = "the register file answers every read and write with OKAY, also at an unlisted address (the Chickweed-ROP interface, section Registers)"
+
+# design review hazards, each planted in the RTL for the bench to catch
+[[fault]]
+patch = "tests/faults/depth_write_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/request_lane_hold.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/request_source_pending.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/retire_before_last_beat.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/port_violation_rebind.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stale_fine_passed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ports_ready_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ctl_phase_late.patch"
+fails = "bench"

@@ -66,3 +66,16 @@ workload = "test=workload"
 what = "unread_input"
 names = ["test_mode"]
 reason = "kept on the slice's boundary for the top's test wiring; every clock gate of the slice takes scan_en as its test enable"
+
+# design review hazards, each planted in the RTL for the bench to catch
+[[fault]]
+patch = "tests/faults/depth_write_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fine_entry_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/request_source_pending.patch"
+fails = "bench"
