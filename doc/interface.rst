@@ -441,7 +441,13 @@ slot 0 is. The type is in bits 63:62 of the slot.
 
 The tag of a request is its slice, entry and epoch, and a fine fragment
 carries them back. A request from any slice reaches ``req_valid`` at most five
-core cycles after its flag while ``req_ready`` is high. Requests are never
+core cycles after its flag while ``req_ready`` is high. The flag itself comes
+12 core cycles after a fragment port takes the beat for a slice of the west
+column (``u_slice0``, ``u_slice3``) and one cycle later for each column
+further east. So in a cluster with no other traffic, a flagged coarse
+fragment into a tile that is already open is requested on ``req_valid`` at
+most 17, 18 or 19 core cycles after its beat was taken, for the west, middle
+or east column. Requests are never
 delayed by credit or control messages. A credit return for a tile never
 follows that tile's tile-retired message.
 
@@ -589,8 +595,10 @@ both are asserted together.
      - the core leaves reset at edge 3, and the epoch advances by one
        (modulo 4) unless the control reset was asserted during the core
        reset. Every register value is written to the slices again. The
-       fragment ports stay not ready until that is done, and are ready at
-       most 40 core cycles after ``rst_n`` rises. The first ``req_*``
+       fragment ports stay not ready until that is done. The seven values
+       leave one a cycle from edge 3 and pass three column stops, so the
+       ports are never ready within 13 core cycles of ``rst_n`` rising, and
+       are ready at most 40 core cycles after it. The first ``req_*``
        message is a new-epoch message, on which the source drops all its
        unretired tiles and their credits and starts afresh.
    * - ``ctl_rst_n`` low alone

@@ -120,6 +120,30 @@ run taken whole. ``scripts/check_power_runs.tcl`` fails when another run draws
 more than ``+test=workload`` at the top, in the six slices together or in the
 busiest slice.
 
+A slice draws mostly while its root clock gate is open, which it is only while
+the slice has work in flight. A least-squares fit of the earlier runs' slice
+figures against counters from their RTL simulation gives about 10.8 mW for
+the open gate, and a fine fragment costs about three times as much as one
+cycle of a coarse fragment. A peak workload therefore has to keep every
+slice fed with fine fragments all the time. Every quad refined costs five
+port beats for eight slice cycles of work, so the two ports, not the
+slices, set the limit, and a slice can be busy with fragments for at most
+about half of the run. The workload gets the rest from flushes, which it
+staggers across the slices so that each overlaps other slices' work.
+
+The workload sends 36 tiles of one full-coverage layer, every quad flagged
+and refined. A new tile goes to the port that holds fewer tiles, and the
+shader answers each request on its tile's port in the cycle after it is
+taken. The tiles of a port take turns, each sending a fine fragment if one
+is ready and otherwise a coarse beat, and a tile stays at most six coarse
+beats ahead of its requests so that no slice's input fills and stalls its
+port. Tile k of the first six carries a partial second layer of k sixths of
+a tile, so their flushes come at different times, and the last six carry
+the reverse, so they end together. In the RTL simulation the ports take 1.71
+beats a cycle (1.46 before), and each slice issues fragments in 44% to 47% of
+the cycles, flushes in 23% and has its clock running in 92% to 96% (39%, 11%
+and 81% to 89% before).
+
 .. list-table:: Standard cells by bench run, typical corner (mW)
    :header-rows: 1
 
@@ -129,71 +153,93 @@ busiest slice.
      - busiest slice
      - cluster
    * - ``workload``
-     - 13.798
-     - 88.550
-     - 15.296
-     - 102.348
+     - 17.836
+     - 102.256
+     - 17.369
+     - 120.092
    * - ``throughput``
-     - 11.292
-     - 98.098
-     - 16.368
-     - 109.390
+     - 11.397
+     - 96.904
+     - 16.168
+     - 108.302
    * - ``backpressure``
-     - 11.189
-     - 69.907
-     - 13.342
-     - 81.097
+     - 11.028
+     - 68.579
+     - 13.088
+     - 79.606
    * - ``core_reset``
-     - 11.579
-     - 57.691
-     - 14.642
-     - 69.270
+     - 11.330
+     - 55.971
+     - 14.206
+     - 67.301
    * - ``ctl_reset``
-     - 10.498
-     - 57.612
-     - 9.805
-     - 68.109
+     - 10.209
+     - 55.856
+     - 9.506
+     - 66.065
    * - ``rules``
-     - 9.463
-     - 42.112
-     - 13.925
-     - 51.575
+     - 9.257
+     - 41.468
+     - 13.711
+     - 50.725
    * - ``smoke``
-     - 8.772
-     - 37.608
-     - 11.264
-     - 46.381
+     - 8.711
+     - 37.276
+     - 11.163
+     - 45.987
    * - ``refine``
-     - 9.110
-     - 37.281
-     - 7.844
-     - 46.391
+     - 8.973
+     - 36.978
+     - 7.780
+     - 45.951
    * - ``axi``
-     - 4.973
-     - 7.842
-     - 6.324
-     - 12.815
+     - 4.887
+     - 7.690
+     - 6.188
+     - 12.577
+   * - ``scan_clock``
+     - 0.772
+     - 3.989
+     - 1.119
+     - 4.761
    * - ``idle``
-     - 2.677
+     - 2.688
      - 1.233
      - 0.206
-     - 3.910
+     - 3.921
 
-The workload draws the most at the top, but not in the slices. In the
-throughput run the slices take 7,296 coarse fragments in 5,383 cycles, which
-at four cycles a fragment keeps each slice busy about 90% of the run. In the
-workload they take 1,536 coarse and 6,144 fine fragments in 5,271 cycles,
-about 40% of the run, with the rest spent waiting for fine fragments, in
-flushes and in reset and configuration. The throughput run draws 10.8% more
-in the slices and 6.9% more over the cluster. The check therefore fails, and
-the power workload is not the peak of the bench runs.
+These figures come from ``make own-power-runs`` on the levels' final databases
+(``6_final``) as they stood in the build, and the check passes at all three
+levels. The workload draws 5.5% more than the throughput run in the six slices
+and 7.4% more in the busiest slice. Before this workload, the same check on
+the testbench of commit 8952677 gave the workload 13.820 mW at the top, 87.489
+mW in the slices and 15.112 mW in the busiest slice, against 96.904 mW and
+16.168 mW for the throughput run, and failed in the slices. The earlier
+workload sent two layers to twelve tiles and answered requests after 4 to 24
+cycles, so the six tiles of each round ended and flushed together while the
+ports stood idle, and the ports took only 1.46 beats a cycle. The idle figures
+above still use the earlier workload as full load.
 
-The static drop figures still bound the throughput run, because sign-off
-counts each slice at the power of the slice's own workload run (45.0 mW with
-the memories, 19.0 mW of it standard cells), more than the busiest slice draws
-in any cluster run. For comparison, the flow's slice IR run puts a slice's
-standard cells at 42.9 mW at its fixed activity of 0.2, and the IR run on the
-top's floorplan put the top's cells at 19.4 mW by cell count.
+The slice testbench was compared by hand in the same way: each of its runs was
+simulated on the slice's final netlist with the slice's nets dumped, and
+``scripts/power_level.tcl`` read the dump on the slice's database at the
+typical corner. The workload draws the most, 19.073 mW, ahead of ``functions``
+(18.127), ``random`` (17.948), ``smoke`` (17.873), ``throughput`` (17.838),
+``config`` (17.597), ``resolve`` (17.519), ``reset`` (17.071), ``forwarding``
+(16.078) and ``tracker`` (14.315). A single slice takes one beat a cycle, so
+its workload was already bound by the slice and not by its input, and it was
+the peak before as well (19.068 mW). It now answers requests in the cycle
+after they are taken and queues every tile at once, so that a tile's beats
+wait only for the flush before them.
+
+The static drop figures bound every cluster run, because sign-off counts each
+slice at the power of the slice's own workload run (44.9 mW with the memories,
+18.8 mW of it standard cells, in sign-off's power check on the slice with this
+workload), more than the busiest slice draws in any cluster run. For
+comparison, the flow's slice IR run puts a slice's standard cells at 42.9 mW
+at its fixed activity of 0.2, and the IR run on the top's floorplan put the
+top's cells at 19.4 mW by cell count. The top's own cells now draw 17.8 mW in
+the workload, close to that estimate.
 
 Limits
 ------

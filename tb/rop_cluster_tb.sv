@@ -11,6 +11,11 @@ module rop_cluster_tb;
   localparam int CNT_TILE    = 3;
   localparam int CNT_DISCARD = 4;
 
+  localparam int WORKLOAD_TILES = 36;
+  localparam int WORKLOAD_AHEAD = 6;
+
+  localparam int REWRITE_CYCLES = 13;
+
   localparam int AXI_WRITE       = 0;
   localparam int AXI_READ        = 1;
   localparam int AXI_WRITE_READ  = 2;
@@ -175,6 +180,7 @@ module rop_cluster_tb;
   int          rr [2];
   bit          generator_on;
   int          fine_percent;
+  bit          source_tile_turns;
   int          coarse_takes;
   int          fine_takes;
   int          first_take [2];
@@ -186,6 +192,7 @@ module rop_cluster_tb;
   int          shader_delay_min;
   int          shader_delay_max;
   int          shader_port;
+  bit          shader_tile_port;
   int          shader_extra;
   int          special_percent;
   int          request_latency [int];
@@ -416,6 +423,8 @@ module rop_cluster_tb;
     logic [3:0]  owed;
     logic [3:0]  coverage;
     fine_item_t  item;
+    bench_tile   t;
+    t = find_tile(request.tile_x, request.tile_y);
     owed = owed_pixels(request.coverage);
     for (int p = 0; p < 4; p++) begin
       if (owed[p]) begin
@@ -423,7 +432,8 @@ module rop_cluster_tb;
         if (int'($urandom_range(99, 0)) < shader_extra) coverage |= 4'($urandom);
         item.f = make_fine(request, p, coverage, random_color(special_percent));
         item.ready_cycle = cycle + int'($urandom_range(shader_delay_max, shader_delay_min));
-        item.port = (shader_port < 0) ? int'($urandom_range(1, 0)) : shader_port;
+        if (shader_tile_port && t != null) item.port = t.port;
+        else item.port = (shader_port < 0) ? int'($urandom_range(1, 0)) : shader_port;
         item.source_id = request.source_id;
         if (shader_hold) held_fines.push_back(item);
         else fine_pool.push_back(item);
@@ -606,6 +616,11 @@ module rop_cluster_tb;
       if (frag1_ready === 1'b1) ready_seen[1] = 1;
       if (cycle - core_release_cycle == 41 && !(ready_seen[0] && ready_seen[1]))
         fail("fragment ports not ready 40 cycles after rst_n rose");
+      // The seven register values go out one a cycle once the core leaves reset at edge 3 and pass three
+      // column stops, so no port may be ready before edge 13.
+      if (cycle - core_release_cycle < REWRITE_CYCLES && (frag0_ready === 1'b1 || frag1_ready === 1'b1))
+        fail($sformatf("fragment port ready %0d cycles after rst_n rose, before the register rewrite reached every slice",
+                       cycle - core_release_cycle));
     end
 
     // control-clock phase: high in the reset and before edge 4 after it, low before edge 5, then alternating
@@ -845,20 +860,35 @@ module rop_cluster_tb;
     return 0;
   endfunction
 
+  function automatic int tiles_on_port(int p);
+    int count;
+    count = 0;
+    foreach (active[k]) if (tiles[active[k]].port == p) count++;
+    return count;
+  endfunction
+
+  // a generated tile without a port is opened by the port that holds fewer tiles
+  function automatic bit backlog_pick(int p, output int id);
+    bit either;
+    bench_tile t;
+    if (source_unretired >= MAX_TILES) return 0;
+    either = tiles_on_port(p) <= tiles_on_port(1 - p);
+    foreach (backlog[j]) begin
+      t = tiles[backlog[j]];
+      if ((t.port == p || (t.port < 0 && either)) && !coords_unretired(t.x, t.y) && t.beats.size() > 0) begin
+        id = t.id;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic bit generator_pick(int p, output int id);
     int n;
     int k;
     bench_tile t;
     if (!generator_on) return 0;
-    if (source_unretired < MAX_TILES) begin
-      foreach (backlog[j]) begin
-        t = tiles[backlog[j]];
-        if (t.port == p && !coords_unretired(t.x, t.y) && t.beats.size() > 0) begin
-          id = t.id;
-          return 1;
-        end
-      end
-    end
+    if (backlog_pick(p, id)) return 1;
     n = active.size();
     for (int j = 0; j < n; j++) begin
       k = (rr[p] + j) % n;
@@ -869,6 +899,37 @@ module rop_cluster_tb;
         return 1;
       end
     end
+    return 0;
+  endfunction
+
+  // The port's open tiles take turns, each sending its oldest ready fine fragment, else its next coarse beat, so
+  // that no slice waits long for a beat. Returns 1 with a fine fragment's index, 2 with a coarse beat's tile.
+  function automatic int turn_pick(int p, output int id, output int index);
+    int n;
+    int k;
+    bench_tile t;
+    if (!generator_on) return 0;
+    if (backlog_pick(p, id)) return 2;
+    n = active.size();
+    for (int j = 0; j < n; j++) begin
+      k = (rr[p] + j) % n;
+      t = tiles[active[k]];
+      if (t.port != p) continue;
+      foreach (fine_pool[i]) begin
+        if (fine_pool[i].port == p && fine_pool[i].ready_cycle <= cycle && fine_pool[i].f.tile_x == t.x &&
+            fine_pool[i].f.tile_y == t.y) begin
+          rr[p] = k + 1;
+          index = i;
+          return 1;
+        end
+      end
+      if (t.beats.size() > 0 && t.credits > 0 && !t.end_presented && t.coarse_taken - t.requests < WORKLOAD_AHEAD) begin
+        rr[p] = k + 1;
+        id = t.id;
+        return 2;
+      end
+    end
+    if (fine_ready(p, index)) return 1;
     return 0;
   endfunction
 
@@ -892,6 +953,7 @@ module rop_cluster_tb;
         t = tiles[item.tile];
         if (!t.opened) begin
           if (source_unretired >= MAX_TILES && item.breach != BREACH_SEVENTH) fail("source rule 1 broken by the bench");
+          if (t.port < 0) t.port = p;
           t.opened = 1;
           t.epoch = epoch;
           source_unretired++;
@@ -922,6 +984,7 @@ module rop_cluster_tb;
     int         id;
     bit         fine_ok;
     bit         coarse_ok;
+    int         turn;
     for (int p = 0; p < 2; p++) begin
       if (!rst_n_drive) begin
         presenting[p] = 0;
@@ -933,8 +996,14 @@ module rop_cluster_tb;
         present(p, port_queue[p].pop_front());
         continue;
       end
-      fine_ok = fine_ready(p, index);
-      coarse_ok = generator_pick(p, id);
+      if (source_tile_turns) begin
+        turn = turn_pick(p, id, index);
+        fine_ok = turn == 1;
+        coarse_ok = turn == 2;
+      end else begin
+        fine_ok = fine_ready(p, index);
+        coarse_ok = generator_pick(p, id);
+      end
       if (fine_ok && (!coarse_ok || int'($urandom_range(99, 0)) < fine_percent)) begin
         item.f = fine_pool[index].f;
         item.tile = -1;
@@ -1209,25 +1278,28 @@ module rop_cluster_tb;
     end
   endfunction
 
-  // full-coverage layers over every quad, each layer in front of the last
+  // full-coverage layers over every quad, each layer in front of the last; the last may cover only its first
+  // last_quads quads
   function automatic void gen_layer_program(int id, int layers, plane_style_t style, logic [23:0] z_start,
-                                            logic [23:0] z_step);
+                                            logic [23:0] z_step, int last_quads = 64);
     bench_tile t;
     rop_frag_t f;
     logic [23:0] dzdx;
     logic [23:0] dzdy;
+    int quads;
     t = tiles[id];
     dzdx = 24'($urandom_range(4096, 1024));
     dzdy = 24'($urandom_range(256, 0));
     for (int layer = 0; layer < layers; layer++) begin
-      for (int q = 0; q < 64; q++) begin
+      quads = (layer == layers - 1) ? last_quads : 64;
+      for (int q = 0; q < quads; q++) begin
         f = make_coarse(t.x, t.y, epoch, q % 8, q / 8, 16'hFFFF, z_start - 24'(layer) * z_step, style,
                         take_source_id(), special_percent);
         if (style == PLANE_STEEP) begin
           f.dzdx = dzdx;
           f.dzdy = dzdy;
         end
-        f.end_of_tile = (layer == layers - 1) && (q == 63);
+        f.end_of_tile = (layer == layers - 1) && (q == quads - 1);
         t.beats.push_back(f);
       end
     end
@@ -1345,6 +1417,9 @@ module rop_cluster_tb;
   endtask
 
   // per-slice request latency of a flagged quad sent to an idle cluster, then all six slices at once
+  localparam int PORT_TO_FLAG    = 12;
+  localparam int FLAG_TO_REQUEST = 5;
+
   task automatic latency_probe(logic [6:0] base_x);
     int          ids [6];
     int          idle_latency [SLICES];
@@ -1381,6 +1456,24 @@ module rop_cluster_tb;
       if (request_latency[int'(sources[k])] > idle_latency[slice] + 4)
         fail($sformatf("slice %0d request %0d cycles after its beat with all slices flagging, %0d when idle",
                        slice, request_latency[int'(sources[k])], idle_latency[slice]));
+    end
+    note(line);
+
+    // one slice at a time, into its open tile: the plan puts the flag PORT_TO_FLAG cycles after the port
+    // takes the beat in the west column and one cycle later per column east, and the flag must reach
+    // req_valid within FLAG_TO_REQUEST cycles
+    line = "request latency from the port, one open tile at a time:";
+    for (int k = 0; k < 6; k++) begin
+      f = coarse_for(ids[k], 2, 2, 16'hFFFF, 24'h800000, PLANE_STEEP);
+      push_coarse(k % 2, ids[k], f);
+      wait_request(f.source_id);
+      wait_idle_tile(ids[k]);
+      slice = tiles[ids[k]].slice;
+      if (slice < 0) continue;
+      line = {line, $sformatf(" slice%0d=%0d", slice, request_latency[int'(f.source_id)])};
+      if (request_latency[int'(f.source_id)] > PORT_TO_FLAG + slice % 3 + FLAG_TO_REQUEST)
+        fail($sformatf("slice %0d request %0d cycles after its beat, more than %0d to its flag and %0d after it",
+                       slice, request_latency[int'(f.source_id)], PORT_TO_FLAG + slice % 3, FLAG_TO_REQUEST));
     end
     note(line);
     for (int k = 0; k < 6; k++) begin
@@ -1758,20 +1851,32 @@ module rop_cluster_tb;
     check_counters("throughput");
   endtask
 
+  // Peak power: every quad of every tile refined, with both ports kept busy. A new tile goes to the port with
+  // fewer tiles, the shader answers a request on its tile's port in the cycle after it is taken, and the tiles of
+  // a port take turns, each with a fine fragment if one is ready, else a coarse beat, at most WORKLOAD_AHEAD
+  // beats ahead of its requests so that no slice's input fills and holds up its port. Tile k of the first six
+  // carries a partial second layer of k sixths, and the last six the reverse, so that flushes come at
+  // different times, each overlapping other slices' work, and the last tiles end together.
   task automatic test_workload();
     int id;
+    int extra;
     rop_config_t cfg;
     cfg = config_basic();
     cfg.edge_threshold = 32'h100;
     configure(cfg);
-    shader_delay_min = 4;
-    shader_delay_max = 24;
+    shader_delay_min = 0;
+    shader_delay_max = 0;
+    shader_tile_port = 1;
     shader_extra = 0;
     special_percent = 2;
-    fine_percent = 70;
-    for (int k = 0; k < 12; k++) begin
-      id = gen_tile(7'(40 + k), 7'(k / 6), k % 2);
-      gen_layer_program(id, 2, PLANE_STEEP, 24'h800000, 24'h100000);
+    source_tile_turns = 1;
+    for (int k = 0; k < WORKLOAD_TILES; k++) begin
+      id = gen_tile(7'(40 + k % 12), 7'(k / 12), -1);
+      extra = 0;
+      if (k < SLICES) extra = 64 * k / SLICES;
+      else if (k >= WORKLOAD_TILES - SLICES) extra = 64 * (WORKLOAD_TILES - 1 - k) / SLICES;
+      if (extra > 0) gen_layer_program(id, 2, PLANE_STEEP, 24'h800000, 24'h100000, extra);
+      else gen_layer_program(id, 1, PLANE_STEEP, 24'h800000, 24'h100000);
     end
     wait_idle(30000);
     if (requests_seen != coarse_takes)
@@ -2409,6 +2514,7 @@ module rop_cluster_tb;
     rr[1] = 0;
     generator_on = 1;
     fine_percent = 50;
+    source_tile_turns = 0;
     coarse_takes = 0;
     fine_takes = 0;
     first_take[0] = 0;
@@ -2417,6 +2523,7 @@ module rop_cluster_tb;
     shader_delay_min = 0;
     shader_delay_max = 20;
     shader_port = -1;
+    shader_tile_port = 0;
     shader_extra = 20;
     special_percent = 3;
     req_ready_percent = 100;

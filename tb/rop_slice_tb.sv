@@ -1106,22 +1106,37 @@ module rop_slice_tb;
       fail($sformatf("throughput: %0.3f cycles per fine fragment, limit 1.05", per_fragment));
   endtask
 
-  // workload: every quad flagged and refined, two layers a tile, flushes included
+  // Workload: every quad flagged and refined, two layers a tile, flushes included. Requests are answered in the
+  // cycle after they are taken, ahead of coarse beats, and each tile's beats wait only for the flush before
+  // them, so the slice is never left without work.
   task automatic test_workload();
+    localparam int TILES = 3;
     rop_config_t c;
-    reply_min = 1;
-    reply_max = 3;
+    int target;
+    int guard;
+    reply_min = 0;
+    reply_max = 0;
     reply_first_pct = 100;
     c = config_default();
     write_config(c);
     $display("FIGURE workload_start_ns %0d", longint'($realtime));
-    for (int tile = 0; tile < 3; tile++) begin
+    target = tiles_retired + TILES;
+    for (int tile = 0; tile < TILES; tile++)
       for (int layer = 0; layer < 2; layer++)
         for (int q = 0; q < 64; q++)
           put(coarse(q % 8, q / 8, 16'hFFFF, 24'h600000 - 24'(layer * 24'h100000) - 24'(tile * 24'h10000),
                      STEEP, 24'h000800 + 24'(tile * 24'h100), rand_color(), layer == 1 && q == 63));
-      finish_tile($sformatf("workload tile %0d", tile));
+    guard = 0;
+    while (tiles_retired < target) begin
+      step();
+      guard++;
+      if (guard > 4 * SETTLE_TIMEOUT) begin
+        fail($sformatf("workload: %0d of %0d tiles retired, %0d beats left", TILES - (target - tiles_retired), TILES,
+                       stream_q.size()));
+        break;
+      end
     end
+    settle("workload");
     $display("FIGURE workload_end_ns %0d", longint'($realtime));
   endtask
 
