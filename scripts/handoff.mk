@@ -21,9 +21,10 @@ HANDOFF_SPEF     = $(HANDOFF_DIR)/$(LEVEL).spef
 HANDOFF_LIBS     = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(LEVEL)_%.lib)
 HANDOFF_SDCS     = $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(LEVEL).%.sdc)
 HANDOFF_BUMPS    = $(if $(filter rop_cluster,$(LEVEL)),$(HANDOFF_DIR)/$(LEVEL)_bumps.txt)
+HANDOFF_README   = $(if $(filter rop_cluster,$(LEVEL)),$(HANDOFF_DIR)/README)
 HANDOFF_FILES    = $(HANDOFF_DIR)/$(LEVEL).gds $(HANDOFF_DIR)/$(LEVEL).lef $(HANDOFF_LIBS) \
                    $(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL) $(HANDOFF_SPEF) $(HANDOFF_SDCS) \
-                   $(HANDOFF_DIR)/sdc_check.txt $(HANDOFF_BUMPS)
+                   $(HANDOFF_DIR)/sdc_check.txt $(HANDOFF_BUMPS) $(HANDOFF_README)
 
 .PHONY: handoff-folder handoff-check handoff-check-level handoff-check-fault
 
@@ -62,10 +63,14 @@ $(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL) &: $(BUILD)/6_final.odb scripts/handoff_n
 
 # Constraints of each mode as the timer holds them after reading the
 # project's file, with the helper's reference pins written out, and the
-# worst slacks with both files at one corner.
+# worst slacks with both files at one corner. A session takes under a
+# minute at the top. One that searches from a port ahead of the clock tree
+# would not end, so the time limit fails it.
+HANDOFF_TIMING_LIMIT := 600
+
 define handoff_timing
 LEVEL=$(LEVEL) MODE=$(1) CORNER=$(HANDOFF_SDC_CORNER) NETLIST=$(HANDOFF_NETLIST) SPEF=$(HANDOFF_SPEF) \
-  SDC=$(2) OUT=$(3) $(4) $(VIEWER_RUN) scripts/handoff_timing.tcl > $(3:.txt=.log) 2>&1 || \
+  SDC=$(2) OUT=$(3) $(4) timeout $(HANDOFF_TIMING_LIMIT) env $(VIEWER_RUN) scripts/handoff_timing.tcl > $(3:.txt=.log) 2>&1 || \
   { tail -n 20 $(3:.txt=.log); exit 1; }
 endef
 
@@ -81,10 +86,17 @@ $(HANDOFF_DIR)/sdc_check.txt: $(HANDOFF_MODES:%=$(HANDOFF_WORK)/%_handoff.txt) s
 	  $(foreach mode,$(HANDOFF_MODES),$(mode) $(HANDOFF_WORK)/$(mode)_project.txt $(HANDOFF_WORK)/$(mode)_handoff.txt)
 	mv $@.tmp $@
 
-# the top's bumps as a plain table
-$(HANDOFF_DIR)/rop_cluster_bumps.txt: signoff/rop_cluster.bumps.toml scripts/handoff_config.py
+# The top's bumps as a plain table, from the committed bump map. That is
+# named by its full path: under its own name the top's rules would run the
+# floorplan's IR analysis again and rewrite it.
+$(HANDOFF_DIR)/rop_cluster_bumps.txt: $(CURDIR)/signoff/rop_cluster.bumps.toml scripts/handoff_config.py
 	@mkdir -p $(dir $@)
-	python3 scripts/handoff_config.py bumps $< $@
+	python3 scripts/handoff_config.py bumps signoff/rop_cluster.bumps.toml $@
+
+# the top's notes on its timing views, from the view itself
+$(HANDOFF_DIR)/README: $(HANDOFF_DIR)/$(LEVEL)_$(HANDOFF_SDC_CORNER).lib scripts/handoff_config.py
+	python3 scripts/handoff_config.py notes $< $@.tmp
+	mv $@.tmp $@
 
 # name, size in bytes and SHA-256 of every file, written last
 $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES)
@@ -142,7 +154,9 @@ handoff-check-level:
 # A copy of the slice's folder whose slow Liberty has one group opened with
 # the wrong bracket must fail the manifest and both tools' reads of it. The
 # timer ends on that file without a message of its own, so its session
-# counts as failed by its exit.
+# counts as failed by its exit. Then the slice's functional constraints with
+# the configuration port's input delays moved must fail the slack
+# comparison against the project's.
 HANDOFF_FAULT = build/handoff_fault
 
 handoff-check-fault:
@@ -159,3 +173,14 @@ handoff-check-fault:
 	grep -qE '^FAIL (liberty $(HANDOFF_FAULT)/rop_slice/rop_slice_slow.lib|timing: the session ended)' $(HANDOFF_FAULT)/check.log
 	! grep -q '^PASS liberty $(HANDOFF_FAULT)/rop_slice/rop_slice_slow.lib' $(HANDOFF_FAULT)/check.log
 	@echo "handoff-check-fault: the check failed on a damaged Liberty view as expected"
+	sed -f tests/faults/handoff_sdc_damage.sed build/handoff/rop_slice/rop_slice.func.sdc \
+	  > $(HANDOFF_FAULT)/rop_slice.func.sdc
+	! cmp -s build/handoff/rop_slice/rop_slice.func.sdc $(HANDOFF_FAULT)/rop_slice.func.sdc
+	LEVEL=rop_slice MODE=func CORNER=$(HANDOFF_SDC_CORNER) NETLIST=build/handoff/rop_slice/rop_slice_no_physical.v \
+	  SPEF=build/handoff/rop_slice/rop_slice.spef SDC=$(HANDOFF_FAULT)/rop_slice.func.sdc OUT=$(HANDOFF_FAULT)/func_handoff.txt \
+	  timeout $(HANDOFF_TIMING_LIMIT) env $(VIEWER_RUN) scripts/handoff_timing.tcl > $(HANDOFF_FAULT)/func_handoff.log 2>&1
+	! tclsh scripts/handoff_compare.tcl $(HANDOFF_FAULT)/sdc_check.txt $(HANDOFF_SDC_TOLERANCE) \
+	  func build/handoff_work/rop_slice/func_project.txt $(HANDOFF_FAULT)/func_handoff.txt > $(HANDOFF_FAULT)/compare.log 2>&1
+	grep -q '^FAIL [1-9]' $(HANDOFF_FAULT)/compare.log
+	grep -q '^func  *in:cfg  *setup .* DIFFERS' $(HANDOFF_FAULT)/sdc_check.txt
+	@echo "handoff-check-fault: the slack comparison failed on damaged constraints as expected"

@@ -21,14 +21,18 @@ proc table {file} {
   return $rows
 }
 
-set lines {}
+set lines [list \
+  "Worst slacks of each mode with the project's constraints and with the hand-off constraints," \
+  "on the same netlist and parasitics at one corner. The comment lines of each mode say what" \
+  "its rows cover." \
+  ""]
 set failed 0
 set compared 0
 foreach {mode project handoff} $pairs {
   set ours [table $project]
   set theirs [table $handoff]
   set header [open $project r]
-  lappend lines [gets $header]
+  while {[gets $header line] >= 0 && [string index $line 0] eq "#"} { lappend lines $line }
   close $header
   lappend lines [format "%-6s %-16s %-6s %10s %10s %8s" mode class check project hand-off diff]
   foreach key [lsort [dict keys [dict merge $ours $theirs]]] {

@@ -2,6 +2,7 @@
 
     handoff_config.py corners signoff/rop_cluster.toml rop_slice
     handoff_config.py bumps signoff/rop_cluster.bumps.toml OUT
+    handoff_config.py notes build/handoff/rop_cluster/rop_cluster_slow.lib OUT
 """
 
 import re
@@ -70,9 +71,50 @@ def bumps(config, out):
     print(f"handoff_config: {len(table)} bumps, {sum(row[5] for row in table)} feed points")
 
 
+# Clock pins that the setup and hold arcs of each input pin are related to,
+# from a timing view that write_timing_model wrote (one pin group per bit).
+def constraint_clocks(lib):
+    clocks = {}
+    pin = None
+    related = None
+    with open(lib) as source:
+        for line in source:
+            found = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)', line)
+            if found:
+                pin = found.group(1)
+            found = re.match(r'\s*related_pin\s*:\s*"?([^";]+)"?', line)
+            if found:
+                related = found.group(1)
+            found = re.match(r'\s*timing_type\s*:\s*"?(\w+)"?', line)
+            if found and found.group(1).startswith(("setup", "hold")) and pin and related:
+                clocks.setdefault(pin, set()).add(related)
+    return clocks
+
+
+# The top's view has no control clock: it is made inside the cluster, so the
+# AXI port's arcs can only refer to clk, one core cycle apart.
+def notes(lib, out):
+    clocks = constraint_clocks(lib)
+    axi = {pin: related for pin, related in clocks.items() if pin.startswith("axi_")}
+    if not axi:
+        fail(f"{lib} has no setup or hold arcs on axi_ inputs")
+    if any("ctl_clk" in related or "clk" not in related for related in axi.values()):
+        fail(f"{lib}: axi_ arcs refer to {sorted(set().union(*axi.values()))}, not clk")
+    with open(out, "w") as target:
+        target.write("rop_cluster hand-off views, written by make rop_cluster-handoff.\n\n")
+        target.write(f"In the Liberty views the setup and hold arcs of the AXI inputs ({len(axi)} have arcs) are\n")
+        target.write("related to clk, since the control clock is made inside the cluster. They are single-cycle\n")
+        target.write("to clk, while ctl_clk, which times these paths in the cluster, rises on every second clk\n")
+        target.write("edge. A two-cycle setup multicycle path on the AXI inputs gives them the control clock's\n")
+        target.write("period when the cluster is timed from these views.\n")
+    print(f"handoff_config: {len(axi)} AXI inputs with arcs to clk in {lib}")
+
+
 if len(sys.argv) == 4 and sys.argv[1] == "corners":
     corners(sys.argv[2], sys.argv[3])
 elif len(sys.argv) == 4 and sys.argv[1] == "bumps":
     bumps(sys.argv[2], sys.argv[3])
+elif len(sys.argv) == 4 and sys.argv[1] == "notes":
+    notes(sys.argv[2], sys.argv[3])
 else:
-    fail("usage: corners CONFIG MACRO, or bumps CONFIG OUT")
+    fail("usage: corners CONFIG MACRO, bumps CONFIG OUT, or notes LIB OUT")

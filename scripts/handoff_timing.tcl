@@ -1,6 +1,7 @@
 # One mode of a level at one corner in the timer, from the hand-off netlist
-# and parasitics: worst setup and hold slack overall and by port class, and
-# with WRITE_SDC the constraints as read, written back without the helper
+# and parasitics: worst setup and hold slacks by path group, endpoint and
+# port class, and with WRITE_SDC the constraints as read, written back
+# without the helper
 
 source flow/lib/kit.tcl
 source flow/$::env(LEVEL)/setup.tcl
@@ -23,30 +24,15 @@ set ::clock_tree_built 1
 read_sdc $sdc
 read_spef -corner $corner $::env(SPEF)
 
-# Ports fall into classes by their name up to the first underscore or index
+# Rows of the table: the worst slack over every endpoint, of each path group
+# (capture clock, path_delay for set_max_delay, async for recovery and
+# removal), to the outputs of each port class, to the data pins of the
+# registers and to the inputs of each macro, and from the inputs of each
+# port class. A class is the port name up to the first underscore or index
 # (frag0, req, res, axi, scan, ...).
-# The clock ports of every mode are left out: in a mode where such a port
-# is data (scan_clk in func), a search from it ahead of the clock mux does
-# not end.
-set clock_ports {}
-foreach file [glob constraints/$block_top.*.sdc] {
-  set reader [open $file r]
-  foreach {-> name} [regexp -all -inline -line {^\s*create_clock\s.*\[get_ports\s+\{?(\w+)\}?\]} [read $reader]] {
-    lappend clock_ports $name
-  }
-  close $reader
-}
-
-proc port_classes {ports} {
-  global clock_ports
-  set classes {}
-  foreach port $ports {
-    set name [get_full_name $port]
-    if {$name in $clock_ports} continue
-    regexp {^([^_\[]+)} $name -> class
-    dict lappend classes $class $port
-  }
-  return $classes
+proc port_class {port} {
+  regexp {^([^_\[]+)} [get_full_name $port] -> class
+  return $class
 }
 
 proc worst {args} {
@@ -58,15 +44,70 @@ proc worst {args} {
   return [expr {$worst eq "" ? "none" : [format %.3f $worst]}]
 }
 
+proc group_name {end} {
+  if {[$end is_path_delay]} { return path_delay }
+  if {[$end is_gated_clock]} { return gating }
+  if {[regexp {recovery|removal} [$end check_role]]} { return async }
+  set clock [$end target_clk]
+  if {$clock eq "" || $clock eq "NULL"} { return unclocked }
+  return [get_name $clock]
+}
+
+proc group_worst {side} {
+  set rows {}
+  foreach end [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    set name [group_name $end]
+    set slack [sta::time_sta_ui [$end slack]]
+    if {![dict exists $rows $name] || $slack < [dict get $rows $name]} { dict set rows $name $slack }
+  }
+  return $rows
+}
+
+# An input whose fanout reaches the clock network (the test clock mux's
+# select, a clock port of another mode) is no start point: its delay counts
+# from a -reference_pin that it clocks itself, and a search from it does not
+# end. Its paths still count in the rows by endpoint and by group.
+set starts {}
+set clocking {}
+foreach port [all_inputs -no_clocks] {
+  set reached [get_fanout -from $port -flat -trace_arcs all]
+  if {1 in [lmap pin $reached { sta::is_clock $pin }]} {
+    lappend clocking [get_full_name $port]
+  } else {
+    dict lappend starts [port_class $port] $port
+  }
+}
+
+set outputs {}
+foreach port [all_outputs] { dict lappend outputs [port_class $port] $port }
+
+set ends [dict create registers [all_registers -data_pins]]
+foreach macro $block_macros {
+  set pins {}
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $macro" *] -filter "direction == input"] {
+    if {![sta::is_clock $pin]} { lappend pins $pin }
+  }
+  if {[llength $pins]} { dict set ends $macro $pins }
+}
+
 set table [open $::env(OUT).tmp w]
 puts $table "# $block_top $mode $corner, slack in ps, constraints $sdc"
+puts $table "# all: every endpoint; group: each path group; out: to the outputs of a port class;"
+puts $table "# end: to the data pins of the registers or the inputs of a macro; in: from the inputs of a port class"
+puts $table "# inputs that reach the clock network, in no in: row: [expr {[llength $clocking] ? [join $clocking {, }] : {none}}]"
 foreach side {max min} check {setup hold} {
   puts $table "all $check [worst -path_delay $side]"
-  dict for {class ports} [port_classes [all_inputs -no_clocks]] {
-    puts $table "in:$class $check [worst -path_delay $side -from $ports]"
+  dict for {name slack} [group_worst $side] {
+    puts $table "group:$name $check [format %.3f $slack]"
   }
-  dict for {class ports} [port_classes [all_outputs]] {
+  dict for {class ports} $outputs {
     puts $table "out:$class $check [worst -path_delay $side -to $ports]"
+  }
+  dict for {name pins} $ends {
+    puts $table "end:$name $check [worst -path_delay $side -to $pins]"
+  }
+  dict for {class ports} $starts {
+    puts $table "in:$class $check [worst -path_delay $side -from $ports]"
   }
 }
 close $table
