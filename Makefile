@@ -40,7 +40,7 @@ export LEVEL FLOW_THREADS RTL_FILELIST
 .DEFAULT_GOAL := all
 STAGES := synth floorplan pdn place cts route
 
-.PHONY: all $(STAGES) eco final gds abstract views-liberty handoff ir image views clean-level FORCE
+.PHONY: all $(STAGES) eco final gds abstract views-liberty handoff ir image image-routed views clean-level FORCE
 all: route
 
 # level-stage aliases: make rop_slice-place, rop_cluster-synth
@@ -86,7 +86,7 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
 PNR_COMMON = $(SDC_FUNC) $(SETUP) tools/tools.mk $(MACRO_VIEWS) $(LEVEL_INPUTS) \
   $(addprefix flow/lib/,run.tcl kit.tcl flow.tcl scan.tcl scan_gates.tcl report.tcl)
 block_file = flow/$(LEVEL)/$(if $(filter cts,$(1)),clock,$(1)).tcl
-pnr_inputs = $(PNR_COMMON) flow/lib/stage_$(1).tcl $(wildcard $(block_file))
+pnr_inputs = $(PNR_COMMON) flow/lib/stage_$(1).tcl $(wildcard $(block_file)) $(STAGE_INPUTS_$(1))
 
 define stage
 $(1): $(BUILD)/$(2).odb
@@ -159,6 +159,13 @@ $(BUILD)/image.sum: $(BUILD)/4_place.odb FORCE
 	$(call checksum,$(BUILD)/4_place.def flow/lib/image.tcl flow/lib/kit.tcl $(SETUP),$(VIEWER))
 doc/images/$(LEVEL)_placed.png: $(BUILD)/image.sum
 	$(VIEWER_RUN) flow/lib/image.tcl 2>&1 | tee $(LOGS)/image.log
+
+# picture of the final layout
+image-routed: doc/images/$(LEVEL)_routed.png
+$(BUILD)/image_routed.sum: $(BUILD)/6_final.odb FORCE
+	$(call checksum,$(BUILD)/6_final.def flow/lib/image.tcl flow/lib/kit.tcl $(SETUP),$(VIEWER))
+doc/images/$(LEVEL)_routed.png: $(BUILD)/image_routed.sum
+	IMAGE_STAGE=6_final $(VIEWER_RUN) flow/lib/image.tcl 2>&1 | tee $(LOGS)/image_routed.log
 
 # rules of the level's own
 -include flow/$(LEVEL)/rules.mk

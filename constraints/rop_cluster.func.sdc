@@ -109,18 +109,21 @@ set_false_path -hold -from $resets
 # chain may sit anywhere along the spine.
 core_inputs [get_ports {scan_clk scan_in[*] slice_scan_in[*]}] 100
 core_outputs [get_ports {scan_out[*] slice_scan_out[*]}] 100
-# Lockup latches stand in front of each slice's scan inputs and at the end of
-# each slice chain. They open on the falling edge, so the paths from them to
-# the slices and to slice_scan_out start half a period late. Both carry data
-# only while shifting, which the shift mode times at 10 ns; here they take two
-# core cycles, with the hold check kept at the launching edge. They end at
-# scan inputs that scan_en, held at 0 in this mode, leaves unselected, and
-# the equivalence check proves each level with scan_en at 0 equal to its RTL,
-# which has no scan path, so they carry no data here.
-set scan_hops [get_ports slice_scan_out[*]]
-foreach pin [get_pins -quiet u_slice*/scan_in[*]] { lappend scan_hops $pin }
-set_multicycle_path 2 -setup -to $scan_hops
-set_multicycle_path 1 -hold -to $scan_hops
+# Lockup latches stand in front of each slice's scan inputs. They open on the
+# falling edge, so the paths from them into the slices start half a period
+# late. They matter only while shifting, which the shift mode times at 10 ns;
+# here they take two core cycles, with the hold check kept at the launching
+# edge. No register or output of a slice depends on its scan_in while scan_en
+# is 0: the slice's equivalence proof (make equiv-slice, step synth_layout)
+# holds scan_en alone and leaves scan_in free, and make equiv-fault-scan sees
+# that step fail on a netlist whose scan_in feeds a flop.
+# slice_scan_out needs no exception: its gate at the last lockup latch holds
+# it at 0 while scan_en is 0.
+set scan_hops [get_pins -quiet u_slice*/scan_in[*]]
+if {[llength $scan_hops]} {
+  set_multicycle_path 2 -setup -to $scan_hops
+  set_multicycle_path 1 -hold -to $scan_hops
+}
 
 # test_mode and scan_en are static outside shift. Where the flow leaves
 # scan_en free, its buffer tree to every scan flop gets the whole period.

@@ -45,4 +45,12 @@ cluster-route-28,2026-12-22,uncommitted,rop_cluster,gds,16.9,0.0,10.4,0,0,133109
 cluster-route-29,2026-12-22,e67ef5e,rop_cluster,gds,16.9,0.0,10.4,0,0,133109.3,port lockup latches fed from their leaf's input net in the ECO round, about 16 ps earlier; sign-off --only clocks slack electrical parasitics routing: all pass; setup +8.0 ps; hold +11.1 ps
 cluster-signoff-3,2026-12-22,e67ef5e,rop_cluster,gds,8.0,0.0,11.1,0,0,133109.3,SIGNOFF PASS with --record on the layout of cluster-route-29 (29 passed; frozen, antenna, rebuilt, faults and record not applicable; record wrote its 17 figures); power 283.4 mW; DRC on 289 of 1443 windows; 55 minutes; runs/rop_cluster_signoff_1.rst
 release-signoff-1,2026-12-22,2dd8178,both,gds,8.0,0.0,11.1,0,0,133109.3,make signoff from a clean clone: both levels rebuilt to GDS; SIGNOFF PASS rop_slice (28 passed) and SIGNOFF PASS rop_cluster (30 passed; record compared within 2%); every own check and fault run passed; the run failed on its first step alone: make rop_slice-ir reads VDD 0.442% against 0.4% (slice_flow_ir in signoff/pending); 84 minutes
-cluster-route-30,2026-12-22,uncommitted,rop_cluster,gds,0.0,0.0,10.3,0,0,133109.3,port buffer rows at the mouth of the u_slice0-u_slice1 channel for the 156 buffered south pins (47 rows fenced; M5 pairs shifted to cross them); input reach 168 um to 9.9 um mean, slew 284 ps to 27 ps max; sign-off --only slack clocks electrical routing all pass; setup 0.0 ps is a lockup latch borrowing 6.7 ps; 43657 cells (40514 before); global route left 1 gcell edge one track over at the resolved port, detailed route clean; runs/rop_cluster_south_ports.rst
+cluster-route-30,2026-12-22,ef2e46c,rop_cluster,gds,0.0,0.0,10.3,0,0,133109.3,port buffer rows at the mouth of the u_slice0-u_slice1 channel for the 156 buffered south pins (47 rows fenced; M5 pairs shifted to cross them); input reach 168 um to 9.9 um mean, slew 284 ps to 27 ps max; sign-off --only slack clocks electrical routing all pass; setup 0.0 ps is a lockup latch borrowing 6.7 ps; 43657 cells (40514 before); global route left 1 gcell edge one track over at the resolved port, detailed route clean; runs/rop_cluster_south_ports.rst
+cluster-route-31,2026-12-22,uncommitted,rop_cluster,gds,15.9,0.0,12.9,0,0,133109.3,clock balance on the slice's routed register insertion with arrivals midway between early and late and the last delay cell sized; top chains stitched again by clock leaf after the tree; flat spine later than slices by 4.6 ps at SS (41.6 before); 34641 cells with 2115 hold cells (40514 and 7953 before); layout netlist NOT equivalent at req_data[99] because the stitch moved a buffer that repair had given functional loads; dropped; runs/rop_cluster_clock_balance.rst
+cluster-route-32,2026-12-22,uncommitted,rop_cluster,gds,17.8,0.0,12.9,0,0,133109.3,cluster-route-31 with the stitch moving only the scan output's own buffers; equivalent; flat spine later than slices by 4.3 ps at SS and -3.7 ps at FF; flat setup +12.64 ps and hold +12.12 ps between registers; 34599 cells with 2149 hold cells (555 scan and 1511 port); sign-off --only parasitics slack clocks electrical: all pass; setup +8.8 ps; hold +12.3 ps; port skew 23.9 ps at SS; runs/rop_cluster_clock_balance.rst
+cluster-route-33,2026-12-22,uncommitted,rop_cluster,route,,,,1,57,133109.3,port rows and clock balance together with AND gates on slice_scan_out; the shifted M5 pairs put one over u_slice2's resolved-beat pins beside about 200 slew buffers; detailed routing left 57 M2 violations (4 shorts) and the ECO round's extraction refused the shorts; stopped; runs/rop_cluster_integration.rst
+cluster-route-34,2026-12-22,uncommitted,rop_cluster,gds,0.0,0.0,12.1,1,0,133109.3,stock M5 straps with one more pair across the port rows: routed clean; the scan output gates stood in the spine without a fence; sign-off --only timing electrical routing failed on slew at 8 pins (0.389 ns against 0.32 ns) and on shift output setup at slice_scan_out[15] (-30.2 ps); runs/rop_cluster_integration.rst
+cluster-route-35,2026-12-22,uncommitted,rop_cluster,gds,-1.9,-1.9,13.1,4,0,133109.3,the port fence takes the cell on each south port, so the gates stand at the channel's mouth; final report -1.9 ps on u_slice2/res_data[503] into u_res_merge after one ECO round; runs/rop_cluster_integration.rst
+cluster-route-36,2026-12-22,uncommitted,rop_cluster,gds,0.0,0.0,13.1,4,0,133109.3,two ECO rounds: 0.0 ps (latch borrow) and hold +13.1 ps in the final report; 35357 cells; sign-off --only timing electrical routing structure failed port_buffers (16 slice_scan_out ports driven by their gates) and shift hold at rst_n into its synchronizer (-5.7 ps); own flat timing, ports, equivalence, scan and floorplan checks passed; runs/rop_cluster_integration.rst
+cluster-route-37,2026-12-22,uncommitted,rop_cluster,gds,0.0,0.0,-356.1,1,0,133109.3,each scan output gate with its own port buffer in the fence; the resets named for hold repair in the flow against the least delay at the mean clock arrival: the new least input delay did not replace the constraints' own, hold read -356.1 ps at SS from rst_n and repair could not close it; dropped; runs/rop_cluster_integration.rst
+cluster-route-38,2026-12-22,uncommitted,rop_cluster,gds,0.0,0.0,11.1,1,0,133109.3,cluster-route-37 without the reset hold repair; the shift constraints exempt the asynchronous resets from hold as the functional ones do; 36338 cells with 2793 hold delay cells; flat: spine later than slices by 1.8 ps at SS, setup 0.0 ps (latch borrow) and hold +11.1 ps between registers; own ports, equivalence, scan and floorplan checks pass; runs/rop_cluster_integration.rst

@@ -16,13 +16,13 @@ rop_cluster,setup_slack_ns,0.007959
 rop_cluster,synth_cells,22681
 rop_cluster,timed_endpoints,38854
 rop_cluster,wire_length_um,626305
-rop_slice,bench_cycles,4306
+rop_slice,bench_cycles,4336
 rop_slice,bench_slice_cycles_per_fine_fragment,1
 rop_slice,bench_slice_cycles_per_fragment,4
 rop_slice,bench_slice_request_latency_excess_max,0
 rop_slice,bench_slice_request_latency_idle,11
 rop_slice,bench_slice_request_latency_max,40
-rop_slice,bench_workload_end_ns,3186
+rop_slice,bench_workload_end_ns,3185
 rop_slice,bench_workload_start_ns,258
 rop_slice,cell_area_um2,7136.52
 rop_slice,core_area_um2,12903.6
@@ -31,7 +31,7 @@ rop_slice,excepted_endpoints,0
 rop_slice,exceptions,4
 rop_slice,hold_slack_ns,0.011957
 rop_slice,period_ns,0.7407
-rop_slice,power_mw,45.0154
+rop_slice,power_mw,44.877
 rop_slice,setup_slack_ns,0.016008
 rop_slice,synth_cells,36563
 rop_slice,timed_endpoints,44472

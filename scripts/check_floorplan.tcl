@@ -59,6 +59,21 @@ proc net_driver {net} {
   return "NULL"
 }
 
+# An output gate passes the chain on its A input while its B input comes
+# from the scan enable port through buffers and inverters.
+proc enable_gated {inst} {
+  set net [[$inst findITerm B] getNet]
+  for {set steps 0} {$net ne "NULL" && $steps < 100} {incr steps} {
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] eq "INPUT"} { return [expr {[$port getName] eq $::block_scan_enable}] }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 proc trace_chain {out_name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $out_name]
@@ -90,6 +105,8 @@ proc trace_chain {out_name} {
     if {[$inst findITerm SI] ne "NULL"} {
       incr flops
       set input [$inst findITerm SI]
+    } elseif {[regexp {^AND2} [$master getName]] && [enable_gated $inst]} {
+      set input [$inst findITerm A]
     } elseif {[regexp {^(BUF|INV|HB|DLL|DHL)} [$master getName]]} {
       if {[regexp {^(DLL|DHL)} [$master getName]]} { incr ::chain_latches }
       foreach iterm [$inst getITerms] {

@@ -87,3 +87,62 @@ own-fault-clock:
 	  CLOCK_SPEF_rop_slice=$(CLOCK_FAULT)/missing.spef own-clock > $(CLOCK_FAULT)/missing.log 2>&1
 	grep -q '^FAIL rop_slice slow inputs: missing $(CLOCK_FAULT)/missing.spef' $(CLOCK_FAULT)/missing.log
 	@echo "own-fault-clock: the clock check failed on a slice flop without a clock and on missing parasitics as expected"
+
+# Cells of the top by kind at every layout stage, and the hold delay cells by
+# the class of path that they repair, with its fault run
+
+CELL_KINDS_OUT    ?= $(OWN)/cell_kinds
+CELL_KINDS_FAULT  ?= $(OWN_FAULT)/cell_kinds
+CELL_KINDS_STAGES ?= 4_place 5_cts 6_route 7_eco 6_final
+CELL_KINDS_DIR    ?= build/rop_cluster
+CELL_KINDS_LATCH  := DLL*
+
+.PHONY: own-cell-kinds own-fault-cell-kinds
+
+# One session a stage, one after another. A stage without exactly one PASS
+# line fails, and the table joins the stages' counts by kind.
+own-cell-kinds: FLOW_THREADS := 1
+own-cell-kinds:
+	@mkdir -p $(CELL_KINDS_OUT)
+	@rm -f $(CELL_KINDS_OUT)/*.kinds $(CELL_KINDS_OUT)/*.log $(CELL_KINDS_OUT)/cell_kinds.rpt
+	@status=0; \
+	for stage in $(CELL_KINDS_STAGES); do \
+	  db=$(or $(CELL_KINDS_DB),$(CELL_KINDS_DIR)/$$stage.odb); \
+	  DB=$$db STAGE=$$stage OUT=$(CELL_KINDS_OUT)/$$stage LATCH='$(CELL_KINDS_LATCH)' SLICE=rop_slice \
+	    timeout $(OWN_TIMEOUT) $(PNR_RUN) scripts/cell_kinds.tcl > $(CELL_KINDS_OUT)/$$stage.log 2>&1 || true; \
+	  line=$$(grep -E "^(PASS|FAIL) rop_cluster $$stage cell kinds: " $(CELL_KINDS_OUT)/$$stage.log || true); \
+	  if [ $$(printf '%s\n' "$$line" | grep -c .) -ne 1 ]; then \
+	    line="FAIL rop_cluster $$stage cell kinds: no single verdict line (see $(CELL_KINDS_OUT)/$$stage.log)"; \
+	  fi; \
+	  echo "$$line"; \
+	  case "$$line" in PASS*) ;; *) status=1 ;; esac; \
+	done; \
+	files=""; for stage in $(CELL_KINDS_STAGES); do [ -f $(CELL_KINDS_OUT)/$$stage.kinds ] && files="$$files $(CELL_KINDS_OUT)/$$stage.kinds"; done; \
+	if [ -n "$$files" ]; then \
+	  awk -F'\t' 'FNR == 1 { stage++; split(FILENAME, part, "/"); head[stage] = part[length(part)]; sub(/\.kinds$$/, "", head[stage]) } \
+	    { key = $$1 FS $$2; if (!(key in seen)) { seen[key] = 1; order[++rows] = key } count[key, stage] = $$3 } \
+	    END { printf "%-8s %-34s", "", "rop_cluster cells"; for (s = 1; s <= stage; s++) printf " %9s", head[s]; print ""; \
+	      groups = split("kind apart hold scan master", group, " "); \
+	      for (g = 1; g <= groups; g++) for (r = 1; r <= rows; r++) { split(order[r], part, FS); if (part[1] != group[g]) continue; \
+	        printf "%-8s %-34s", part[1], part[2]; \
+	        for (s = 1; s <= stage; s++) printf " %9s", ((order[r], s) in count ? count[order[r], s] : "-"); print "" } }' \
+	    $$files > $(CELL_KINDS_OUT)/cell_kinds.rpt; \
+	  cat $(CELL_KINDS_OUT)/cell_kinds.rpt; \
+	fi; \
+	echo "own checks: cell kinds in $(CELL_KINDS_OUT)/cell_kinds.rpt"; \
+	exit $$status
+
+# A repair buffer under a name that no step gives must fail as a cell of no
+# kind, and a cut-off database as unreadable.
+own-fault-cell-kinds:
+	@mkdir -p $(CELL_KINDS_FAULT)
+	DB=build/rop_cluster/6_final.odb DAMAGED=$(CELL_KINDS_FAULT)/damaged.odb \
+	  timeout $(OWN_TIMEOUT) $(PNR_RUN) tests/faults/cell_kinds_damage.tcl > $(CELL_KINDS_FAULT)/damage.log 2>&1
+	! $(MAKE) --no-print-directory CELL_KINDS_OUT=$(CELL_KINDS_FAULT)/renamed CELL_KINDS_STAGES=6_final \
+	  CELL_KINDS_DB=$(CELL_KINDS_FAULT)/damaged.odb own-cell-kinds > $(CELL_KINDS_FAULT)/renamed.log 2>&1
+	grep -q '^FAIL rop_cluster 6_final cell kinds: 1 cells of no kind, first spare_buffer_0 ' $(CELL_KINDS_FAULT)/renamed.log
+	head -c 1000000 build/rop_cluster/6_final.odb > $(CELL_KINDS_FAULT)/cut.odb
+	! $(MAKE) --no-print-directory CELL_KINDS_OUT=$(CELL_KINDS_FAULT)/cut CELL_KINDS_STAGES=6_final \
+	  CELL_KINDS_DB=$(CELL_KINDS_FAULT)/cut.odb own-cell-kinds > $(CELL_KINDS_FAULT)/cut.log 2>&1
+	grep -q '^FAIL rop_cluster 6_final cell kinds: ' $(CELL_KINDS_FAULT)/cut.log
+	@echo "own-fault-cell-kinds: the cell-kind count failed on a cell of no kind and on a cut-off database as expected"

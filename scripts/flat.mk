@@ -67,11 +67,11 @@ own-flat-timing:
 	    echo "$$line" | tee -a $(FLAT)/verdicts.txt; \
 	    case "$$line" in FAIL*) status=1 ;; esac; \
 	  done; \
-	  grep -hE "^$$mode $$corner ([a-z]* inside the slices|[a-z]* ports, not judged)" $$run.log >> $(FLAT)/verdicts.txt || true; \
+	  grep -hE "^$$mode $$corner ([a-z]* inside the slices|[a-z]* ports, not judged|clock by level)" $$run.log >> $(FLAT)/verdicts.txt || true; \
 	done; done; \
 	cat $(FLAT)/verdicts.txt $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner).worst)) \
 	  > $(FLAT)/flat_timing.rpt 2>/dev/null || true; \
-	grep -h "inside the slices" $(FLAT)/verdicts.txt || true; \
+	grep -hE "inside the slices|clock by level" $(FLAT)/verdicts.txt || true; \
 	echo "own checks: flat timing report in $(FLAT)/flat_timing.rpt"; \
 	exit $$status
 

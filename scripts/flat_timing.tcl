@@ -186,6 +186,37 @@ foreach {check delay} {setup max hold min} {
   }
 }
 
+# Mean clock arrival of each level's registers, midway between early and
+# late, which the top's clock script balances. Reported, not judged.
+set core_clock [expr {$mode eq "func" ? "clk" : "scan_clk"}]
+set head "($core_clock ^) r "
+set rise [sta::time_sta_ui [lindex [[get_clocks $core_clock] waveform] 0]]
+set arrivals {top {} slices {}}
+set unclocked 0
+set others 0
+foreach pin [all_registers -rise_clock [get_clocks $core_clock] -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro] || [get_property $cell is_memory] || [get_property $cell is_clock_gate]} continue
+  tee -variable text -quiet [list report_arrival -digits 3 $pin]
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    if {[regexp {\((\S+) \^\) r -?[0-9.]+:} $text]} { incr others } else { incr unclocked }
+    continue
+  }
+  set level [expr {[regexp {^u_slice\d+/} [get_full_name $pin]] ? "slices" : "top"}]
+  dict lappend arrivals $level [expr {($early + $late) / 2 - $rise}]
+}
+set means {}
+dict for {level times} $arrivals {
+  if {![llength $times]} { error "flat_timing: no register arrivals of $core_clock in the $level" }
+  dict set means $level [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set line [format "%s clock by level: top registers %.1f ps (%d), slice registers %.1f ps (%d), top later by %.1f ps, %d on derived clocks left out, %d without an arrival" \
+  $tag [dict get $means top] [llength [dict get $arrivals top]] [dict get $means slices] \
+  [llength [dict get $arrivals slices]] [expr {[dict get $means top] - [dict get $means slices]}] $others $unclocked]
+puts $line
+puts $report "== $line"
+
 # the slices' own endpoints, for comparison with the slice alone
 foreach {check delay} {setup max hold min} {
   tee -variable ends -quiet "report_checks -path_delay $delay -format end -sort_by_slack -group_path_count 5000"

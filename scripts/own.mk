@@ -23,7 +23,7 @@ own_need_vcd = @$(if $(and $(PNR_VCD_NETS),$(PNR_VCD_BEGIN),$(PNR_VCD_END)),true
 
 own-checks:
 	@failed=""; \
-	for check in own-scan-slice own-scan-cluster own-cells own-power own-ir; do \
+	for check in own-scan-slice own-scan-cluster own-cells own-power own-power-runs own-ir own-ports; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
@@ -234,7 +234,7 @@ own-ir:
 # Each check must fail on its damaged input, with the failures named here.
 OWN_FAULT := $(OWN)/fault
 
-own-faults: own-fault-scan own-fault-cells own-fault-power own-fault-ir
+own-faults: own-fault-scan own-fault-cells own-fault-power own-fault-power-runs own-fault-ir own-fault-ports
 	@echo "own-faults: every check failed on its damaged input as expected"
 
 # The damaged slice's netlist also gets a second definition of a kit cell,

@@ -34,10 +34,10 @@ verdict() {
 # The slice comes first: the top takes its views and GDS, and its own
 # sign-off checks the slice's whole run.
 step slice_build make rop_slice-handoff rop_slice-ir
-step slice_signoff signoff run signoff/rop_slice.toml -j 4 --out build/signoff/rop_slice
+step slice_signoff signoff run signoff/rop_slice.toml --release -j 4 --out build/signoff/rop_slice
 verdict slice_signoff
-step cluster_build make rop_cluster-gds rop_cluster-ir-floorplan
-step cluster_signoff signoff run signoff/rop_cluster.toml -j 4 --out build/signoff/rop_cluster
+step cluster_build make rop_cluster-handoff rop_cluster-ir-floorplan
+step cluster_signoff signoff run signoff/rop_cluster.toml --release -j 4 --out build/signoff/rop_cluster
 verdict cluster_signoff
 
 # own checks of the targets that sign-off does not measure
@@ -47,7 +47,8 @@ step reset_xcheck make xcheck
 step own_checks make own-checks
 step flat_timing make own-flat-timing
 step clock_report make own-clock
-step own_faults make own-faults own-fault-flat-timing own-fault-clock check-faults xcheck-fault
+step handoff_check make handoff-check
+step own_faults make own-faults own-fault-flat-timing own-fault-clock check-faults xcheck-fault handoff-check-fault equiv-fault-scan
 
 if [ -n "$failed" ]; then
   echo "signoff: failed:$failed"

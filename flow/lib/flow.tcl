@@ -29,6 +29,7 @@ proc flow_constraints {{tree_built 0}} {
   set ::clock_tree_built $tree_built
   read_sdc $block_sdc
   unset_case_analysis [get_ports $block_scan_enable]
+  flow_close_scan_output_gates
   # A level whose other modes give the inputs less time outside than the
   # functional one names the clock and that least delay, and hold at the
   # inputs is repaired against it.
@@ -47,6 +48,16 @@ proc flow_constraints {{tree_built 0}} {
   # The platform prices clock wires at 51 ohm/um; the tree runs on M4 to M6,
   # and M5 has 19.
   set_wire_rc -clock -layer M5
+}
+
+# The scan enable is left free in the flow, so that shift paths get hold
+# repair, but the gates on a level's scan outputs stay closed, as they are in
+# the functional mode, where the constraints hold the enable at 0.
+proc flow_close_scan_output_gates {} {
+  global block_scan_output_gates
+  if {![info exists block_scan_output_gates]} return
+  set enables [get_pins -quiet $block_scan_output_gates/B]
+  if {[llength $enables]} { set_case_analysis 0 $enables }
 }
 
 # Constraints of a timing view for the level above. The view's copy of the
@@ -77,6 +88,7 @@ proc flow_view_constraints {folder} {
   set ::clock_tree_built 1
   read_sdc $copy
   unset_case_analysis [get_ports $block_scan_enable]
+  flow_close_scan_output_gates
   source $kit_rc
 }
 
@@ -148,7 +160,8 @@ proc flow_hold_input_buffers {clock_port} {
 }
 
 # A level may fence rows near a group of pins (a group named after its
-# region); the buffers of the ports whose pins lie below the core join it.
+# region); the cell that drives or takes each port whose pin lies below the
+# core joins it, unless the floorplan has put it in already.
 proc flow_group_port_buffers {} {
   set block [ord::get_db_block]
   set group [$block findGroup south_ports]
@@ -159,20 +172,17 @@ proc flow_group_port_buffers {} {
     if {[$port getSigType] ne "SIGNAL" || [[$port getBBox] yMax] > [$core yMin]} continue
     set net [$port getNet]
     if {$net eq "NULL"} { error "flow: port [$port getName] is not connected" }
-    set buffers {}
-    foreach iterm [$net getITerms] {
-      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { lappend buffers [$iterm getInst] }
-    }
-    # tied outputs have no buffer
-    if {[llength $buffers] != 1 || [llength [$net getITerms]] != 1} {
+    # tied outputs have no cell of their own
+    if {[llength [$net getITerms]] != 1} {
       lappend unbuffered [$port getName]
       continue
     }
-    $group addInst [lindex $buffers 0]
+    set cell [[lindex [$net getITerms] 0] getInst]
+    if {[$cell getGroup] eq "NULL"} { $group addInst $cell }
     incr count
   }
-  puts "flow: $count port buffers fenced to the rows of group [$group getName]"
-  if {[info exists unbuffered]} { puts "flow: no buffer of its own on [llength $unbuffered] ports: $unbuffered" }
+  puts "flow: $count port cells fenced to the rows of group [$group getName]"
+  if {[info exists unbuffered]} { puts "flow: no cell of its own on [llength $unbuffered] ports: $unbuffered" }
 }
 
 # Put a buffer on every port but the clock, also on inputs that case analysis

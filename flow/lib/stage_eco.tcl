@@ -6,46 +6,53 @@ flow_constraints 1
 flow_layers
 flow_dont_use
 
-extract_parasitics -ext_model_file $kit_rcx
-write_spef $flow_build/reports/7_eco_before.spef
-foreach corner $kit_corners {
-  read_spef -corner $corner $flow_build/reports/7_eco_before.spef
-}
-report_stage 7_eco_before
-
-# places and masters before the edits
-set before {}
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-global_route -start_incremental
-source flow/$::env(LEVEL)/eco.tcl
-detailed_placement
-
-# nets of new, moved or resized cells lose their wires
-set touched {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+# A level may take more than one round: each round is timed on the wires
+# that the round before it routed.
+set rounds 1
+if {[info exists block_eco_rounds]} { set rounds $block_eco_rounds }
+for {set round 1} {$round <= $rounds} {incr round} {
+  extract_parasitics -ext_model_file $kit_rcx
+  set tag [expr {$round == 1 ? "7_eco_before" : "7_eco_round${round}_before"}]
+  write_spef $flow_build/reports/$tag.spef
+  foreach corner $kit_corners {
+    read_spef -corner $corner $flow_build/reports/$tag.spef
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
+  report_stage $tag
 
-# Signal wires stay off M1. An M1 wire that crosses a cell's pin at its V0
-# breaks the kit's rule V0.M1.AUX.3, which the router does not know.
-lassign [split $block_signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $flow_reports/7_eco_drc.rpt -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer -verbose 0
+  # places and masters before the edits
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  source flow/$::env(LEVEL)/eco.tcl
+  detailed_placement
+
+  # nets of new, moved or resized cells lose their wires
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental
+
+  # Signal wires stay off M1. An M1 wire that crosses a cell's pin at its V0
+  # breaks the kit's rule V0.M1.AUX.3, which the router does not know.
+  lassign [split $block_signal_layers -] bottom_layer top_layer
+  detailed_route -output_drc $flow_reports/7_eco_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 0
+}
 check_placement
 report_stage 7_eco
 flow_save 7_eco

@@ -5,75 +5,42 @@ set units [$block getDbUnitsPerMicron]
 set reports build/$::env(LEVEL)/reports
 
 # Insertion delay inside a slice at the slow corner, from its clock pin to its
-# registers: the mean of the shortest and longest clock-tree paths of the
-# slice's timing view at the slew that the trunk gives its clock pin. Until
-# the view is written, it is read from the slice's own clock-tree report: the
-# mean, over the registers of its reported paths at the slow corner, of the
-# arrival at the register less the arrival at the clock pin.
-proc slice_insertion_from_view {view pin slew} {
-  set channel [open $view r]
-  set text [read $channel]
-  close $channel
-  set tables {}
-  foreach {all name index} [regexp -all -inline {lu_table_template\((\w+)\)\s*\{[^\}]*?index_1\("([^"]*)"\)} $text] {
-    dict set tables $name [split $index ,]
-  }
-  set start [string first "pin(\"$pin\")" $text]
-  if {$start < 0} { set start [string first "pin($pin)" $text] }
-  if {$start < 0} { error "clock: no pin $pin in $view" }
-  set figures {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set at [string first "timing_type : $kind;" $text $start]
-    if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> table values]} {
-      error "clock: no $kind on $pin in $view"
-    }
-    set index [dict get $tables $table]
-    set values [split $values ,]
-    set value [lindex $values end]
-    for {set i 1} {$i < [llength $index]} {incr i} {
-      if {$slew <= [lindex $index $i]} {
-        set low [lindex $index $i-1]
-        set high [lindex $index $i]
-        set share [expr {($slew - $low) / ($high - $low)}]
-        set value [expr {[lindex $values $i-1] + $share * ([lindex $values $i] - [lindex $values $i-1])}]
-        break
-      }
-    }
-    lappend figures $value
-  }
-  lassign $figures shortest longest
-  return [list [expr {($shortest + $longest) / 2}] "$view at $slew ps" $shortest $longest]
-}
-
-proc slice_insertion_from_report {report} {
-  if {![file exists $report]} { error "clock: no slice report $report" }
-  set channel [open $report r]
-  set corner ""
-  set pin_time ""
-  set samples {}
+# registers, by slew at the pin. The slice's timing view gives only its
+# shortest and longest clock-tree paths, whose middle lies 22 ps above the
+# registers' mean because the memories' clock pins come last, so the figure
+# is timed on the slice's routed tree and parasitics (slice_clock.tcl).
+proc slice_insertion_table {file} {
+  if {![file readable $file]} { error "clock: no slice insertion table $file" }
+  set channel [open $file r]
+  set table {}
   while {[gets $channel line] >= 0} {
-    if {[regexp {^Corner: (\S+)} $line -> corner]} { set pin_time ""; continue }
-    if {$corner ne "slow"} continue
-    if {[regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+) \^ clk \(in\)} $line -> time]} {
-      set pin_time $time
-    } elseif {$pin_time ne "" && [regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+) \^ \S+/CLK \((SDFH|DFFH)} $line -> time]} {
-      lappend samples [expr {$time - $pin_time}]
-      set pin_time ""
-    }
+    if {[regexp {^slew (\S+) insertion (\S+) registers} $line -> slew insertion]} { lappend table [list $slew $insertion] }
   }
   close $channel
-  if {[llength $samples] < 10} { error "clock: [llength $samples] register arrivals at the slow corner in $report, too few" }
-  return [list [expr {[tcl::mathop::+ {*}$samples] / [llength $samples]}] "[llength $samples] register arrivals in $report" \
-    [tcl::mathfunc::min {*}$samples] [tcl::mathfunc::max {*}$samples]]
+  if {[llength $table] < 2} { error "clock: [llength $table] rows in $file" }
+  return [lsort -real -index 0 $table]
 }
 
-# latest arrival of a rising clock at a pin, at one corner, in ps
+proc slice_insertion {table slew} {
+  set below [lindex $table 0]
+  foreach row [lrange $table 1 end] {
+    set above $row
+    if {$slew <= [lindex $row 0]} break
+    set below $row
+  }
+  lassign $below low_slew low
+  lassign $above high_slew high
+  return [expr {$low + ($slew - $low_slew) * ($high - $low) / ($high_slew - $low_slew)}]
+}
+
+# Arrival of a rising clock at a pin, at one corner, in ps, midway between
+# early and late as the mean register arrival is taken
 proc clock_arrival {pin corner} {
   with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
   if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
     error "clock: no arrival of clk at $pin at the $corner corner"
   }
-  return $late
+  return [expr {($early + $late) / 2.0}]
 }
 
 # mean register arrival of the top's own tree at one corner, in ps
@@ -105,14 +72,9 @@ proc clock_net {name} {
   return $net
 }
 
-set view [kit_macro_lib $block_slice slow]
-if {$view ne ""} {
-  lassign [slice_insertion_from_view $view $block_slice_clock_pin $block_slice_clock_slew] insertion source shortest longest
-} else {
-  lassign [slice_insertion_from_report $block_slice_clock_report] insertion source shortest longest
-}
-set insertion_text [format "slice insertion at the slow corner: %.1f ps (%.1f to %.1f), from %s" \
-  $insertion $shortest $longest $source]
+set insertion_table [slice_insertion_table $block_slice_clock_table]
+set insertion_text "slice insertion at the slow corner from $block_slice_clock_table:\
+  [join [lmap row $insertion_table { format "%.1f ps at %s ps" [lindex $row 1] [lindex $row 0] }] {, }]"
 puts "clock: $insertion_text"
 
 # Each slice has a deep tree of its own behind its clock pin, so the slices
@@ -230,21 +192,30 @@ dict for {x entries} $columns {
 }
 detailed_placement
 
-# Balance: the slices' registers see the column buffers' arrival plus their
-# own insertion, the spine's registers the tree's mean. Delay cells go in
-# front of the trunk or of the tree, whichever is early, until the two are
-# within half a delay cell.
-proc slice_arrival {column_buffers corner} {
+# Balance: the slices' registers see their clock pin's arrival plus their
+# own insertion at the pin's slew, the spine's registers the tree's mean.
+# Delay cells go in front of the trunk or of the tree, whichever is early,
+# until the two are within the balance figure or half a delay cell.
+proc slice_arrival {slices pin table corner} {
   set total 0.0
-  foreach buffer $column_buffers { set total [expr {$total + [clock_arrival [$buffer getName]/Y $corner]}] }
-  return [expr {$total / [llength $column_buffers]}]
+  foreach inst $slices {
+    set name [$inst getName]/$pin
+    set slew [get_property [get_pins $name] slew_max]
+    set total [expr {$total + [clock_arrival $name $corner] + [slice_insertion $table $slew]}]
+  }
+  return [expr {$total / [llength $slices]}]
 }
+
+proc balance_gap {slices pin table} {
+  set top [top_arrival slow]
+  set slice [slice_arrival $slices $pin $table slow]
+  return [list [expr {$top - $slice}] $top $slice]
+}
+
 set delays 0
 set early ""
 while 1 {
-  set top [top_arrival slow]
-  set slice [expr {[slice_arrival $column_buffers slow] + $insertion}]
-  set gap [expr {$top - $slice}]
+  lassign [balance_gap $slices $block_slice_clock_pin $insertion_table] gap top slice
   puts [format "clock: spine registers at %.1f ps, slice registers at %.1f ps, gap %.1f ps" $top $slice $gap]
   if {abs($gap) <= $block_clock_balance} break
   if {[info exists step] && abs($gap) < $step / 2} break
@@ -254,23 +225,48 @@ while 1 {
   # A net may not share its instance's name: the netlist puts both in one
   # namespace, and a reader then leaves the net without parasitics.
   set net [clock_net clock_delayed_$delays]
-  add_buffer clock_delay_$delays $block_clock_delay_buffer $input $net $root_x $root_y
+  set last_delay [add_buffer clock_delay_$delays $block_clock_delay_buffer $input $net $root_x $root_y]
   [$early findITerm A] disconnect
   [$early findITerm A] connect $net
   detailed_placement
   incr delays
-  set after [expr {[top_arrival slow] - [slice_arrival $column_buffers slow] - $insertion}]
-  set step [expr {abs($gap - $after)}]
+  set step [expr {abs($gap - [lindex [balance_gap $slices $block_slice_clock_pin $insertion_table] 0])}]
+}
+
+# A delay cell moves the balance by about 30 ps, so the last one takes the
+# buffer that leaves the smallest gap.
+set trim $block_clock_delay_buffer
+if {$delays && abs($gap) > $block_clock_trim} {
+  set best [list [expr {abs($gap)}] $block_clock_delay_buffer]
+  foreach master $block_clock_trim_buffers {
+    $last_delay swapMaster [[ord::get_db] findMaster $master]
+    set trial [lindex [balance_gap $slices $block_slice_clock_pin $insertion_table] 0]
+    puts [format "clock: last delay cell %s, gap %.1f ps" $master $trial]
+    if {abs($trial) < [lindex $best 0]} { set best [list [expr {abs($trial)}] $master] }
+  }
+  set trim [lindex $best 1]
+  $last_delay swapMaster [[ord::get_db] findMaster $trim]
+  detailed_placement
+  lassign [balance_gap $slices $block_slice_clock_pin $insertion_table] gap top slice
+  puts [format "clock: spine registers at %.1f ps, slice registers at %.1f ps, gap %.1f ps" $top $slice $gap]
 }
 
 # the trunk's and delay cells' supplies
 global_connect
 
+# The top's chains were stitched by place before the tree. Shifts between
+# leaves took about 5,500 hold delay cells (run cluster-route-29), so each
+# chain now runs through the flops of one leaf after another.
+set record [open $reports/scan_chains.txt w]
+set hops [scan_order_by_clock $block_scan_chains $block_scan_in $block_scan_out $block_sync_first_stage $record]
+close $record
+puts "clock: scan chains ordered by clock leaf, $hops hops between leaves"
+
 # report
 set channel [open $reports/5_cts_clock.rpt w]
 puts $channel $insertion_text
 if {$delays} {
-  puts $channel "delay cells: $delays $block_clock_delay_buffer in front of [$early getName]"
+  puts $channel "delay cells: $delays in front of [$early getName], the last one $trim, the others $block_clock_delay_buffer"
 } else {
   puts $channel "delay cells: none"
 }
@@ -281,8 +277,9 @@ foreach corner $kit_corners {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
     }
-    puts $channel [format "%s: %s clock pin from %s at %.1f ps" $corner [$inst getName] $driver [clock_arrival $driver/Y $corner]]
+    puts $channel [format "%s: %s clock pin from %s at %.1f ps" $corner [$inst getName] $driver \
+      [clock_arrival [$inst getName]/$block_slice_clock_pin $corner]]
   }
 }
-puts $channel [format "slow: slice registers, pins and insertion, mean %.1f ps; gap to the spine %.1f ps" $slice $gap]
+puts $channel [format "slow: slice registers, pins and insertion, mean %.1f ps; spine later by %.1f ps" $slice $gap]
 close $channel

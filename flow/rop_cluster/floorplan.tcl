@@ -325,6 +325,13 @@ proc pin_place {iterm} {
   return [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
 }
 
+set gate_master [[ord::get_db] findMaster $block_scan_output_gate]
+if {$gate_master eq "NULL"} { error "floorplan: no master $block_scan_output_gate" }
+set port_buffer_master [[ord::get_db] findMaster $block_port_buffer]
+set port_group [$block findGroup south_ports]
+set scan_enable [[$block findBTerm $block_scan_enable] getNet]
+if {$scan_enable eq "NULL"} { error "floorplan: $block_scan_enable is not connected" }
+
 set chain_count [llength [lsearch -all -glob [lmap term [$slice_master getMTerms] { $term getName }] {scan_in\[*\]}]]
 set latches 0
 for {set k 0} {$k < $chain_count} {incr k} {
@@ -357,8 +364,21 @@ for {set k 0} {$k < $chain_count} {incr k} {
   $driver disconnect
   $driver connect $data
   set output [lockup_latch [format scan_lockup_%d_6 $k] $slice_clock $data {*}[pin_place $driver] $k]
-  foreach iterm [$output getITerms] { $iterm disconnect; $iterm connect $port_net }
-  odb::dbNet_destroy $output
+
+  # The last slice flop would drive slice_scan_out in the functional mode
+  # too, so the port is gated with scan_en and stays 0 there. Case analysis
+  # then keeps the flow from buffering the port, so the gate gets its port
+  # buffer here, and both stand in the port rows.
+  set gate [odb::dbInst_create $block $gate_master [format slice_scan_out_gate_%d $k]]
+  set gated [odb::dbNet_create $block [format slice_scan_out_gated_%d $k]]
+  [$gate findITerm A] connect $output
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $gated
+  set buffer [odb::dbInst_create $block $port_buffer_master [format slice_scan_out_buffer_%d $k]]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $port_net
+  $port_group addInst $gate
+  $port_group addInst $buffer
   incr latches
 }
-puts "floorplan: $latches scan lockup latches on $chain_count slice chains"
+puts "floorplan: $latches scan lockup latches on $chain_count slice chains, outputs gated by $block_scan_enable"

@@ -24,21 +24,23 @@ set m9_offset [expr {([[$block getDieArea] xCenter] - [[$block getCoreArea] xMin
 set m9_offset [expr {$m9_offset - ceil($m9_offset / $m9_pitch) * $m9_pitch}]
 
 # The port buffer rows at the channel's mouth lie between two M5 strap pairs
-# of the stock pitch, so the pairs are shifted to put one across the rows.
-set m5_pitch 5.4
+# of the stock pitch, so one more pair runs across the rows. Shifting every
+# pair instead put one over the east slices' resolved-beat pins, where the
+# router then left 57 M2 violations among the slew buffers there.
 set m5_pair [expr {0.12 + 0.072 + 0.12}]
 set port_region [$block findRegion south_ports]
 if {$port_region eq "NULL"} { error "pdn: no region south_ports" }
 set mouth [lindex [$port_region getBoundaries] 0]
 set mouth_middle [expr {([$mouth xMin] + [$mouth xMax]) / 2.0}]
-set m5_offset [expr {($mouth_middle - [[$block getCoreArea] xMin]) / double($units) - $m5_pair / 2}]
-set m5_offset [expr {round(1000 * ($m5_offset - floor($m5_offset / $m5_pitch) * $m5_pitch)) / 1000.0}]
+set mouth_offset [expr {round(1000 * (($mouth_middle - [[$block getCoreArea] xMin]) / double($units) - $m5_pair / 2)) / 1000.0}]
+set core_width [expr {[[$block getCoreArea] dx] / double($units)}]
 
 # cluster
 define_pdn_grid -name cluster -voltage_domains Core -starts_with POWER
 add_pdn_stripe -grid cluster -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid cluster -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid cluster -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid cluster -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid cluster -layer M5 -width 0.12 -spacing 0.072 -pitch $core_width -offset $mouth_offset
 add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid cluster -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.5 \
   -snap_to_grid -extend_to_boundary

@@ -5,6 +5,18 @@
 # new slice layout builds the top again.
 LEVEL_INPUTS := build/rop_slice/rop_slice.lef $(VIEW_CORNERS:%=build/rop_slice/rop_slice_%.lib)
 
+# The clock tree balances the spine's registers against the slices' registers
+# as timed through the slice's routed tree and parasitics.
+SLICE_CLOCK       := $(BUILD)/slice_clock.txt
+STAGE_INPUTS_cts  := $(SLICE_CLOCK)
+$(BUILD)/5_cts.sum: $(SLICE_CLOCK)
+$(SLICE_CLOCK): build/rop_slice/6_final.odb build/rop_slice/6_final_slow.spef flow/rop_cluster/slice_clock.tcl \
+  constraints/rop_slice.func.sdc flow/rop_slice/setup.tcl flow/lib/kit.tcl flow/lib/flow.tcl
+	@mkdir -p $(LOGS)
+	@rm -f $@
+	OUT=$@ $(PNR_RUN) flow/rop_cluster/slice_clock.tcl 2>&1 | tee $(LOGS)/slice_clock.log
+	@test -f $@
+
 IR_FLOORPLAN := $(BUILD)/ir_floorplan
 IR_NETLIST   ?= $(BUILD)/1_synth.v
 SLICE_LEF    ?= build/rop_slice/rop_slice.lef

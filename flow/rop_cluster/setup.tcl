@@ -58,6 +58,8 @@ set block_scan_in     scan_in
 set block_scan_out    scan_out
 set block_scan_port_edge  bottom
 set block_lockup_latch    DLLx1_ASAP7_75t_R
+set block_scan_output_gate  AND2x2_ASAP7_75t_R
+set block_scan_output_gates slice_scan_out_gate_*
 set block_slice_clock_pin clk
 
 # placement
@@ -84,15 +86,20 @@ set block_clock_entry_buffer BUFx12f_ASAP7_75t_L
 set block_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set block_clock_root_buffer BUFx16f_ASAP7_75t_L
 
-# Slice trunk and balance. The slices' insertion delay comes from their slow
-# view at the slew of a trunk buffer's output (ps), or from their own
-# clock-tree report until the view exists; delay cells go on the early side
-# until the slices' registers and the spine's are within the balance figure.
-set block_slice_clock_report build/rop_slice/reports/5_cts.rpt
-set block_slice_clock_slew   20
+# Slice trunk and balance. The slices' insertion delay, by slew at their
+# clock pin, is timed on the slice's routed tree (slice_clock.tcl); delay
+# cells go on the early side until the slices' registers and the spine's are
+# within the balance figure (ps), and the last one is then sized from the trim
+# list for the smallest gap. The routed trunk came out about 5 ps faster than
+# its estimate, against the spine's tree (run cluster-route-29), so the
+# figure is 5 ps.
+set block_slice_clock_table  build/rop_cluster/slice_clock.txt
 set block_slice_trunk_buffer BUFx12f_ASAP7_75t_L
 set block_clock_delay_buffer BUFx4_ASAP7_75t_R
-set block_clock_balance      10
+set block_clock_balance      5
+set block_clock_trim         2
+set block_clock_trim_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L}
 set block_clock_delay_limit  12
 
 # The gates of the two resolved-port entries clock about 535 registers each.
@@ -115,6 +122,12 @@ set block_route_adjustment 0.05
 # cluster-route-19), so it comes first, and setup is repaired again after
 # hold, which then only pads what that leaves.
 set block_route_repairs {design setup hold setup hold}
+
+# ECO rounds on the extracted wires. One round took setup to +5.7 ps on the
+# wires it was timed on, but the hold buffers that it added and the nets it
+# routed again left -1.9 ps on the resolved bus from u_slice2 (run
+# cluster-route-35), so a second round is timed on the first one's wires.
+set block_eco_rounds 2
 
 # picture of the placed top: the grid above M6 would hide the spine's cells
 set block_image_hidden_layers {M7 M8 M9 V7 V8}
