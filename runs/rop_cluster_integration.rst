@@ -77,6 +77,30 @@ cells without closing it. That was taken out again. The shift constraints
 now exempt the asynchronous resets from hold with the same reason as the
 functional ones (run 38).
 
+cluster-route-39: rows up the whole channel
+-------------------------------------------
+
+Sign-off's placement check on run 38 gave no verdict. Its legality check
+stopped inside the placer's row grid:
+
+.. code-block:: text
+
+   RESULT 1 vector::_M_range_check: __n (which is 645) >= this->size() (which is 251)
+
+The same check on the DEF of run 38 in the open tools stops the same way,
+and on a floorplan whose rows run without a break it does not. The grid
+counts the rows as one unbroken stack from the lowest one, and the port rows
+at the channel's mouth left 545 row heights empty below the spine's rows. The
+rows now run up the whole channel to the spine's, and a soft blockage above
+the fence keeps placement out of them (a hard one failed the flow's own
+placement check on the taps under it). The lockup latches, which the
+floorplan puts on the row nearest their slice pins, then found channel rows
+nearer than the spine's and stood beyond their ends, with their rails cut
+off (``PSM-0069``), so they now take spine rows only.
+
+Run 39 routed with no gcell edge over its capacity, and the final report has
++8.2 ps of setup at SS and +10.5 ps of hold at FF on 35,119 cells.
+
 Figures
 -------
 

@@ -54,3 +54,4 @@ cluster-route-35,2026-12-22,uncommitted,rop_cluster,gds,-1.9,-1.9,13.1,4,0,13310
 cluster-route-36,2026-12-22,uncommitted,rop_cluster,gds,0.0,0.0,13.1,4,0,133109.3,two ECO rounds: 0.0 ps (latch borrow) and hold +13.1 ps in the final report; 35357 cells; sign-off --only timing electrical routing structure failed port_buffers (16 slice_scan_out ports driven by their gates) and shift hold at rst_n into its synchronizer (-5.7 ps); own flat timing, ports, equivalence, scan and floorplan checks passed; runs/rop_cluster_integration.rst
 cluster-route-37,2026-12-22,uncommitted,rop_cluster,gds,0.0,0.0,-356.1,1,0,133109.3,each scan output gate with its own port buffer in the fence; the resets named for hold repair in the flow against the least delay at the mean clock arrival: the new least input delay did not replace the constraints' own, hold read -356.1 ps at SS from rst_n and repair could not close it; dropped; runs/rop_cluster_integration.rst
 cluster-route-38,2026-12-22,uncommitted,rop_cluster,gds,0.0,0.0,11.1,1,0,133109.3,cluster-route-37 without the reset hold repair; the shift constraints exempt the asynchronous resets from hold as the functional ones do; 36338 cells with 2793 hold delay cells; flat: spine later than slices by 1.8 ps at SS, setup 0.0 ps (latch borrow) and hold +11.1 ps between registers; own ports, equivalence, scan and floorplan checks pass; runs/rop_cluster_integration.rst
+cluster-route-39,2026-12-22,uncommitted,rop_cluster,gds,8.2,0.0,10.5,0,0,133109.3,rows up the whole south channel to the spine under a soft blockage above the port fence (sign-off placement check stopped on run 38 in the row grid); lockup latches on spine rows only; 35119 cells with 2055 hold delay cells (474 on shift paths, 1412 on port paths); flat: spine later than slices by 3.1 ps at SS, setup +12.64 ps and hold +10.54 ps between registers; south inputs reach 10.1 um mean, 31.5 ps slew; runs/rop_cluster_integration.rst

@@ -221,13 +221,18 @@ set mouth_sites [expr {($mouth_right - $mouth_left) / $site_units}]
 set buffer_master [[ord::get_db] findMaster $block_port_buffer]
 set buffer_sites [expr {[llength $south_ports] * [$buffer_master getWidth] / double($site_units)}]
 set mouth_rows [expr {int(ceil($buffer_sites / ($mouth_sites * $block_port_row_density)))}]
+# The rows run on up the channel to the spine's, because the sign-off's
+# placement check reads the rows as one unbroken stack; above the fence a
+# soft blockage keeps placement out of them, and their taps stay.
 set row_units [$site getHeight]
-for {set index 0} {$index < $mouth_rows} {incr index} {
+set channel_rows [expr {($row_bottom - [$core yMin]) / $row_units}]
+for {set index 0} {$index < $channel_rows} {incr index} {
   set orient [expr {$index % 2 ? "MX" : "R0"}]
   odb::dbRow_create $block south_port_row_$index $site $mouth_left [expr {[$core yMin] + $index * $row_units}] \
     $orient HORIZONTAL $mouth_sites $site_units
 }
 set mouth_top [expr {[$core yMin] + $mouth_rows * $row_units}]
+[odb::dbBlockage_create $block $mouth_left $mouth_top $mouth_right $row_bottom] setSoft
 set port_region [odb::dbRegion_create $block south_ports]
 $port_region setRegionType EXCLUSIVE
 odb::dbBox_create $port_region $mouth_left [$core yMin] $mouth_right $mouth_top
@@ -237,13 +242,14 @@ puts [format "floorplan: %d rows of %d sites at the mouth of the channel between
 
 tapcell -distance $block_tap_distance -tapcell_master $kit_tap -endcap_master $kit_tap
 
-# A fixed cell goes on the row nearest to y, at or right of x, two sites clear
-# of the cells already placed there (taps and end caps).
+# A fixed cell goes on the spine's row nearest to y, at or right of x, two
+# sites clear of the cells already placed there (taps and end caps).
 proc place_in_row {inst x y} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set row ""
   foreach candidate [$block getRows] {
+    if {[string match south_port_row_* [$candidate getName]]} continue
     set box [$candidate getBBox]
     set distance [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $y * $units)}]
     if {$row eq "" || $distance < $best} { lassign [list $candidate $distance] row best }

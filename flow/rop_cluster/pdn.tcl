@@ -63,3 +63,4 @@ define_pdn_grid -name slices -macro -cells $block_slice -voltage_domains Core -h
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
+
