@@ -41,9 +41,3 @@ set_input_delay {*}$shift -max 4000 [all_inputs -no_clocks]
 set_input_delay {*}$shift -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$shift -max 4000 [all_outputs]
 set_output_delay {*}$shift -min 0 [all_outputs]
-# Asynchronous resets: at most one scan clock period, whatever the clock
-# tree, and no hold check, as in the functional mode, since a synchronizer
-# may take the edge in either cycle.
-set resets [get_ports {rst_n ctl_rst_n}]
-set_max_delay 10000 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets

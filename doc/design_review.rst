@@ -7,6 +7,9 @@ budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Only faults shown by a failing case were kept. Findings
 1 to 9 come from that review, and cases 10 to 15 from a second pass over the
 refinement loop. The plan and the Chickweed-ROP interface carry every fix.
+Findings 16 to 22 come from the closure work on the layouts after RTL
+freeze, each shown by a run or a check that failed, and their fixes are in
+the flow, the constraints, the benches and the own checks.
 Cluster bench runs are named by their ``+test`` value, and model runs as in
 the Chickweed-ROP protocol models, section Counterexamples.
 
@@ -31,8 +34,9 @@ the Chickweed-ROP protocol models, section Counterexamples.
        plan, section Flag to request).
      - cluster ``refine`` and ``backpressure`` (each slice's request latency
        from the port with all six slices flagging, against its own idle
-       figure); routed timing of the lane in cluster-signoff-3; sign-off
-       faults: request_lane_hold, which the bench does not catch yet
+       figure, and each column's latency from the port against the
+       interface's bound of 17, 18 or 19 cycles); routed timing of the lane
+       in cluster-signoff-3; sign-off faults: request_lane_hold
    * - 2
      - Two primitives flag the same quad four cycles apart. Their requests
        differ only in tags that the shader never saw, so it cannot tell which
@@ -91,8 +95,8 @@ the Chickweed-ROP protocol models, section Counterexamples.
        slice, at most 40 cycles after ``rst_n`` rises.
      - cluster ``core_reset`` with a fragment presented in the first cycle
        after reset, checked against the programmed depth function; slice
-       ``config``; sign-off faults: ports_ready_early, which the bench does
-       not catch yet
+       ``config``; the ports never ready within 13 cycles of ``rst_n``
+       rising; sign-off faults: ports_ready_early
    * - 8
      - The SRAM views add 2.69 pJ per cycle per clock pin, 268 mW for 48
        macros on top of the specified 156 mW, and the kit's measured grid
@@ -170,6 +174,103 @@ the Chickweed-ROP protocol models, section Counterexamples.
        cluster ``axi``
        (transfers only on the edges that ``ctl_phase`` marks); sign-off
        faults: ctl_phase_late
+   * - 16
+     - The flow's slice IR run compared the drop at an activity of 0.2 on
+       every net, clocks ungated (68.8 mW), with a limit defined at the
+       workload's power, and read 0.442% against 0.4%, so release-signoff-1
+       failed on its first step. The summed check over both levels took the
+       top's drop from the floorplan's estimate (1.226% at 1.25 times), not
+       from a final layout.
+     - moderate
+     - The IR stage scales the cells to the workload's recorded power
+       (45.0 mW) and judges 1.25 times the drop against 1.25 times the
+       slice's share. The activity-0.2 run stays as a margin figure judged
+       against nothing. The summed check takes both levels from their
+       sign-off IR runs on the final layouts.
+     - ``make rop_slice-ir`` on the layout of slice-signoff-7: 0.245% VDD,
+       0.212% VSS against 0.5%; ``make own-ir`` on slice-signoff-7 and
+       cluster-signoff-3: 1.772% VDD, 1.660% VSS against 3%;
+       ``own-fault-ir``
+   * - 17
+     - ``+test=workload`` is not the peak bench run. On the final layouts of
+       slice-signoff-7 and cluster-route-29, ``+test=throughput`` drew
+       98.1 mW in the six slices against the workload's 88.6 mW, because
+       the workload's rounds of six tiles ended and flushed together while
+       the ports sat idle.
+     - moderate
+     - The workload sends 36 one-layer tiles, every quad refined, answers
+       requests in the next cycle and staggers the flushes. It now draws
+       102.3 mW in the six slices and 17.8 mW at the top, 5.5% over
+       throughput in the slices (bench of commit b23c3db).
+     - ``own-power-runs`` with ``own-fault-power-runs``
+   * - 18
+     - After routing, flat timing put the spine's registers 41.6 ps later
+       than the slices' at SS, where the clock script read 3.6 ps, because
+       it took the slices' insertion from their timing view (whose longest
+       path ends at a memory) and late arrivals at the trunk. 5,514 of the
+       top's 7,953 hold cells sat on scan shift paths, since the chains were
+       stitched by place before the tree existed (cluster-route-29).
+     - moderate
+     - The slices' insertion is timed on the slice's routed registers, every
+       arrival is taken midway between early and late, the balance is 5 ps
+       with the last delay cell sized, and the top's chains are stitched
+       again by clock leaf after the tree.
+     - ``own-flat-timing`` and ``own-cell-kinds``: 4.3 ps apart at SS and
+       2,149 hold cells with 555 on shift paths in cluster-route-32; 1.8 ps
+       and 2,793 hold cells with 693 on shift paths in cluster-route-38,
+       36,338 cells in all
+   * - 19
+     - The south pins' first cells stood a mean 168 um up the channel
+       between ``u_slice0`` and ``u_slice1``, so the driver outside saw that
+       wire: up to 284 ps of slew at the inputs' buffers in cluster-route-29,
+       and 332 ps at a pin against the 320 ps limit in cluster-route-24.
+     - moderate
+     - Port buffer rows: 47 fenced rows across the channel's mouth for those
+       ports' cells, with one more M5 strap pair across them.
+     - ``own-ports`` with ``own-fault-ports``; cluster-route-38: mean reach
+       9.7 um, worst slew 29.4 ps
+   * - 20
+     - The top's multicycle on the scan hops into the slices and on
+       ``slice_scan_out`` rested on the slice's equivalence proof, which held
+       ``scan_in`` at 0 and so could not show that ``scan_in`` is unused
+       with ``scan_en`` at 0. And ``slice_scan_out`` followed the last slice
+       flop, so it toggled with functional data in the functional mode.
+     - serious
+     - The slice's proof leaves ``scan_in`` free and holds ``scan_en``
+       alone, and a fault run shows it failing on a netlist whose scan input
+       feeds a flop. An AND2 gated by ``scan_en`` holds each
+       ``slice_scan_out`` at 0 outside shift, and the exception on it is
+       removed.
+     - ``equiv-slice`` and ``equiv-fault-scan`` in CI; ``check-floorplan``
+       and ``own-scan-cluster`` through the gates on cluster-route-38, whose
+       sign-off exceptions and slack checks pass without it
+   * - 21
+     - Four cluster mutants survived the bench (``u_clocks.res_active``, one
+       color bank's enable, the test clock mux's ``test_clk`` and one
+       slice's ``resolve_read``, each stuck at 1), and one slice mutant (the
+       root clock gate's enable), because no bench judged idle clocks or
+       memory enables.
+     - moderate
+     - The interface states when idle clocks stop and when a color bank may
+       be read, the color memory's model counts its clock edges and reads,
+       both benches judge the counts, and ``+test=scan_clock`` clocks the
+       core from ``scan_clk``. Four of the five now fail, each emulated on a
+       patched copy of the RTL. ``res_active`` still survives, since its
+       gated clock is seen only inside the top.
+     - sign-off's mutants check at both levels in CI; cluster ``idle`` and
+       ``scan_clock``; the ``res_active`` mutant is open
+   * - 22
+     - The scan check judged only the patterns at the chain ends, so a plain
+       flop left off every chain, a scan flop whose enable did not come from
+       ``scan_en`` and the simulator's warnings (a cell defined twice, for
+       one) passed it.
+     - moderate
+     - The check now fails on a sequential cell that is neither on a chain
+       nor listed with its reason, on a scan enable from elsewhere than
+       ``scan_en``, and on any report line of the kinds that the simulator's
+       table names.
+     - ``own-scan-slice``, ``own-scan-cluster``; ``own-fault-scan``, whose
+       damaged slice shows each item failing
 
 The protocol models found further rules that the loop needs: core reset
 spacing, the source's handling of the new-epoch message, the allocation

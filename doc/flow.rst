@@ -19,8 +19,9 @@ Every stage is a make target of one level::
    make LEVEL=rop_slice place     # the slice up to placement
    make rop_slice-place           # the same
    make rop_slice                 # the slice through detailed routing
-   make rop_slice-handoff         # the slice to GDS, abstract and timing views
+   make rop_slice-handoff         # the slice to GDS and its hand-off folder
    make rop_cluster-gds           # the top to GDS
+   make handoff                   # both levels' hand-off folders, slice first
 
 ``make <level>`` stops after detailed routing. The ECO round, the final stage
 and the GDS are asked for by name. The RTL comes from ``rtl/<level>.f``, which
@@ -56,7 +57,10 @@ the clock tree saves has changed.
 
 The top also sums the slice's abstract and its three timing views
 (``LEVEL_INPUTS`` in ``flow/rop_cluster/rules.mk``), so a new slice layout
-builds the whole top again, and its GDS sums the slice's layout.
+builds the whole top again, and its GDS sums the slice's layout. Its clock
+tree stage also sums ``slice_clock.txt``, the slice's insertion delay timed
+on the slice's routed database (section Why the top differs). The ``ir``
+stage sums the run record and the level's limits beside its database.
 
 Stages
 ------
@@ -91,7 +95,8 @@ Stages
        hold repair
    * - ``ir``
      - ``reports/ir.rpt``
-     - the slice's static drop on the clock tree stage, held to its limit
+     - the slice's static drop on the clock tree stage at the workload's
+       power, held to its share at 1.25 times
    * - ``route``
      - ``6_route``
      - global routes, the level's repairs on their wires, detailed routes
@@ -112,8 +117,9 @@ Stages
      - ``<level>_<corner>.lib``
      - one timing view each for the slow, typical and fast corners
    * - ``handoff``
-     -
-     - ``gds``, ``abstract`` and ``views-liberty``
+     - ``build/handoff/<level>/``
+     - ``gds``, ``abstract`` and ``views-liberty``, then the hand-off folder
+       (section Final stage, GDS and hand-off views)
    * - ``image``
      - ``doc/images/<level>_placed.png``
      - picture of the placed layout, drawn from the DEF
@@ -280,12 +286,25 @@ pins, which the top joins from M7. Every memory gets M5 straps of its own at
 drop inside the slice is set by the rails' way to the nearest M5 strap, hence
 the fine M5 pitch.
 
-The ``ir`` target measures the drop on the clock tree stage at the typical
-corner (0.7 V), fed at the M6 pins, with a fifth of the nets toggling each
-cycle and the memories at 3.5 mW (256x64) and 3.0 mW (128x64). It fails where
-a rail drops more than the level's limit in ``signoff/<level>.limits.toml``
-(0.4% for the slice). The result is an estimate, since the activity is
-assumed and the memories' views are typical only.
+The ``ir`` target (``flow/lib/stage_ir.tcl``) measures the drop on the clock
+tree stage at the typical corner (0.7 V), fed at the M6 pins, with the
+memories at 3.5 mW (256x64) and 3.0 mW (128x64). The limit in
+``signoff/<level>.limits.toml`` (0.4% for the slice) is defined at the
+workload's power, so the stage takes that power from the run record
+(``power_mw`` of the level in ``runs/signoff.csv``, which sign-off measures
+on ``+test=workload`` at the typical corner). Each standard cell keeps its
+share of the power at an activity of 0.2 with the clocks ungated, scaled so
+that the cells and memories add up to the workload's figure. The stage
+judges 1.25 times the drop against 1.25 times the limit and fails where a
+rail misses. On the layout of slice-signoff-7 (45.0 mW) it reads 0.245% on
+VDD and 0.212% on VSS against 0.5%.
+
+The unscaled run at activity 0.2 is kept in ``reports/ir_drop.txt`` as a
+margin figure and judged against nothing, since no workload of the design
+toggles every net that way: 0.442% on VDD on the same layout. Both figures
+are estimates, since the spread of the current is assumed and the memories'
+views are typical only. Sign-off's own IR check on the final layout, with
+the workload's activity, is the one that counts.
 
 Scan
 ~~~~
@@ -335,7 +354,31 @@ of the 16 slice chains runs from ``slice_scan_in[k]`` through ``u_slice0`` to
 ``u_slice5`` to ``slice_scan_out[k]`` with a lockup latch on the slices'
 clock at every hop and at both ends. A latch between two slices stands beside
 the pin that feeds it. The top's own 8 chains start and end at the spine's
-south side.
+south side. Once the clock tree is built, each of them is stitched again with
+the same flops, one clock leaf after another and nearest leaf first
+(``scan_order_by_clock`` in ``flow/lib/scan.tcl``), so that nearly every
+shift is between two flops on one leaf buffer and needs no hold padding. The
+new last flop takes over only the buffers that lead to the scan output alone,
+because repair may have hung functional loads on the others (run
+cluster-route-31 lost its equivalence that way). ``reports/scan_chains.txt``
+is then written again. In run cluster-route-32, 600 shifts ran between leaves
+and 555 hold cells stayed on shift paths, against 5,514 in cluster-route-29.
+
+Behind the last latch of each slice chain the floorplan puts an AND2 whose
+other input is ``scan_en`` (``slice_scan_out_gate_<k>``), so
+``slice_scan_out`` stays 0 in the functional mode, as the RTL has it.
+Without the gate the last slice flop would drive the port with functional
+data.
+The flow leaves ``scan_en`` free (section Constraints) but holds the gates'
+enable pins at 0 by case analysis (``flow_close_scan_output_gates`` in
+``flow/lib/flow.tcl``, also for the timing views), so the path from the last
+latch to the port is timed in the shift mode alone. The functional
+constraints keep their two-cycle multicycle only on the hops from the
+latches into the slices' ``scan_in``. That exception rests on the slice's
+equivalence step, which holds ``scan_en`` at 0 and leaves ``scan_in`` free,
+so no register or output of a slice can depend on ``scan_in`` in the
+functional mode. ``make equiv-fault-scan`` shows that step failing on a
+netlist whose scan input feeds a flop.
 
 Settings
 ~~~~~~~~
@@ -352,6 +395,11 @@ Settings
      - none
      - east 15 um of the spine, with a strip 10 um wide beside it at half
        density
+   * - floorplan
+     - port buffer rows
+     - none
+     - 47 rows across the mouth of the channel between ``u_slice0`` and
+       ``u_slice1``, fenced for the south pins' buffers
    * - placement
      - density
      - 0.70
@@ -359,7 +407,8 @@ Settings
    * - placement
      - input buffers
      - placed freely
-     - held at their ports, port nets left alone
+     - held at their ports (in the port buffer rows on the south edge), port
+       nets left alone
    * - all repairs
      - setup and hold margin
      - 0 and 10 ps
@@ -384,10 +433,6 @@ Settings
      - capacity held back in global routing
      - 0.25
      - 0.05
-   * - routing
-     - input wires reaching 50 um or more
-     - normal rule
-     - twice the spacing
    * - routing
      - repairs on the global routes, in order
      - setup, hold, design, hold
@@ -441,13 +486,22 @@ still stood at the spine, because the channel between ``u_slice0`` and
 ``u_slice1`` had no rows, and the outside driver saw the whole wire up the
 channel (332 ps and 321 ps of slew at two pins in run cluster-route-24). The
 floorplan now finds the channel that the pins below the core face and lays
-rows across its mouth, between the slices' halos, sized for those ports'
-buffers at a quarter of the rows' sites. The rows are an exclusive fence, and
-the buffers of every port below the core join it during placement. The M5
-strap pairs are shifted so that one pair crosses the rows. ``make own-ports``
-reports the pins' load, slew and reach to their first cell, and fails on an
-input whose first cell lies over 25 um from its pin. Run record: the
-Chickweed-ROP south port rows.
+rows across its mouth, between the slices' halos, so that those ports'
+buffers fill a quarter of the rows' sites (47 rows). Half the sites left
+detailed placement short, because timing-driven placement grows the buffers
+that drive the channel's wire. The rows are an exclusive fence, and the
+cell of every port below the core joins it during placement
+(``flow_group_port_buffers``). One more M5 strap pair, beside the stock
+pitch, crosses the rows. Shifting every pair instead put one over
+``u_slice2``'s resolved-beat pins and left 57 router violations there (run
+record rop_cluster: port rows, clock balance and scan output gates
+together). ``make own-ports`` reports the pins' load, slew and
+reach to their first cell, and fails on an input whose first cell lies over
+25 um from its pin. From cluster-route-29 to cluster-route-30 the inputs'
+mean reach fell from 168 um to 9.9 um and their worst slew from 284 ps to
+27 ps. The rule that spaced long input wires applied to no net afterwards
+and was removed. The run record rop_cluster: south port rows has the
+figures.
 
 Hold at the inputs. Repairing the top's inputs against 0 ps, as the slice
 does, was tried in run cluster-route-21 and taken out again. The functional
@@ -458,16 +512,27 @@ The clock trunk. Each slice has a deep tree behind its clock pin, so the
 slices come off the root while the builder grows the spine's tree over the
 top's registers, latches and gates. They then get a trunk of their own: a
 buffer at the root and one in the spine for each column, midway between the
-clock pins of its lower and upper slice. The slices' insertion delay is read
-from the slice's slow timing view, as the mean of its shortest and longest
-clock-tree paths at 20 ps of slew at the pin (or from the slice's clock tree
-report until the view exists). Delay cells (``BUFx4_ASAP7_75t_R``) then go in
-front of the trunk or of the spine's tree, whichever is early, until the two
-mean arrivals are within 10 ps or within half a delay cell, with at most 12
-cells. ``reports/5_cts_clock.rpt`` gives the figures. The delay cells' output
-nets are named ``clock_delayed_N``, apart from their cells, because a netlist
-holds both in one namespace and four such nets got no parasitics in
-sign-off (run cluster-route-20).
+clock pins of its lower and upper slice. The slices' insertion delay is the
+mean arrival of the slice's registers behind its clock pin, timed on the
+slice's routed database and parasitics at the slow corner for four slews at
+the pin (``slice_clock.txt``, made by ``flow/rop_cluster/slice_clock.tcl``).
+The slice's timing view is no use for this, since it gives only the shortest
+and longest clock-tree paths, and the longest ends at a memory. Every arrival
+is taken midway between early and late, as the port budgets' mean arrival
+is. Delay cells (``BUFx4_ASAP7_75t_R``) then go in front of the trunk or of
+the spine's tree, whichever is early, until the two mean arrivals are within
+5 ps or within half a delay cell, with at most 12 cells. One such cell moves
+the balance by about 30 ps, so the last one is then sized from a list of
+eight buffers for the smallest gap. The figure is 5 ps because the routed
+trunk came out about 5 ps faster than its estimate, against the spine's
+tree. ``reports/5_cts_clock.rpt`` gives the figures, and flat timing gives
+the routed ones: in cluster-route-38 the spine's registers are 1.8 ps later
+than the slices' at the slow corner, against 41.6 ps in cluster-route-29,
+when the insertion came from the slice's timing view (run record
+rop_cluster: clock balance between the levels, and the top's hold cells).
+The delay cells' output nets are named ``clock_delayed_N``, apart from their
+cells, because a netlist holds both in one namespace and four such nets got
+no parasitics in sign-off (run cluster-route-20).
 
 The resolved-port region. The address registers of ``res_*`` take their tile
 coordinates from the router at the spine's west end, and the placer left some
@@ -510,9 +575,49 @@ several corners loaded every view got the slow corner's clock to output. The
 session reads the final database and that corner's parasitics, with a copy of
 the functional constraints that has no ``set_driving_cell``, since the clock
 port's driver would otherwise be counted into every arc. ``scan_en`` is freed
-as in the flow, so the view also has the shift paths' arcs. The netlist,
-parasitics and constraints of the hand-off are ``6_final.v``,
-``6_final.spef`` and the level's SDC files.
+as in the flow, so the view also has the shift paths' arcs, with the gates
+on ``slice_scan_out`` held closed as in the flow.
+
+``make <level>-handoff`` ends with the level's hand-off folder,
+``build/handoff/<level>/``, and ``make handoff`` builds both, slice first.
+Everything in it comes from the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``<level>.gds``, ``<level>.lef``
+     - the layout and its abstract
+   * - ``<level>_<corner>.lib``
+     - a timing view at each corner at which sign-off times the slice in
+       the top's configuration (slow, typical and fast)
+   * - ``<level>_no_physical.v``, ``<level>_with_physical.v``
+     - the netlist without and with taps, fill and other physical-only cells
+   * - ``<level>.spef``
+     - the parasitics, one file for every corner
+   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - one stand-alone file a mode, written back by the timer after it read
+       the project's constraints, with the port delays as numbers
+   * - ``sdc_check.txt``
+     - worst slacks of each mode at the slow corner with the project's
+       constraints and with the written ones, which must agree within
+       0.01 ps
+   * - ``rop_cluster_bumps.txt``, ``README``
+     - at the top only: the bump table from ``signoff/rop_cluster.bumps.toml``,
+       and notes on the timing views taken from the slow view
+   * - ``MANIFEST``
+     - size and SHA-256 of every file, written last
+
+``make handoff-check`` reads every view back with the tool that consumes it:
+the abstract and the timing views in the layout tool, the netlist with its
+parasitics and functional constraints in the timer, the netlist with
+physical cells linked on its own, and the GDS in KLayout, which must find
+one top cell of the level's name. It also compares the manifest with the
+files, and it fails on a missing file, a read error or a session that ends
+without its verdict. On the layout of slice-signoff-7 the slice's written
+constraints gave the same 52 worst slacks as the project's at the slow
+corner.
 
 Checks
 ------
@@ -528,9 +633,10 @@ log in ``build/ci/``:
 - the slice through detailed routing, the ECO round, the final stage, its
   abstract and timing views
 - the flow check on the slice's routed database, its floorplan check, early
-  sign-off on its placed DEF, its equivalence and the equivalence fault run
+  sign-off on its placed DEF, its equivalence and both equivalence fault
+  runs (``equiv-fault``, ``equiv-fault-scan``)
 - the top through detailed routing
-- the same checks on the top, without the equivalence fault run
+- the same checks on the top, without the equivalence fault runs
 - the fault runs of the floorplan and flow checks
 
 A failed step does not stop the next. The run fails at the end if any step
@@ -543,22 +649,40 @@ level's newest layout database among ``6_final``, ``6_route`` and
 ``4_place``. A level passes only when both steps prove. The scan enable is
 held at 0 (and ``test_mode`` at the top), the scan outputs are left out, the
 lockup latches are bridged and the top's test clock mux is folded to its
-``clk`` input. At the top each slice is a box with its ports alone, which the
-slice's own proof covers.
+``clk`` input. The slice's ``scan_in`` is left free, so its proof also shows
+that no register or output depends on ``scan_in`` in the functional mode,
+which the top's multicycle on the scan hops needs (section The top). At the
+top each slice is a box with its ports alone, which the slice's own proof
+covers.
 
 ``make signoff``
 ~~~~~~~~~~~~~~~~
 
-``make signoff`` builds every level to GDS and signs it off, slice first,
-since the top takes the slice's views and GDS and its own sign-off checks the
-slice's whole run. It runs ``make rop_slice-handoff rop_slice-ir``, sign-off
-of the slice, ``make rop_cluster-gds rop_cluster-ir-floorplan`` and sign-off
-of the top. Make reruns only the stages whose inputs changed, so on a clean
-build folder every stage runs. It then runs the own checks: both floorplan checks, the four-state reset check,
-``own-checks`` (scan shift at both levels, cells, idle power, IR drop), flat
-timing, and every fault run. The run fails if any step fails or if either
-level gives less than SIGNOFF PASS, since an open verdict also exits with 0.
-The logs are in ``build/signoff/logs/``.
+``make signoff`` (``scripts/signoff.sh``) builds every level to GDS and
+signs it off, slice first, since the top takes the slice's views and GDS and
+its own sign-off checks the slice's whole run. These are its steps:
+
+#. ``make rop_slice-handoff rop_slice-ir``: the slice to GDS, its hand-off
+   folder and its IR stage
+#. ``signoff run`` on the slice with ``--release``, so that no check may stay
+   open
+#. ``make rop_cluster-handoff rop_cluster-ir-floorplan``: the top to GDS, its
+   hand-off folder and the IR run on its floorplan
+#. ``signoff run`` on the top with ``--release``
+#. both floorplan checks, the four-state reset check, ``own-checks`` (scan
+   shift at both levels, cells, idle power, power by bench run, summed IR
+   drop, south ports), flat timing, the clock report and ``handoff-check``
+#. the fault runs: ``own-faults`` (scan, cells, idle power, power by bench
+   run, IR, ports), ``own-fault-flat-timing``, ``own-fault-clock``,
+   ``check-faults``, ``xcheck-fault``, ``handoff-check-fault`` and
+   ``equiv-fault-scan``
+
+Make reruns only the stages whose inputs changed, so on a clean build folder
+every stage runs. The hand-off folders land in ``build/handoff/``, the
+sign-off runs in ``build/signoff/<level>/`` and the logs in
+``build/signoff/logs/``. A failed step does not stop the next. The run fails
+if any step fails or if either level gives less than SIGNOFF PASS, since an
+open verdict also exits with 0. ``own-cell-kinds`` is not among its steps.
 
 Own checks
 ~~~~~~~~~~
@@ -592,15 +716,21 @@ time-out) fails.
        reset
    * - ``equiv-slice``, ``equiv-cluster``
      - the RTL against the synthesized netlist, and that against the last
-       layout netlist
+       layout netlist, with the slice's ``scan_in`` free
      - ``equiv-fault``, the slice's layout netlist with one XOR2 turned into
-       an XNOR2
+       an XNOR2; ``equiv-fault-scan``, the same netlist with ``scan_in[0]``
+       also feeding the data input of its chain's first flop
    * - ``own-scan-slice``, ``own-scan-cluster``
      - a pattern shifted through every chain of the layout netlist, against
        the chains traced in it and the flow's record, with a lockup latch at
-       every hop between slices
-     - ``own-fault-scan``, one flop of chain 2 with its scan enable tied low,
-       one flop of chain 9 bypassed
+       every hop between slices; every sequential cell on a chain or listed
+       with its reason, every scan flop's scan enable and every clock gate's
+       test enable from ``scan_en``, and no report line of the simulator or
+       the bench in the shift run's log
+     - ``own-fault-scan``, a slice with one flop of chain 2 whose scan enable
+       is tied low, one flop of chain 9 bypassed, one flop of chain 5 turned
+       back into a plain flop and bypassed, and a kit buffer defined twice in
+       its netlist
    * - ``own-cells``
      - SLVT at most 28% of cells at each level and over the cluster, and the
        slice's starting utilization within 1.5 points of 63%
@@ -608,21 +738,61 @@ time-out) fails.
        every second cell made SLVT in the routed layout
    * - ``own-power``
      - standard-cell idle power at most 15% of full load, from bench runs on
-       the netlists, at the typical corner with parasitics
+       the netlists, at the typical and the slow corner with parasitics
      - ``own-fault-power``, slices whose root clock gate is held open
+   * - ``own-power-runs``
+     - the standard cells' power of every cluster bench run on the netlists
+       at the typical corner: no run may draw more than ``+test=workload``
+       at the top, in the six slices or in the busiest slice
+     - ``own-fault-power-runs``, the top's cells at 40 mW in the ``rules``
+       run and no figures for the ``axi`` run
    * - ``own-ir``
-     - the slice's drop and the top's drop added per rail, times 1.25, at
-       most 3%
-     - ``own-fault-ir``, a slice report at 2% on VDD, a top report without its
-       VSS spine line
+     - the slice's drop from sign-off's IR check of the slice, added per rail
+       to the top's drop at the slices from sign-off's IR check of the top
+       (a spine cell sees the top's alone), times 1.25, at most 3%
+     - ``own-fault-ir``, a slice table with one memory's clock buffer 2% low
+       on VDD, a top table of VSS without the spine's cells, and the flow's
+       slice IR stage on a record that puts the slice at 150 mW
+   * - ``own-ports``
+     - load, slew and reach to the first cell of every pin below the top's
+       core, on the routed top with slow-corner parasitics; an input whose
+       first cell lies over 25 um from its pin fails
+     - ``own-fault-ports``, one south input buffer moved 100 um up the
+       channel
    * - ``own-flat-timing``
      - the top with every slice copy on the slice's routed netlist and
        parasitics, in both modes at both corners: parasitics, constraints,
-       setup and hold between registers and memories (port paths are
-       reported, not judged)
+       setup and hold between registers and memories (port paths and the
+       mean register arrival of each level are reported, not judged)
      - ``own-fault-flat-timing``, one copy at ten times its resistance and
        capacitance, one with a single net's parasitics, and a missing
        netlist
+   * - ``own-clock``
+     - insertion delay and skew of each level's final database at every
+       corner, with parasitics; every register and memory clock pin must
+       have a clock arrival
+     - ``own-fault-clock``, a slice flop whose clock pin is disconnected, and
+       missing parasitics
+   * - ``own-cell-kinds``
+     - the top's cells at every layout stage by kind (logic, flops, clock
+       gates, clock buffers and delay cells, port, repair and hold cells),
+       and its hold delay cells by the path they repair; every cell must have
+       a kind
+     - ``own-fault-cell-kinds``, a repair buffer under a name that no step
+       gives, and a cut-off database
+   * - ``handoff-check``
+     - every file of both hand-off folders read back by the tool that
+       consumes it, and the manifest against the files
+     - ``handoff-check-fault``, the slice's slow timing view with one group
+       opened by the wrong bracket, and its functional constraints with the
+       configuration port's input delays moved, which the slack comparison
+       must catch
+
+``own-power-runs`` failed on the bench of commit 8952677, where
+``+test=throughput`` drew 98.1 mW in the six slices against 88.6 mW for
+``+test=workload``. The workload was reworked in commit b23c3db and now
+draws the most at every level (the Chickweed-ROP idle power, section Full
+load among the bench runs).
 
 The runs cited here stand in the table of runs in ``runs/``, and each run
 that decided something has a record there.

@@ -375,17 +375,40 @@ power grid.
 Size
 ----
 
-The sizing parameter was set from the first synthesis at each level. With
-LANES = 4 the slice synthesizes to about 36,600 cells with 10,300 registers,
-against the estimate of 45,000, and reaches about 41,700 cells after scan,
-placement repair, the clock tree and routing. The top's own logic
-synthesizes to about 24,700 cells with 8,400 registers, against the estimate
-of 30,000. The estimates were high, not the design small: every unit of the
-plan is present at full size, and LANES stays at 4 because the throughput
-target needs one pixel per cycle per slice. Six slices and the top come to
-about 275,000 cells as placed. The registers are a large share, since each
-slice keeps a written bit for every sample of its tile (2,048 bits), an
-eight-beat input FIFO of 183-bit beats and 32 tracker entries.
+The sizing parameter was set from the first synthesis at each level. LANES
+stays at 4, because the throughput target needs one pixel per cycle per
+slice, and every unit of the plan is present at full size. The frozen RTL
+gives these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rop_slice``
+     - ``rop_cluster``, own cells
+   * - estimate
+     - 45,000
+     - 30,000
+   * - cells after synthesis
+     - 36,571 (slice-signoff-7)
+     - 22,690 (cluster-route-32)
+   * - registers
+     - 10,309 (slice-signoff-7)
+     - 8,415 (cluster-route-38)
+   * - cells in the final database
+     - 44,969 (slice-signoff-7)
+     - 36,338 (cluster-route-38)
+
+Synthesis comes in under both estimates. Placement repair, the clock tree
+and hold repair then bring the slice to its estimate and the top above its
+own. Most of the top's growth is repair buffers (8,909 in
+cluster-route-38). Its final count fell from 40,514 in cluster-route-29 to
+36,338 in cluster-route-38, when the clock balance between the levels and
+the stitch by clock leaf took its hold cells from 7,953 to 2,793. Six slices
+and the top come to about 306,200 cells (6 x 44,969 + 36,338). The
+registers are a large share, since each slice keeps a written bit for every
+sample of its tile (2,048 bits), an eight-beat input FIFO of 183-bit beats
+and 32 tracker entries.
 
 Outline at RTL freeze
 ---------------------

@@ -73,9 +73,13 @@ fence. Run 37 also named the resets for hold repair in the flow, against the
 least delay at the mean clock arrival, as shift mode times them. The new
 least delay did not replace the one that the constraints give the resets, so
 the flow read -356.1 ps of hold from ``rst_n``, and its repair added delay
-cells without closing it. That was taken out again. The shift constraints
-now exempt the asynchronous resets from hold with the same reason as the
-functional ones (run 38).
+cells without closing it. That was taken out again (run 38). Exempting the
+resets from hold in shift mode was tried next, on the layout of run 39: the
+constrained check then asked for a max delay on them, the sdc check bounds a
+max delay by one core period, and with shift mode's 4 ns input delay that
+path missed by 4.4 ns. The shift constraints stay as they were, and on run
+39's layout shift mode meets hold at the resets without an exception (worst
+shift hold +13.4 ps at SS).
 
 cluster-route-39: rows up the whole channel
 -------------------------------------------

@@ -53,5 +53,7 @@ cluster-route-34,2026-12-22,uncommitted,rop_cluster,gds,0.0,0.0,12.1,1,0,133109.
 cluster-route-35,2026-12-22,uncommitted,rop_cluster,gds,-1.9,-1.9,13.1,4,0,133109.3,the port fence takes the cell on each south port, so the gates stand at the channel's mouth; final report -1.9 ps on u_slice2/res_data[503] into u_res_merge after one ECO round; runs/rop_cluster_integration.rst
 cluster-route-36,2026-12-22,uncommitted,rop_cluster,gds,0.0,0.0,13.1,4,0,133109.3,two ECO rounds: 0.0 ps (latch borrow) and hold +13.1 ps in the final report; 35357 cells; sign-off --only timing electrical routing structure failed port_buffers (16 slice_scan_out ports driven by their gates) and shift hold at rst_n into its synchronizer (-5.7 ps); own flat timing, ports, equivalence, scan and floorplan checks passed; runs/rop_cluster_integration.rst
 cluster-route-37,2026-12-22,uncommitted,rop_cluster,gds,0.0,0.0,-356.1,1,0,133109.3,each scan output gate with its own port buffer in the fence; the resets named for hold repair in the flow against the least delay at the mean clock arrival: the new least input delay did not replace the constraints' own, hold read -356.1 ps at SS from rst_n and repair could not close it; dropped; runs/rop_cluster_integration.rst
-cluster-route-38,2026-12-22,uncommitted,rop_cluster,gds,0.0,0.0,11.1,1,0,133109.3,cluster-route-37 without the reset hold repair; the shift constraints exempt the asynchronous resets from hold as the functional ones do; 36338 cells with 2793 hold delay cells; flat: spine later than slices by 1.8 ps at SS, setup 0.0 ps (latch borrow) and hold +11.1 ps between registers; own ports, equivalence, scan and floorplan checks pass; runs/rop_cluster_integration.rst
+cluster-route-38,2026-12-22,uncommitted,rop_cluster,gds,0.0,0.0,11.1,1,0,133109.3,cluster-route-37 without the reset hold repair; 36338 cells with 2793 hold delay cells; flat: spine later than slices by 1.8 ps at SS, setup 0.0 ps (latch borrow) and hold +11.1 ps between registers; own ports, equivalence, scan and floorplan checks pass; runs/rop_cluster_integration.rst
 cluster-route-39,2026-12-22,uncommitted,rop_cluster,gds,8.2,0.0,10.5,0,0,133109.3,rows up the whole south channel to the spine under a soft blockage above the port fence (sign-off placement check stopped on run 38 in the row grid); lockup latches on spine rows only; 35119 cells with 2055 hold delay cells (474 on shift paths, 1412 on port paths); flat: spine later than slices by 3.1 ps at SS, setup +12.64 ps and hold +10.54 ps between registers; south inputs reach 10.1 um mean, 31.5 ps slew; runs/rop_cluster_integration.rst
+slice-record-1,2026-12-23,b23c3db,rop_slice,gds,16.0,0.0,12.0,0,0,12903.6,signoff --only bench power --record on the slice layout of slice-signoff-7 with the benches of commit b23c3db: bench 10 of 10 runs, 4336 bench cycles, power 44.877 mW (45.015 before); figures written to runs/signoff.csv
+cluster-record-1,2026-12-23,9c1c1bb,rop_cluster,gds,5.4,0.0,10.2,0,0,76255.0,signoff --only on the layout of cluster-route-39 with --record: bench size placement routing slack power ir exceptions constrained clocks electrical grid structure pass (sdc failed on a shift-mode max delay on the resets, taken out again); then exceptions sdc constrained slack pass on the committed shift constraints; power 287.2 mW; IR VDD 1.131% and VSS 1.058%; setup +5.4 ps; hold +10.2 ps; port skew 24.7 ps; wire 634970 um; figures written to runs/signoff.csv
