@@ -1,14 +1,13 @@
 #!/usr/bin/env python3
 """Windows that the kit's DRC deck read in each sign-off run folder, found from
 the clipped GDS that the run leaves for each window: a window's place is the
-middle of the extent of its clipped layers, and two places within 3 um are
-one window (windows lie about 10 um apart). Prints one line a run and the
+middle of its widest clipped layer, and two places within 3 um are one
+window (windows lie about 10 um apart). Prints one line a run and the
 count of distinct windows over all runs.
 
 usage: drc_windows.py RUN_FOLDER...
 """
 import glob
-import statistics
 import sys
 
 import klayout.db as db
@@ -34,17 +33,17 @@ for run in sys.argv[1:]:
         layout = db.Layout()
         layout.read(clip)
         top = layout.top_cell()
-        xs, ys = [], []
+        widest = None
         for index in layout.layer_indexes():
             box = top.dbbox_per_layer(index)
             # layers whose shapes run past the window (straps, rails) are skipped
             if box.empty() or box.width() > 15 or box.height() > 15:
                 continue
-            xs.append(box.center().x)
-            ys.append(box.center().y)
-        if not xs:
+            if widest is None or box.area() > widest.area():
+                widest = box
+        if widest is None:
             sys.exit(f"drc_windows: no clipped layer in {clip}")
-        place = (statistics.median(xs), statistics.median(ys))
+        place = (widest.center().x, widest.center().y)
         if find(place, keys) is None:
             keys.append(place)
     if len(keys) != len(clips):
