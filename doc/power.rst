@@ -65,9 +65,9 @@ Results
 -------
 
 The figures below come from ``make own-power`` on the final databases of
-slice-signoff-7 and cluster-route-29 (the layouts that cluster-signoff-3
-signed off), with the testbench of commit 9fc6783. Both bench runs passed on
-the netlists, and every pin of both levels took its activity from the dump.
+slice-signoff-7 and cluster-route-39, with the benches of commit b23c3db.
+Both bench runs passed on the netlists, and every pin of both levels took its
+activity from the dump.
 
 .. list-table:: Standard cells, idle and full load (mW)
    :header-rows: 1
@@ -78,37 +78,36 @@ the netlists, and every pin of both levels took its activity from the dump.
      - idle, slow
      - full load, slow
    * - top, own cells
-     - 2.677
-     - 13.798
-     - 2.433
-     - 11.275
+     - 2.722
+     - 17.581
+     - 2.623
+     - 14.514
    * - each slice
      - 0.205 to 0.206
-     - 14.300 to 15.296
+     - 16.671 to 17.369
      - 0.497 to 0.510
-     - 11.671 to 12.460
+     - 13.557 to 14.114
    * - cluster
-     - 3.910
-     - 102.348
-     - 5.460
-     - 83.468
+     - 3.955
+     - 119.839
+     - 5.650
+     - 97.639
    * - idle share (at most 15%)
-     - 3.82%
+     - 3.30%
      -
-     - 6.54%
+     - 5.79%
      -
 
-Most of the idle power at the typical corner (2.68 of 3.91 mW) is the top's
+Most of the idle power at the typical corner (2.72 of 3.96 mW) is the top's
 own, in its clock tree and in the flops that stay clocked. A slice in idle
-draws about 1.4% of its full-load power there. At the slow corner the clocks
-cost less at the lower supply, but leakage rises from 0.31 mW to 2.56 mW for
-the cluster in idle, and most of a gated slice's 0.5 mW is leakage, so the
-share nearly doubles. With their root gates held open, as in the fault run
-below, the six slices draw about 83 mW in idle, so nearly all of the saving
-comes from the root gates.
-
-These figures replace the 4.99% of the earlier document, which was read on
-the routed but not final top (``6_route``) of an earlier layout.
+draws about 1.2% of its full-load power there. At the slow corner the clocks
+cost less at the lower supply, but leakage dominates a gated slice's 0.5 mW,
+so the share nearly doubles. With their root gates held open, as in the fault
+run below, the six slices draw about 83 mW in idle, so nearly all of the
+saving comes from the root gates. The full load is higher than in earlier
+versions of this document (102.3 mW at the typical corner), because the
+workload was made the peak bench run (section Full load among the bench
+runs).
 
 Full load among the bench runs
 ------------------------------

@@ -1,0 +1,540 @@
+Chickweed-ROP integration notes
+===============================
+
+``rop_cluster`` is the coarse-shading sample store and resolve cluster of the
+GPU's render backend, and the GPU die carries six of them. Each copy goes to
+the die as one hard block of 366.066 x 384.480 um in ASAP7, clocked at
+1.35 GHz. It holds six hardened ``rop_slice`` partitions, 48 SRAMs and about
+304,900 cells (6 x 44,969 in slice-signoff-7 and 35,119 in
+cluster-route-39). Shader export sends it coarse fragments on two 256-bit
+ports, and it retires 1.5 of them a cycle (1.50 in the bench run of
+cluster-record-1). It asks the shader for fine fragments where a quad
+straddles a depth edge, and it sends every finished 16x16 tile to the memory
+crossbar as averaged pixels. The Chickweed-ROP plan describes the design,
+and the Chickweed-ROP interface specifies what is seen at its ports and
+registers.
+
+The final layouts pass every sign-off check that has run on them
+(slice-signoff-7, slice-record-1 and cluster-record-1). Sign-off itself is
+the release run, ``make signoff`` from a clean clone with ``--release`` at
+both levels, and the README gives its state. Section Open items and
+weaknesses below lists what stays open.
+
+The block on the die
+--------------------
+
+.. image:: images/rop_cluster_floorplan.png
+   :width: 480
+
+Six slices stand in two rows of three around a horizontal spine, and the
+top-level cells sit in the spine, apart from the south ports' buffers, which
+stand in a fenced block of rows at the mouth of the channel between
+``u_slice0`` and ``u_slice1``. The fragment and request pins are on the
+west edge at the spine, with ``clk`` in the middle of that group. The
+resolved-pixel pins are on the east edge at the spine. The control, reset
+and test pins are on the south edge, in 20 um centred on the channel between
+``u_slice0`` and ``u_slice1``. West and east pins are on M4 and M6, south
+pins on M3 and M5. The Chickweed-ROP power grid, section Floorplan that the
+grid serves, gives the pin order and counts.
+
+Signals route on M2 to M7 inside the cluster, and M7 to M9 carry its power
+grid over the whole die, so no chip-level signal wire can cross the block.
+No port ties one cluster to another, so the six copies share only what the
+chip gives all of them, such as clocks, resets and test controls.
+
+The supply enters through the bumps above the block (section Power), so the
+block must sit on the chip's bump array. Its bumps are at a 50 um pitch with
+pad centres 8.033 um from its west edge and 17.24 um from its south edge.
+Placed 400 um apart in either direction, neighbouring clusters continue the
+array without a break and keep VDD and VSS alternating. For example, a
+cluster's last column is at x = 358.033 um and the next cluster's first at
+400 + 8.033 = 408.033 um, one pitch on. Mirroring a cluster about either
+axis puts the other net on every bump site, so a mirrored copy must be
+placed an odd number of pitches away from an unmirrored one, for example
+450 um instead of 400 um. A copy turned by 180 degrees keeps its nets.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of one level into
+``build/handoff/<level>/``. The top reads the slice's abstract, timing
+views and layout, so the slice comes first::
+
+   make rop_slice-handoff      # the same as make LEVEL=rop_slice handoff
+   make rop_cluster-handoff
+
+Make reruns only the stages whose inputs have changed, so on a clean build
+folder these two commands take both levels from RTL to GDS. The bump table
+is generated from the built grid and follows the die whenever it changes
+(``make rop_cluster-bumps``). The Chickweed-ROP implementation flow, section
+Final stage, GDS and hand-off views, tells how each view is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the whole layout, the slices' layouts merged in
+   * - LEF
+     - the abstract, with every layer that the block occupies blocked
+   * - Liberty
+     - one timing view for each sign-off corner
+   * - netlist
+     - two copies, with and without the physical-only cells (taps and fill)
+   * - SPEF
+     - one for each RC corner
+   * - SDC
+     - one for each mode, ``func`` and ``shift``
+   * - bump table
+     - every bump with its net, pad centre and feed points
+   * - manifest
+     - every file of the folder with its size and SHA-256
+
+.. list-table:: Sign-off corners
+   :header-rows: 1
+
+   * - corner
+     - Liberty view
+     - supply and temperature
+   * - SS
+     - slow
+     - 0.63 V, 100 C
+   * - TT
+     - typical
+     - 0.70 V, 25 C
+   * - FF
+     - fast
+     - 0.77 V, 0 C
+
+Sign-off times setup and hold at all three corners, and takes power, IR
+drop and clock slew at TT.
+
+A few things about these views are worth knowing before they are read:
+
+- The kit's memories have no layout. The GDS holds all 48 SRAMs as empty
+  boxes, so the memory layouts must be merged in at chip level, and DRC and
+  LVS inside those boxes are not covered here.
+- The kit has one set of extraction rules, so the SPEF of every RC corner
+  holds the same parasitics (sign-off's corners check notes the same in
+  cluster-signoff-3).
+- The cluster's netlist and SPEF hold each slice as an instance of the cell
+  ``rop_slice``. A flat netlist needs the slice's own netlist and SPEF from
+  ``build/handoff/rop_slice/`` as well.
+- The project's constraints set every port delay from the mean clock
+  arrival at the port registers (section Ports and budgets), which a
+  procedure of the sign-off installation finds. The hand-off SDC files stand
+  alone: the timer read the project's constraints on the final netlist and
+  parasitics at the slow corner and wrote them back, with each port delay
+  as a number against the register that the procedure picked
+  (``-reference_pin``). The folder's ``sdc_check.txt`` compares the worst
+  slacks under both, per mode, path group, port class and endpoint class,
+  and the build fails on a difference over 0.01 ps. The reference register
+  is the slow corner's, so the written SDC is exact at the slow corner only.
+- The top's own scan chains exist only in the layout netlist. In the RTL,
+  ``scan_out`` is tied to 0 and ``slice_scan_in`` runs through the slices'
+  scan ports to ``slice_scan_out``, without the lockup latches and the
+  output gates that the layout adds.
+
+Ports and budgets
+-----------------
+
+Every port but the control port is on the core clock ``clk``, and every
+functional port has a register right behind it (a skid buffer at each
+valid/ready port). The budget below is the part of the 740.7 ps period that
+the chip may use outside the block, counted from the mean clock arrival at
+the cluster's port registers. The least delay is 0 ps at every port. The
+inside figure is what the block keeps for its port buffer, wire and flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - ports
+     - clock
+     - outside, in and out (ps)
+     - inside (ps)
+     - load (fF)
+   * - fragments
+     - west
+     - ``frag0_valid``, ``frag0_ready``, ``frag0_data[255:0]``, and
+       ``frag1_*`` alike
+     - ``clk``
+     - 335
+     - 384
+     - 4
+   * - requests
+     - west
+     - ``req_valid``, ``req_ready``, ``req_data[127:0]``
+     - ``clk``
+     - 370
+     - 349
+     - 4
+   * - resolved pixels
+     - east
+     - ``res_valid``, ``res_ready``, ``res_data[511:0]``, ``res_addr[18:0]``
+     - ``clk``
+     - 400
+     - 319
+     - 10
+   * - control
+     - south
+     - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+       (AXI4-Lite, 32-bit data, 12-bit address, no ``*prot``)
+     - ``ctl_clk``
+     - 600
+     - 859
+     - 4
+   * - control phase
+     - south
+     - ``ctl_phase``
+     - ``clk``
+     - 370, output only
+     - 349
+     - 4
+   * - resets
+     - south
+     - ``rst_n``, ``ctl_rst_n``
+     - none
+     - asynchronous
+     - at most 740.7 from the pin to the synchronizer, no hold check
+     -
+   * - test controls
+     - south
+     - ``test_mode``, ``scan_en``
+     - static
+     - 0 in ``func``
+     -
+     -
+   * - scan
+     - south
+     - ``scan_clk``, ``scan_in[7:0]``, ``scan_out[7:0]``,
+       ``slice_scan_in[15:0]``, ``slice_scan_out[15:0]``
+     - ``scan_clk``
+     - 100 in ``func``
+     -
+     - 4
+   * - every port in ``shift``
+     -
+     -
+     - ``scan_clk``
+     - 4,000
+     - 6,000
+     - as above
+
+The constraints assume that a ``BUFx2_ASAP7_75t_R`` drives every input, the
+clock pins included, and that every output sees 4 fF, with 10 fF on the
+resolved-pixel outputs because the crossbar is farther off. The budgets hold
+only for these drivers and loads. A weaker driver or a heavier load takes
+its delay out of the outside budget. On the south edge every input's first
+cell stands at most 17.3 um from its pin and loads it with at most 3.5 fF
+(``make own-ports`` on cluster-route-39), so the pin's load is known and
+small. The Chickweed-ROP plan, section Timing budgets, derives the split.
+
+The reference for every budget is the mean clock arrival at the port
+registers, not the ``clk`` pin. In cluster-record-1 that mean was 473.2 ps
+after the ``clk`` pin at SS, 349.8 ps at TT and 280.0 ps at FF, the port
+registers lay within 24.7 ps of it, and in ``shift`` the mean arrival of
+``scan_clk`` was 706.5 ps at SS. The chip's clock tree must therefore deliver
+``clk`` to each cluster that much earlier than to the neighbour's registers,
+or the neighbour's side of the budget shrinks by the difference. Data from a
+neighbour must not change at a cluster input before that mean arrival, since
+the least delay is 0 ps. In cluster-record-1 every port met its budget,
+and the worst slack in the block was +5.4 ps for setup and +10.2 ps for
+hold.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - use
+   * - ``clk``
+     - port, west edge
+     - 740.7 ps
+     - core, at both levels
+   * - ``ctl_clk``
+     - made inside, by a clock gate on the core root that opens every second
+       cycle
+     - 1,481.5 ps
+     - AXI port and registers
+   * - ``scan_clk``
+     - port, south edge, asynchronous to ``clk``
+     - 10 ns
+     - scan shift, selected by ``test_mode`` at the clock root
+
+``ctl_clk`` does not leave the block. Its rising edges fall on rising edges
+of ``clk``, and the output ``ctl_phase``, a core-clock register, tells the
+AXI master which ones. The master has only the core clock, and it launches
+and samples AXI signals only at the end of the core cycles in which
+``ctl_phase`` is high (the Chickweed-ROP interface, section Clocks). There is
+no ``axi_phase`` port. The Chickweed-ROP design review, case 15, explains
+why the phase became a core-clock output.
+
+Resets
+------
+
+``rst_n`` (core) and ``ctl_rst_n`` (control) are asynchronous and active low,
+and each passes a two-stage synchronizer on ``clk``. Everything behind them
+is reset synchronously, so ``clk`` must run while either is low. At power-up
+both are asserted together for at least the time that the Chickweed-ROP
+interface, section Resets, gives. That section also gives the cycles from the
+pin to the effect, and the longest wait before the fragment ports and the AXI
+port are ready again.
+
+Either reset may also be asserted alone:
+
+- A core reset alone clears the router, the spine and the slices, and every
+  open tile and outstanding refinement is lost. The registers keep their
+  values and are written to the slices again, and the fragment ports stay
+  not ready until that is done. The epoch advances, and the first message on
+  ``req_*`` is a new-epoch message, on which the source drops its unretired
+  tiles. A second core reset must wait until the source has taken that
+  message (the Chickweed-ROP interface, section Tiles, credits and the
+  source's rules).
+- A control reset alone returns the registers to their defaults and clears
+  the status counters, and traffic keeps running. The defaults reach the
+  slices as a configuration write would, so the configuration changes under
+  running traffic and software must program it again, between tiles. AXI
+  transfers in the first cycles of the reset are lost, and ``ctl_phase`` is
+  high throughout it.
+- Both together also return the epoch to 0.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+The source's duties
+-------------------
+
+The shader side of the fragment and request ports must keep the refinement
+protocol of the Chickweed-ROP interface, section Tiles, credits and the
+source's rules. In short, the source:
+
+- holds 32 credits per tile, spends one on each coarse beat and sends a
+  coarse beat only with a credit in hand, taking credits back from credit
+  and tile-retired messages on ``req_*``
+- sends all coarse beats of a tile on one fragment port (fine fragments may
+  use either)
+- sends no coarse beat of a tile between its end-of-tile beat and its
+  tile-retired message, so a tile's coordinates are not used again before
+  it retires
+- keeps at most six tiles that are not yet retired
+- answers every refinement request with one fine fragment for each pixel in
+  the request's coverage, in any order and on either port
+- on a new-epoch message, drops its unretired tiles, their credits and the
+  refinements it still owes
+
+With these rules a beat at a port head waits only for credits inside the
+cluster, which every slice returns in bounded time. The router counts every
+breach in a status register (the Chickweed-ROP interface, section
+Registers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - breach
+     - what happens
+     - counted in
+   * - a seventh unretired tile
+     - its first beat waits at its port until a slice is free, and every
+       beat behind it waits too
+     - ``STAT_TILE_VIOLATIONS``
+   * - a coarse beat after end of tile, before the tile retires
+     - the beat is discarded
+     - ``STAT_TILE_VIOLATIONS``
+   * - coarse beats of one tile on both ports
+     - the beat is processed, and the tile's end-of-tile beat may overtake
+       its last quads (the Chickweed-ROP design review, case 4)
+     - ``STAT_PORT_VIOLATIONS``
+   * - more coarse beats than credits
+     - a flag that finds the tracker full is dropped, and the quad keeps its
+       coarse color
+     - ``STAT_DROPPED_FLAGS``
+   * - a beat of an old epoch
+     - discarded
+     - ``STAT_STALE_FINE`` (fine), ``STAT_TILE_VIOLATIONS`` (coarse)
+
+We suggest that chip-level tests read these counters, and
+``STAT_FINE_DISCARDED``, at the end of every run and expect zero.
+
+Scan
+----
+
+Scan is full, with muxed scan flops. ASAP7's scan flop has only an inverted
+output, so a chain of odd length inverts. The chain lengths below come from
+the flow's chain reports of the layouts of slice-signoff-7 and
+cluster-route-39, and the own scan shift check on those layouts shifted a
+pattern through every chain and found them as listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - from and to
+     - length
+     - inverts
+   * - 16 in each slice
+     - a slice's ``scan_in[k]`` to its ``scan_out[k]``
+     - 645 for k = 3, 6, 9, 12 and 15, 644 for the rest
+     - the chains of 645
+   * - 16 through the six slices
+     - ``slice_scan_in[k]``, then chain k of ``u_slice0`` to ``u_slice5``, to
+       ``slice_scan_out[k]``
+     - 3,870 flops for k = 3, 6, 9, 12 and 15, 3,864 for the rest, and 7
+       lockup latches
+     - none
+   * - 8 of the top's own
+     - ``scan_in[k]`` to ``scan_out[k]``
+     - 1,051 for k = 0, 1,052 for the rest
+     - chain 0
+
+Each slice chain has a lockup latch on the slices' clock at its entry,
+between each pair of slices and at its exit, and its exit latch drives
+``slice_scan_out`` through an AND gate with ``scan_en``. The latches are transparent
+while the clock is low, so they hold each bit for half a cycle and add no
+shift cycle. The longest chain is 3,870 flops, so a full load takes 3,870
+shift cycles, 38.7 us at 10 ns.
+
+In ``shift``, ``test_mode`` selects ``scan_clk`` at the clock root and
+``scan_en`` opens every clock gate and selects every scan input. Only shift
+is a timed test mode. Capture (``test_mode`` high and ``scan_en`` low) has no
+mode of its own in the constraints.
+
+In functional mode the chip must hold ``test_mode`` and ``scan_en`` low, and
+should hold ``scan_clk``, ``scan_in`` and ``slice_scan_in`` steady, at 0
+for example. ``slice_scan_out`` passes an AND gate with ``scan_en`` after its
+last lockup latch, so it is 0 in functional mode. ``scan_out`` comes from the
+last flop of each of the top's chains and toggles with functional data.
+
+Power
+-----
+
+The cluster has no supply pins on its edges. VDD and VSS enter only through
+an 8 x 8 array of bumps at 50 um, centred on the die, with 16 um pads and 32
+bumps on each net, alternating along rows and columns. The bump nearest the
+south-west corner, at (8.033, 17.240) um, is VDD. Each pad lands on three
+M9 straps of its own net with three feed points on each, 288 points a net.
+The Chickweed-ROP power grid, section Bumps, has the map, and the bump table
+in the hand-off folder lists every bump with its feed points. The grid below
+the bumps is a dense M9 and M8 mesh, M7 straps onto the slices' M6 pins, and
+M5 and M6 straps in the spine (the same document, section Layers).
+
+Sign-off counts each 256x64 SRAM at 3.5 mW and each 128x64 at 3.0 mW, as
+the specification gives, 26 mW a slice and 156 mW for the cluster. The kit's
+SRAM views also state a clock-pin energy that would count on top of these,
+so power and IR are computed on copies of the two views with their power
+tables removed, made by the build (``make views``). The SRAM share of every
+power figure is therefore the specified one, not a measured one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - basis
+     - run
+   * - peak power, cluster
+     - 287.2 mW
+     - TT, the workload run (full coverage, every quad refined, flushes
+       included)
+     - cluster-record-1
+   * - of which the six slices
+     - 270.1 mW, about 45 mW each, of which 26.1 mW in the SRAMs
+     - each slice at its own workload run
+     - slice-signoff-7, slice-record-1
+   * - of which the top's own cells
+     - 17.1 mW
+     - as the peak
+     - cluster-record-1
+   * - supply current at peak
+     - about 0.41 A a rail, 12.8 mA a bump
+     - 287.2 mW at 0.70 V over 32 bumps
+     - cluster-record-1
+   * - idle power, standard cells
+     - 3.96 mW against 119.8 mW at full load, 3.30% (at most 15%)
+     - TT, clocks running, no traffic, SRAMs left out
+     - own idle power check on the layouts of slice-signoff-7 and cluster-route-39
+   * - idle power at SS, 100 C
+     - 5.65 mW against 97.6 mW, 5.79% (at most 15%)
+     - as above, at the slow corner, where leakage counts fully
+     - own idle power check on the layouts of slice-signoff-7 and cluster-route-39
+   * - static drop, top
+     - VDD 1.131% (7.9 mV), VSS 1.058% (7.4 mV), at most 2.0%
+     - TT, at the workload's power, ideal supply at the feed points
+     - cluster-record-1
+   * - static drop, slice
+     - 0.289% (2.0 mV), at most 0.4%
+     - as above, from the slice's M6 pins
+     - slice-signoff-7
+   * - static drop, slice, the flow's own run
+     - VDD 0.245%, VSS 0.212% at 1.25 times the workload's power, at most
+       0.5%; 0.442% with activity 0.2 on every net, judged against nothing
+     - the cells scaled to the workload's recorded power
+     - ``make rop_slice-ir`` on slice-record-1's figure
+   * - static drop over both levels at 1.25 times peak
+     - VDD (0.289% + 1.131%) x 1.25 = 1.775%, VSS (0.272% + 1.058%) x 1.25
+       = 1.663%, at most 3%
+     - both sign-off IR runs on the final layouts
+     - slice-signoff-7, cluster-record-1
+
+Two full-load figures appear above, and they differ. Sign-off counts each
+slice at the power of its own slice workload run, while the idle check takes
+each slice's activity from the cluster's bench and counts standard cells
+alone. The Chickweed-ROP idle power, section Limits, lists what that check
+leaves out. Every drop figure here is static, with ideal bumps and package.
+The package's own drop, current density and dynamic drop are not judged and
+are left to the chip.
+
+Memories and estimates
+----------------------
+
+The kit gives the two SRAMs a typical-corner Liberty view only. Every corner
+reads that one view, with a 10% derate early and late in place of the 5% on
+cells and wires. So every path into or out of an SRAM (the slice's depth
+loop holds its hardest path) rests on a scaled typical model, and so do the
+arcs of the slice's SS and FF timing views that pass through the memories.
+Figures that rest on it, and every power and IR figure, are estimates. The
+power figures also come from a simulation without cell delays, so glitch
+power is not counted.
+
+Open items and weaknesses
+-------------------------
+
+The signoff pending list is empty, and the project's README gives the state
+of the last release run. These weaknesses stay listed until a test or run
+removes them:
+
+- One mutant survives the cluster's benches: the resolved-beat group's root
+  clock-gate enable (``u_clocks.res_active``) stuck at 1. Its gated clock is
+  seen only inside the top, which the benches may not reach, so it only
+  costs idle power (the Chickweed-ROP interface, section Idle clocks).
+- The DRC deck reads a sample of windows in each run. Over the default draw
+  and seeds 2 to 8 of the slice, 129 of its 192 windows were read,
+  all clean; the top was read in its release run's draw only (289 of
+  1,443). The run record Chickweed-ROP release 1.0 lists the draws. LVS is
+  traced metal, since ASAP7 has no LVS deck, and the antenna check did not
+  apply.
+- Flat timing across both levels judges paths between registers only. Port
+  paths are judged by the top's sign-off with its own reference.
+- The scan shift simulation has no cell delays, and capture has no timed
+  mode of its own.
+- The hold delay cells that remain sit mostly on port paths (1,412 of 2,055
+  in cluster-route-39, most of them on ``frag0_data`` and ``frag1_data``),
+  whose entry registers stand behind clock gates later than the reference
+  register.
+- The flow's own IR estimate on the slice scales every cell alike to the
+  workload's power, which reads lower than sign-off (0.196% against 0.289%
+  at the workload's power), since the clock tree keeps more of its current.
+- The workload draws 5.5% more than the throughput run in the slices on one
+  seed; other seeds pass on the RTL but were not run for power.
+- The flow times the functional mode alone, where the resets have no hold
+  check, while shift mode times them as inputs of ``scan_clk`` with no
+  least delay outside. Run cluster-route-36 missed that by 5.7 ps; the final
+  layout meets it by chance, not by repair.
+- The hand-off SDC is exact at the slow corner only, and the timing models
+  hold no multicycle on the AXI inputs, which the interface gives two core
+  cycles.
