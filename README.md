@@ -12,15 +12,14 @@ block itself.
 
 <img src="doc/images/rop_cluster_routed.png" alt="rop_cluster routed" width="360">
 
-**Status: the final layouts pass every sign-off check that has run on them so far,
-and `make ci` passed from a clean clone of commit 09c89f0, but the design is
-not yet signed off: that needs `make signoff` from a clean clone, with
-`signoff run --release` at both levels, to pass on one commit, and that run
-(release-1.0, on commit 09c89f0) has not yet been recorded.** The RTL is
-frozen at commit 5dbe113. The outlines follow from the frozen netlist (the
-Chickweed-ROP plan, section Outline at RTL freeze) and are goals in the
-locked limits: 113.184 x 157.680 um for the slice and 366.066 x 384.480 um
-for the top. `signoff/pending` is empty.**
+**Status: release 1.0 (`make signoff` from a clean clone of commit 09c89f0,
+run record Chickweed-ROP release 1.0) gave SIGNOFF PASS at both levels with
+`--release`: the slice 30 passed, the top 31 passed. Its own checks were
+still running when that record landed, so the design is signed off only once
+the record shows them passing.** The RTL is frozen at commit 5dbe113. The
+outlines follow from the frozen netlist (the Chickweed-ROP plan, section
+Outline at RTL freeze) and are goals in the locked limits. `signoff/pending`
+is empty, and `make ci` passed from a clean clone of commit 09c89f0.**
 
 ## Targets and results
 
@@ -60,7 +59,7 @@ to GDS with their hand-off folders (`make handoff`, read back by
 `make handoff-check`), the own checks and their fault runs, and the design
 review's hazards as sign-off faults (11 entries, each caught by a bench).
 
-Open: the release run, as above. Its record will say what it found.
+Open: the release run's own checks, as above.
 
 The known weaknesses are listed, with their runs, in the Chickweed-ROP
 integration notes, section Open items and weaknesses, and the design
