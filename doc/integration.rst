@@ -14,10 +14,8 @@ crossbar as averaged pixels. The Chickweed-ROP plan describes the design,
 and the Chickweed-ROP interface specifies what is seen at its ports and
 registers.
 
-The final layouts pass every sign-off check that has run on them
-(slice-signoff-7, slice-record-1 and cluster-record-1). Sign-off itself is
-the release run, ``make signoff`` from a clean clone with ``--release`` at
-both levels, and the README gives its state. Section Open items and
+Release 1.0 (``make signoff`` from a clean clone with ``--release`` at both
+levels) gave SIGNOFF PASS at both levels and passed every own check. Section Open items and
 weaknesses below lists what stays open.
 
 The block on the die
@@ -512,10 +510,9 @@ removes them:
   clock-gate enable (``u_clocks.res_active``) stuck at 1. Its gated clock is
   seen only inside the top, which the benches may not reach, so it only
   costs idle power (the Chickweed-ROP interface, section Idle clocks).
-- The DRC deck reads a sample of windows in each run. Over the default draw
-  and seeds 2 to 8 of the slice, 129 of its 192 windows were read,
-  all clean; the top was read in its release run's draw only (289 of
-  1,443). The run record Chickweed-ROP release 1.0 lists the draws. LVS is
+- The DRC deck reads a sample of windows in each run. Over nine draws of the
+  slice 129 of its 192 windows were read, and over two draws of the top 410
+  of 1,443, all clean. The run record Chickweed-ROP release 1.0 lists the draws. LVS is
   traced metal, since ASAP7 has no LVS deck, and the antenna check did not
   apply.
 - Flat timing across both levels judges paths between registers only. Port

@@ -87,9 +87,17 @@ the one of cluster-route-39.
 Own checks
 ----------
 
-At the time of this record the own checks were still running; the steps that
-had ended (floorplan checks at both levels, the four-state reset check)
-passed. The same checks on the same layouts in the working build, before
-this run, passed: scan shift and completeness at both levels, SLVT 4.35%,
-idle power 3.30% at TT and 5.79% at SS, ports, flat timing (+12.64 ps setup,
-+10.54 ps hold between registers), clock report, and their fault runs.
+Every step passed, and the run ended at 2026-12-23T02:35:00Z (109 minutes):
+
+.. code-block:: text
+
+   signoff: slice_build, slice_signoff, cluster_build, cluster_signoff passed
+   signoff: slice_floorplan, cluster_floorplan, reset_xcheck, own_checks passed
+   signoff: flat_timing, clock_report, handoff_check, own_faults passed
+   signoff: every step passed
+   PASS slvt_cluster: 13275 of 304972 cells SLVT (4.35%, at most 28%)
+   PASS idle_power: typical corner: 3.955 mW idle against 119.839 mW at full load: 3.30% (at most 15%)
+   PASS idle_power: slow corner: 5.650 mW idle against 97.639 mW at full load: 5.79% (at most 15%)
+   PASS VDD: in a slice: 0.287% + 1.127% = 1.414%, times 1.25: 1.768% (at most 3.0%)
+   PASS VSS: in a slice: 0.270% + 1.055% = 1.325%, times 1.25: 1.656% (at most 3.0%)
+   PASS port_reach: every input below the core has its first cell within 25 um of its pin

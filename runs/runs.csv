@@ -57,4 +57,4 @@ cluster-route-38,2026-12-22,uncommitted,rop_cluster,gds,0.0,0.0,11.1,1,0,133109.
 cluster-route-39,2026-12-22,uncommitted,rop_cluster,gds,8.2,0.0,10.5,0,0,133109.3,rows up the whole south channel to the spine under a soft blockage above the port fence (sign-off placement check stopped on run 38 in the row grid); lockup latches on spine rows only; 35119 cells with 2055 hold delay cells (474 on shift paths, 1412 on port paths); flat: spine later than slices by 3.1 ps at SS, setup +12.64 ps and hold +10.54 ps between registers; south inputs reach 10.1 um mean, 31.5 ps slew; runs/rop_cluster_integration.rst
 slice-record-1,2026-12-23,b23c3db,rop_slice,gds,16.0,0.0,12.0,0,0,12903.6,signoff --only bench power --record on the slice layout of slice-signoff-7 with the benches of commit b23c3db: bench 10 of 10 runs, 4336 bench cycles, power 44.877 mW (45.015 before); figures written to runs/signoff.csv
 cluster-record-1,2026-12-23,9c1c1bb,rop_cluster,gds,5.4,0.0,10.2,0,0,76255.0,signoff --only on the layout of cluster-route-39 with --record: bench size placement routing slack power ir exceptions constrained clocks electrical grid structure pass (sdc failed on a shift-mode max delay on the resets, taken out again); then exceptions sdc constrained slack pass on the committed shift constraints; power 287.2 mW; IR VDD 1.131% and VSS 1.058%; setup +5.4 ps; hold +10.2 ps; port skew 24.7 ps; wire 634970 um; figures written to runs/signoff.csv
-release-1.0,2026-12-23,09c89f0,both,gds,5.4,0.0,10.2,0,0,76255.0,make signoff from a clean clone with --release at both levels: SIGNOFF PASS rop_slice (30 passed) and SIGNOFF PASS rop_cluster (31 passed; record compared); power 286.4 mW; IR 1.127% VDD at the top and 0.287% in the slice; own checks still running at the time of the record; runs/release_1_0.rst
+release-1.0,2026-12-23,09c89f0,both,gds,5.4,0.0,10.2,0,0,76255.0,make signoff from a clean clone with --release at both levels: SIGNOFF PASS rop_slice (30 passed) and SIGNOFF PASS rop_cluster (31 passed; record compared); power 286.4 mW; IR 1.127% VDD at the top and 0.287% in the slice; every own check and fault run passed; 109 minutes; runs/release_1_0.rst

@@ -14,12 +14,12 @@ block itself.
 
 **Status: release 1.0 (`make signoff` from a clean clone of commit 09c89f0,
 run record Chickweed-ROP release 1.0) gave SIGNOFF PASS at both levels with
-`--release`: the slice 30 passed, the top 31 passed. Its own checks were
-still running when that record landed, so the design is signed off only once
-the record shows them passing.** The RTL is frozen at commit 5dbe113. The
+`--release`: the slice 30 passed, the top 31 passed, and every own check and
+fault run passed. The design is signed off at its targets.** The RTL is
+frozen at commit 5dbe113. The
 outlines follow from the frozen netlist (the Chickweed-ROP plan, section
 Outline at RTL freeze) and are goals in the locked limits. `signoff/pending`
-is empty, and `make ci` passed from a clean clone of commit 09c89f0.**
+is empty, and `make ci` passed from a clean clone of commit 09c89f0.
 
 ## Targets and results
 
@@ -59,7 +59,7 @@ to GDS with their hand-off folders (`make handoff`, read back by
 `make handoff-check`), the own checks and their fault runs, and the design
 review's hazards as sign-off faults (11 entries, each caught by a bench).
 
-Open: the release run's own checks, as above.
+Open: nothing in `signoff/pending`; the weaknesses below stay listed.
 
 The known weaknesses are listed, with their runs, in the Chickweed-ROP
 integration notes, section Open items and weaknesses, and the design
