@@ -20,13 +20,13 @@ check-flow:
 check-faults:
 	mkdir -p build/fault
 	DB=build/rop_slice/4_place.odb DAMAGED=build/fault/damaged_slice.odb \
-	  $(PNR_RUN) tests/faults/floorplan_damage.tcl > build/fault/damage.log 2>&1
+	  $(PNR_RUN) tests/cases/faults/floorplan_damage.tcl > build/fault/damage.log 2>&1
 	! LEVEL=rop_slice DB=build/fault/damaged_slice.odb FLOORPLAN_UTIL=63.0 \
 	  $(PNR_RUN) scripts/check_floorplan.tcl > build/fault/check_floorplan.log 2>&1
 	grep -q '^FAIL pin_sides' build/fault/check_floorplan.log
 	grep -q '^FAIL macro_orientation' build/fault/check_floorplan.log
 	grep -q '^FAIL chains: scan_out\[3\]' build/fault/check_floorplan.log
-	sed -f tests/cases/sdc_damage.sed constraints/rop_slice.func.sdc > build/fault/rop_slice.func.sdc
+	sed -f tests/cases/faults/sdc_damage.sed constraints/rop_slice.func.sdc > build/fault/rop_slice.func.sdc
 	! CHECK_SDC=build/fault/rop_slice.func.sdc LEVEL=rop_slice STAGE=4_place ROUTED=0 \
 	  $(PNR_RUN) scripts/check_flow.tcl > build/fault/check_flow.log 2>&1
 	grep -q '^FAIL sdc: 1 constraint' build/fault/check_flow.log

@@ -74,7 +74,7 @@ own-clock:
 own-fault-clock:
 	@mkdir -p $(CLOCK_FAULT)
 	DB=$(CLOCK_DB_rop_slice) DAMAGED=$(CLOCK_FAULT)/damaged_slice.odb \
-	  timeout $(OWN_TIMEOUT) $(PNR_RUN) tests/faults/clock_damage.tcl > $(CLOCK_FAULT)/damage.log 2>&1
+	  timeout $(OWN_TIMEOUT) $(PNR_RUN) tests/cases/faults/clock_damage.tcl > $(CLOCK_FAULT)/damage.log 2>&1
 	! $(MAKE) --no-print-directory CLOCK_OUT=$(CLOCK_FAULT) CLOCK_LEVELS=rop_slice \
 	  CLOCK_DB_rop_slice=$(CLOCK_FAULT)/damaged_slice.odb own-clock > $(CLOCK_FAULT)/clock.log 2>&1
 	@pin=$$(sed -n 's/^clock_damage: \([^ ]*\) taken off .*/\1/p' $(CLOCK_FAULT)/damage.log); \
@@ -137,7 +137,7 @@ own-cell-kinds:
 own-fault-cell-kinds:
 	@mkdir -p $(CELL_KINDS_FAULT)
 	DB=build/rop_cluster/6_final.odb DAMAGED=$(CELL_KINDS_FAULT)/damaged.odb \
-	  timeout $(OWN_TIMEOUT) $(PNR_RUN) tests/faults/cell_kinds_damage.tcl > $(CELL_KINDS_FAULT)/damage.log 2>&1
+	  timeout $(OWN_TIMEOUT) $(PNR_RUN) tests/cases/faults/cell_kinds_damage.tcl > $(CELL_KINDS_FAULT)/damage.log 2>&1
 	! $(MAKE) --no-print-directory CELL_KINDS_OUT=$(CELL_KINDS_FAULT)/renamed CELL_KINDS_STAGES=6_final \
 	  CELL_KINDS_DB=$(CELL_KINDS_FAULT)/damaged.odb own-cell-kinds > $(CELL_KINDS_FAULT)/renamed.log 2>&1
 	grep -q '^FAIL rop_cluster 6_final cell kinds: 1 cells of no kind, first spare_buffer_0 ' $(CELL_KINDS_FAULT)/renamed.log

@@ -91,7 +91,7 @@ equiv-fault:
 	@mkdir -p $(EQUIV_FAULT_DIR)/in
 	@cp $(EQUIV_ROOT)/rop_slice/in/synth.v $(EQUIV_ROOT)/rop_slice/in/boxes.v $(EQUIV_FAULT_DIR)/in/
 	@cp $(EQUIV_ROOT)/rop_slice/synth_layout.yaml $(EQUIV_FAULT_DIR)/
-	python3 tests/faults/equiv_gate_swap.py $(EQUIV_ROOT)/rop_slice/in/layout.v $(EQUIV_FAULT_DIR)/in/layout.v
+	python3 tests/cases/faults/equiv_gate_swap.py $(EQUIV_ROOT)/rop_slice/in/layout.v $(EQUIV_FAULT_DIR)/in/layout.v
 	@if $(call equiv_run,$(EQUIV_FAULT_DIR),synth_layout.yaml); then status=0; else status=$$?; fi; \
 	if [ $$status -eq 1 ]; then \
 	  echo "equiv-fault: the damaged netlist failed with a difference, as it must"; \
@@ -113,7 +113,7 @@ equiv-fault-scan:
 	@cp $(EQUIV_ROOT)/rop_slice/synth_layout.yaml $(EQUIV_SCAN_FAULT_DIR)/
 	@if [ "$(strip $(rop_slice_EQUIV_HELD))" != scan_en=0 ]; then \
 	  echo "equiv-fault-scan: FAIL, the slice's step holds $(rop_slice_EQUIV_HELD), not scan_en alone"; exit 1; fi
-	python3 tests/faults/equiv_scan_feed.py $(EQUIV_ROOT)/rop_slice/in/layout.v $(EQUIV_SCAN_FAULT_DIR)/in/layout.v 0
+	python3 tests/cases/faults/equiv_scan_feed.py $(EQUIV_ROOT)/rop_slice/in/layout.v $(EQUIV_SCAN_FAULT_DIR)/in/layout.v 0
 	@if $(call equiv_run,$(EQUIV_SCAN_FAULT_DIR),synth_layout.yaml); then status=0; else status=$$?; fi; \
 	if [ $$status -eq 1 ]; then \
 	  echo "equiv-fault-scan: the netlist whose scan input feeds a flop failed with a difference, as it must"; \

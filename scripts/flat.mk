@@ -86,7 +86,7 @@ FLAT_FAULT_OPEN   = u_slice1
 own-fault-flat-timing:
 	@mkdir -p $(FLAT_FAULT)
 	@for corner in $(FLAT_CORNERS); do \
-	  sed -f tests/faults/flat_damage.sed build/rop_slice/6_final_$$corner.spef > $(FLAT_FAULT)/damaged_$$corner.spef; \
+	  sed -f tests/cases/faults/flat_damage.sed build/rop_slice/6_final_$$corner.spef > $(FLAT_FAULT)/damaged_$$corner.spef; \
 	  if cmp -s build/rop_slice/6_final_$$corner.spef $(FLAT_FAULT)/damaged_$$corner.spef; then \
 	    echo "own-fault-flat-timing: the damage changed nothing at $$corner"; exit 1; \
 	  fi; \

@@ -163,7 +163,7 @@ handoff-check-fault:
 	@rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/rop_slice
 	cp -l build/handoff/rop_slice/* $(HANDOFF_FAULT)/rop_slice/
 	rm $(HANDOFF_FAULT)/rop_slice/rop_slice_slow.lib
-	sed -f tests/faults/handoff_liberty_damage.sed build/handoff/rop_slice/rop_slice_slow.lib \
+	sed -f tests/cases/faults/handoff_liberty_damage.sed build/handoff/rop_slice/rop_slice_slow.lib \
 	  > $(HANDOFF_FAULT)/rop_slice/rop_slice_slow.lib
 	! cmp -s build/handoff/rop_slice/rop_slice_slow.lib $(HANDOFF_FAULT)/rop_slice/rop_slice_slow.lib
 	! $(LEVEL_ENV) $(MAKE) --no-print-directory LEVEL=rop_slice HANDOFF=$(HANDOFF_FAULT) \
@@ -173,7 +173,7 @@ handoff-check-fault:
 	grep -qE '^FAIL (liberty $(HANDOFF_FAULT)/rop_slice/rop_slice_slow.lib|timing: the session ended)' $(HANDOFF_FAULT)/check.log
 	! grep -q '^PASS liberty $(HANDOFF_FAULT)/rop_slice/rop_slice_slow.lib' $(HANDOFF_FAULT)/check.log
 	@echo "handoff-check-fault: the check failed on a damaged Liberty view as expected"
-	sed -f tests/faults/handoff_sdc_damage.sed build/handoff/rop_slice/rop_slice.func.sdc \
+	sed -f tests/cases/faults/handoff_sdc_damage.sed build/handoff/rop_slice/rop_slice.func.sdc \
 	  > $(HANDOFF_FAULT)/rop_slice.func.sdc
 	! cmp -s build/handoff/rop_slice/rop_slice.func.sdc $(HANDOFF_FAULT)/rop_slice.func.sdc
 	LEVEL=rop_slice MODE=func CORNER=$(HANDOFF_SDC_CORNER) NETLIST=build/handoff/rop_slice/rop_slice_no_physical.v \

@@ -211,7 +211,7 @@ own-power-runs: $(POWER_RUNS:%=$(OWN_POWER)/%.results)
 # without figures
 own-fault-power-runs: $(POWER_RUNS:%=$(OWN_POWER)/%.results)
 	@mkdir -p $(OWN_FAULT)/power_runs
-	cat $^ | sed -f tests/faults/power_runs_damage.sed > $(OWN_FAULT)/power_runs/damaged.results
+	cat $^ | sed -f tests/cases/faults/power_runs_damage.sed > $(OWN_FAULT)/power_runs/damaged.results
 	@if cat $^ | cmp -s - $(OWN_FAULT)/power_runs/damaged.results; then echo "own-fault-power-runs: the damage changed nothing"; exit 1; fi
 	! $(MAKE) --no-print-directory own-power-runs-fault-check > $(OWN_FAULT)/power_runs.log 2>&1
 	grep -q '^FAIL peak_top: +test=rules draws more' $(OWN_FAULT)/power_runs.log
@@ -243,11 +243,11 @@ own-faults: own-fault-scan own-fault-cells own-fault-power own-fault-power-runs 
 own-fault-scan: $(OWN)/rop_slice/chains.txt $(CELL_MODELS)
 	@mkdir -p $(OWN_FAULT)
 	DB=$(OWN)/rop_slice/layout.odb DAMAGED=$(OWN_FAULT)/scan_slice.odb \
-	  timeout $(OWN_TIMEOUT) $(PNR_RUN) tests/faults/scan_damage.tcl > $(OWN_FAULT)/scan_damage.log 2>&1
+	  timeout $(OWN_TIMEOUT) $(PNR_RUN) tests/cases/faults/scan_damage.tcl > $(OWN_FAULT)/scan_damage.log 2>&1
 	rm -rf $(OWN_FAULT)/scan
 	$(MAKE) --no-print-directory OWN=$(OWN_FAULT)/scan OWN_DB_rop_slice=$(OWN_FAULT)/scan_slice.odb \
 	  $(OWN_FAULT)/scan/rop_slice/chains.txt > $(OWN_FAULT)/scan_netlist.log 2>&1
-	cat tests/faults/scan_cell_twice.v >> $(OWN_FAULT)/scan/rop_slice/rop_slice.v
+	cat tests/cases/faults/scan_cell_twice.v >> $(OWN_FAULT)/scan/rop_slice/rop_slice.v
 	! $(MAKE) --no-print-directory OWN=$(OWN_FAULT)/scan OWN_DB_rop_slice=$(OWN_FAULT)/scan_slice.odb \
 	  CELL_MODELS=$(CELL_MODELS) own-scan-slice > $(OWN_FAULT)/scan.log 2>&1
 	grep -q '^FAIL shift: scan_out\[2\]: the pattern never arrived' $(OWN_FAULT)/scan.log
@@ -261,9 +261,9 @@ own-fault-scan: $(OWN)/rop_slice/chains.txt $(CELL_MODELS)
 own-fault-cells:
 	@mkdir -p $(OWN_FAULT)
 	DB=$(OWN_START_DB_rop_slice) DAMAGED=$(OWN_FAULT)/cells_start.odb DAMAGE=start \
-	  timeout $(OWN_TIMEOUT) $(PNR_RUN) tests/faults/cells_damage.tcl > $(OWN_FAULT)/cells_damage_start.log 2>&1
+	  timeout $(OWN_TIMEOUT) $(PNR_RUN) tests/cases/faults/cells_damage.tcl > $(OWN_FAULT)/cells_damage_start.log 2>&1
 	DB=$(OWN_END_DB_rop_slice) DAMAGED=$(OWN_FAULT)/cells_end.odb DAMAGE=end \
-	  timeout $(OWN_TIMEOUT) $(PNR_RUN) tests/faults/cells_damage.tcl > $(OWN_FAULT)/cells_damage_end.log 2>&1
+	  timeout $(OWN_TIMEOUT) $(PNR_RUN) tests/cases/faults/cells_damage.tcl > $(OWN_FAULT)/cells_damage_end.log 2>&1
 	! $(MAKE) --no-print-directory OWN=$(OWN_FAULT)/cells OWN_START_DB_rop_slice=$(OWN_FAULT)/cells_start.odb \
 	  OWN_END_DB_rop_slice=$(OWN_FAULT)/cells_end.odb own-cells > $(OWN_FAULT)/cells.log 2>&1
 	grep -q '^FAIL start_utilization' $(OWN_FAULT)/cells.log
@@ -274,7 +274,7 @@ own-fault-cells:
 # the clock entry is held open, against the full load of the real netlists.
 own-fault-power: $(OWN_POWER)/workload.results
 	@mkdir -p $(OWN_FAULT)/power
-	sed -f tests/faults/power_ungated.sed $(POWER_SLICE_NETLIST) > $(OWN_FAULT)/power/rop_slice.v
+	sed -f tests/cases/faults/power_ungated.sed $(POWER_SLICE_NETLIST) > $(OWN_FAULT)/power/rop_slice.v
 	@if cmp -s $(POWER_SLICE_NETLIST) $(OWN_FAULT)/power/rop_slice.v; then echo "own-fault-power: the damage changed nothing"; exit 1; fi
 	rm -f $(OWN_FAULT)/power/idle.results
 	$(MAKE) --no-print-directory OWN_POWER=$(OWN_FAULT)/power POWER_SLICE_NETLIST=$(OWN_FAULT)/power/rop_slice.v \
@@ -293,15 +293,15 @@ own-power-fault-check:
 own-fault-ir:
 	@mkdir -p $(OWN_FAULT)/ir/slice $(OWN_FAULT)/ir/top $(OWN_FAULT)/ir/stage
 	cp $(OWN_IR_SLICE)/VDD.log $(OWN_IR_SLICE)/VSS.log $(OWN_IR_SLICE)/VSS.voltage.csv $(OWN_FAULT)/ir/slice/
-	sed -f tests/faults/ir_slice_damage.sed $(OWN_IR_SLICE)/VDD.voltage.csv > $(OWN_FAULT)/ir/slice/VDD.voltage.csv
+	sed -f tests/cases/faults/ir_slice_damage.sed $(OWN_IR_SLICE)/VDD.voltage.csv > $(OWN_FAULT)/ir/slice/VDD.voltage.csv
 	cp $(OWN_IR_TOP)/VDD.log $(OWN_IR_TOP)/VSS.log $(OWN_IR_TOP)/VDD.voltage.csv $(OWN_FAULT)/ir/top/
-	sed -f tests/faults/ir_top_damage.sed $(OWN_IR_TOP)/VSS.voltage.csv > $(OWN_FAULT)/ir/top/VSS.voltage.csv
+	sed -f tests/cases/faults/ir_top_damage.sed $(OWN_IR_TOP)/VSS.voltage.csv > $(OWN_FAULT)/ir/top/VSS.voltage.csv
 	! $(MAKE) --no-print-directory OWN_IR_SLICE=$(OWN_FAULT)/ir/slice OWN_IR_TOP=$(OWN_FAULT)/ir/top \
 	  own-ir > $(OWN_FAULT)/ir.log 2>&1
 	grep -q '^FAIL VDD: in a slice: ' $(OWN_FAULT)/ir.log
 	grep -q '^FAIL report: no VSS drop at the spine' $(OWN_FAULT)/ir.log
 	grep -q '^PASS VDD: in the spine: ' $(OWN_FAULT)/ir.log
-	sed -f tests/faults/ir_record_damage.sed runs/signoff.csv > $(OWN_FAULT)/ir/stage/signoff.csv
+	sed -f tests/cases/faults/ir_record_damage.sed runs/signoff.csv > $(OWN_FAULT)/ir/stage/signoff.csv
 	! LEVEL=rop_slice STAGE=ir IR_RECORD=$(OWN_FAULT)/ir/stage/signoff.csv IR_REPORTS=$(OWN_FAULT)/ir/stage \
 	  timeout $(OWN_TIMEOUT) $(PNR_RUN) flow/lib/run.tcl > $(OWN_FAULT)/ir_stage.log 2>&1
 	grep -q 'ir: over the share of 0.5% at 1.25 times the workload' $(OWN_FAULT)/ir_stage.log

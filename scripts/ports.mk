@@ -19,7 +19,7 @@ own-ports:
 own-fault-ports:
 	@mkdir -p $(PORTS_FAULT)
 	DB=$(PORTS_DB) DAMAGED=$(PORTS_FAULT)/damaged.odb \
-	  timeout $(OWN_TIMEOUT) $(PNR_RUN) tests/faults/ports_damage.tcl > $(PORTS_FAULT)/damage.log 2>&1
+	  timeout $(OWN_TIMEOUT) $(PNR_RUN) tests/cases/faults/ports_damage.tcl > $(PORTS_FAULT)/damage.log 2>&1
 	! $(MAKE) --no-print-directory PORTS_OUT=$(PORTS_FAULT) PORTS_DB=$(PORTS_FAULT)/damaged.odb own-ports > $(PORTS_FAULT)/ports.log 2>&1
 	grep -q '^FAIL port_reach: 1 inputs' $(PORTS_FAULT)/ports.log
 	@echo "own-fault-ports: the port check failed on a moved input buffer as expected"

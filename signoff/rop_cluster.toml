@@ -106,33 +106,33 @@ reason = "the register file answers every read and write with OKAY, also at an u
 
 # design review hazards, each planted in the RTL for the bench to catch
 [[fault]]
-patch = "tests/faults/depth_write_late.patch"
+patch = "tests/cases/faults/depth_write_late.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/request_lane_hold.patch"
+patch = "tests/cases/faults/request_lane_hold.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/request_source_pending.patch"
+patch = "tests/cases/faults/request_source_pending.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/retire_before_last_beat.patch"
+patch = "tests/cases/faults/retire_before_last_beat.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/port_violation_rebind.patch"
+patch = "tests/cases/faults/port_violation_rebind.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/stale_fine_passed.patch"
+patch = "tests/cases/faults/stale_fine_passed.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/ports_ready_early.patch"
+patch = "tests/cases/faults/ports_ready_early.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/ctl_phase_late.patch"
+patch = "tests/cases/faults/ctl_phase_late.patch"
 fails = "bench"

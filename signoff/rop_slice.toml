@@ -69,13 +69,13 @@ reason = "kept on the slice's boundary for the top's test wiring; every clock ga
 
 # design review hazards, each planted in the RTL for the bench to catch
 [[fault]]
-patch = "tests/faults/depth_write_late.patch"
+patch = "tests/cases/faults/depth_write_late.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/fine_entry_late.patch"
+patch = "tests/cases/faults/fine_entry_late.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/request_source_pending.patch"
+patch = "tests/cases/faults/request_source_pending.patch"
 fails = "bench"

@@ -78,7 +78,7 @@ review.
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions; see `tools/README.rst` |
 | `scripts/` | the project's own checks, the hand-off build and the CI and sign-off scripts |
 | `signoff/` | sign-off configuration per level, the locked limits, the bump map and the pending list |
-| `tests/` | the own checks' damaged inputs and the deliberate bugs that sign-off's faults check plants |
+| `tests/cases/faults/` | the own checks' damaged inputs and the deliberate bugs that sign-off's faults check plants |
 | `doc/` | the plan, the interface, the design review, the power grid, the idle power, the flow and the integration notes |
 | `runs/` | the table of runs, the recorded sign-off figures and a record of each run that decided something |
 
