@@ -93,7 +93,7 @@ xcheck-slice xcheck-cluster: xcheck-%:
 
 # The same check on a copy of the checkout with one reset removed, which it must catch
 FAULT_DIR    := $(SIM_DIR)/fault
-FAULT_PATCH  := tests/faults/xcheck_no_reset.patch
+FAULT_PATCH  := tests/cases/faults/xcheck_no_reset.patch
 FAULT_EXPECT := XCHECK FAIL req_valid 1
 
 xcheck-fault:
