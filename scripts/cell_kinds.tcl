@@ -1,9 +1,11 @@
 # Cells of one layout database by kind, and the hold delay cells by the class
 # of path that they repair.
 # Environment: DB, STAGE (its name in the results), OUT (prefix of the
-# results), LATCH (the lockup latch's master), SLICE (the partition's master).
+# results), LATCH (the lockup latch's master), SLICE (the partition's master),
+# LEVEL (the level's name in the results; the top when unset).
 
-set tag "rop_cluster $::env(STAGE)"
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "rop_cluster"}]
+set tag "$level $::env(STAGE)"
 set out $::env(OUT)
 if {![file readable $::env(DB)]} {
   puts "FAIL $tag cell kinds: no readable database $::env(DB)"
@@ -39,6 +41,7 @@ set physical {
   taps  "tap cells"
   fill  "fill cells"
   slice "partitions"
+  memory "memories"
 }
 foreach {kind text} [concat $kinds $physical] { set count($kind) 0 }
 set hold_masters {}
@@ -53,7 +56,11 @@ proc kind_of {inst} {
   set cell [$master getName]
   set type [$master getType]
   set name [$inst getName]
-  if {[$master isBlock]} { return [expr {$cell eq $::env(SLICE) ? "slice" : ""}] }
+  if {[$master isBlock]} {
+    if {$cell eq $::env(SLICE)} { return slice }
+    if {[regexp {^fake(ram|regfile)_} $cell]} { return memory }
+    return ""
+  }
   if {$type eq "CORE_SPACER"} { return fill }
   if {$type eq "CORE_WELLTAP" || [string match ENDCAP* $type]} { return taps }
   if {[string match CORE_TIE* $type]} { return tie }
@@ -181,8 +188,10 @@ if {[llength $unclassified]} {
   puts "FAIL $tag cell kinds: [llength $unclassified] cells of no kind, first [join [lrange [lsort $unclassified] 0 2] {, }]"
   exit 1
 }
-if {!$cells || !$count(slice)} {
-  puts "FAIL $tag cell kinds: $cells standard cells and $count(slice) partitions in $::env(DB)"
+# The top holds six partitions, a slice its eight memories.
+set blocks [expr {$level eq "rop_cluster" ? $count(slice) : $count(memory)}]
+if {!$cells || !$blocks} {
+  puts "FAIL $tag cell kinds: $cells standard cells and $count(slice) partitions and $count(memory) memories in $::env(DB)"
   exit 1
 }
 puts "PASS $tag cell kinds: $cells standard cells, $count(hold_cells) of them hold delay cells, every cell of a kind"

@@ -96,6 +96,7 @@ CELL_KINDS_FAULT  ?= $(OWN_FAULT)/cell_kinds
 CELL_KINDS_STAGES ?= 4_place 5_cts 6_route 7_eco 6_final
 CELL_KINDS_DIR    ?= build/rop_cluster
 CELL_KINDS_LATCH  := DLL*
+CELL_KINDS_LEVEL  ?= rop_cluster
 
 .PHONY: own-cell-kinds own-fault-cell-kinds
 
@@ -108,11 +109,11 @@ own-cell-kinds:
 	@status=0; \
 	for stage in $(CELL_KINDS_STAGES); do \
 	  db=$(or $(CELL_KINDS_DB),$(CELL_KINDS_DIR)/$$stage.odb); \
-	  DB=$$db STAGE=$$stage OUT=$(CELL_KINDS_OUT)/$$stage LATCH='$(CELL_KINDS_LATCH)' SLICE=rop_slice \
+	  DB=$$db STAGE=$$stage OUT=$(CELL_KINDS_OUT)/$$stage LATCH='$(CELL_KINDS_LATCH)' SLICE=rop_slice LEVEL=$(CELL_KINDS_LEVEL) \
 	    timeout $(OWN_TIMEOUT) $(PNR_RUN) scripts/cell_kinds.tcl > $(CELL_KINDS_OUT)/$$stage.log 2>&1 || true; \
-	  line=$$(grep -E "^(PASS|FAIL) rop_cluster $$stage cell kinds: " $(CELL_KINDS_OUT)/$$stage.log || true); \
+	  line=$$(grep -E "^(PASS|FAIL) $(CELL_KINDS_LEVEL) $$stage cell kinds: " $(CELL_KINDS_OUT)/$$stage.log || true); \
 	  if [ $$(printf '%s\n' "$$line" | grep -c .) -ne 1 ]; then \
-	    line="FAIL rop_cluster $$stage cell kinds: no single verdict line (see $(CELL_KINDS_OUT)/$$stage.log)"; \
+	    line="FAIL $(CELL_KINDS_LEVEL) $$stage cell kinds: no single verdict line (see $(CELL_KINDS_OUT)/$$stage.log)"; \
 	  fi; \
 	  echo "$$line"; \
 	  case "$$line" in PASS*) ;; *) status=1 ;; esac; \
@@ -121,7 +122,7 @@ own-cell-kinds:
 	if [ -n "$$files" ]; then \
 	  awk -F'\t' 'FNR == 1 { stage++; split(FILENAME, part, "/"); head[stage] = part[length(part)]; sub(/\.kinds$$/, "", head[stage]) } \
 	    { key = $$1 FS $$2; if (!(key in seen)) { seen[key] = 1; order[++rows] = key } count[key, stage] = $$3 } \
-	    END { printf "%-8s %-34s", "", "rop_cluster cells"; for (s = 1; s <= stage; s++) printf " %9s", head[s]; print ""; \
+	    END { printf "%-8s %-34s", "", "$(CELL_KINDS_LEVEL) cells"; for (s = 1; s <= stage; s++) printf " %9s", head[s]; print ""; \
 	      groups = split("kind apart hold scan master", group, " "); \
 	      for (g = 1; g <= groups; g++) for (r = 1; r <= rows; r++) { split(order[r], part, FS); if (part[1] != group[g]) continue; \
 	        printf "%-8s %-34s", part[1], part[2]; \
@@ -131,6 +132,12 @@ own-cell-kinds:
 	fi; \
 	echo "own checks: cell kinds in $(CELL_KINDS_OUT)/cell_kinds.rpt"; \
 	exit $$status
+
+# the same table for the slice
+.PHONY: own-cell-kinds-slice
+own-cell-kinds-slice:
+	@$(MAKE) --no-print-directory own-cell-kinds CELL_KINDS_LEVEL=rop_slice CELL_KINDS_DIR=build/rop_slice \
+	  CELL_KINDS_OUT=$(OWN)/cell_kinds_slice
 
 # A repair buffer under a name that no step gives must fail as a cell of no
 # kind, and a cut-off database as unreadable.

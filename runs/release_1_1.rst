@@ -1,0 +1,86 @@
+Chickweed-ROP release 1.1
+=========================
+
+Release 1.1 takes back the power and area that release 1.0 left in the
+layout, and adds the shift-mode repair, the flat port-path check, the
+per-corner hand-off constraints and the DRC coverage that the review of 1.0
+asked for. Every target of the requirements stays met with the same
+constraints, uncertainty and derates.
+
+Baseline
+--------
+
+Measured on 2026-12-23 on release 1.0's final databases, rebuilt from commit
+b68d7ed (its slice views and its top's hand-off folder are byte-identical to
+those of the release run), with the project's own scripts:
+``make own-cell-kinds``, ``make own-cell-kinds-slice``, ``make own-clock``,
+``make own-flat-timing`` and ``make own-power``.
+
+Standard cells by kind, final layout:
+
+=================================== =========== =============
+kind                                ``rop_slice`` ``rop_cluster``
+=================================== =========== =============
+logic from synthesis                25,711      13,798
+logic restructured by repair        329         252
+flops                               10,309      8,415
+lockup latches                      0           112
+scan output gates                   0           16
+clock gates                         168         328
+clock buffers                       621         352
+clock delay cells                   0           3
+port buffers                        828         1,159
+repair buffers                      1,850       8,629
+hold delay cells                    5,153       2,055
+standard cells                      44,969      35,119
+=================================== =========== =============
+
+Hold delay cells by the class of path that they repair:
+
+=================================== =========== =============
+class                               ``rop_slice`` ``rop_cluster``
+=================================== =========== =============
+scan shift into a scan input        3,566       474
+slice to spine                      0           2
+port                                353         1,412
+other                               1,234       167
+=================================== =========== =============
+
+At the top, 4,861 repair buffers stand after placement and 8,629 after
+routing, and 746 hold cells after the clock tree, 1,919 after routing and
+2,055 after the ECO rounds.
+
+Standard-cell power at the workload (``+test=workload`` on the final
+netlists) at the typical corner, in mW:
+
+============================== ============= ============= =========
+group                          six slices    top           cluster
+============================== ============= ============= =========
+clock network                  39.37         5.09          44.46
+registers                      48.11         7.30          55.41
+combinational logic            14.77         5.19          19.96
+standard cells in all          102.26        17.58         119.84
+leakage, within the above      0.23          0.05          0.28
+============================== ============= ============= =========
+
+The idle share was 3.30% at TT and 5.79% at SS 100 C.
+
+Clock insertion of ``clk`` in the functional mode, from the clock's source
+edge to the register clock pins, each pin midway between its early and late
+arrival, in ps:
+
+=============================== ============================ ============================
+level                           SS: mean (min to max, skew)  FF: mean (min to max, skew)
+=============================== ============================ ============================
+``rop_slice`` alone, from its   246.5 (238.0 to 256.7, 18.7) 145.6 (138.8 to 154.2, 15.4)
+pin
+``rop_cluster``, its own        469.0 (460.4 to 482.2, 21.9) 275.7 (268.9 to 283.7, 14.8)
+registers
+the slices' pins at the top     216.4 to 235.4               126.4 to 144.9
+flat, the top's registers       469.0                        275.7
+flat, the slices' registers     465.9                        279.7
+=============================== ============================ ============================
+
+In flat timing the top's registers are 3.1 ps later than the slices' at SS
+and 4.0 ps earlier at FF. The mean at the top's port registers, which the
+port budgets count from, was 473.2 ps at SS in cluster-record-1.
