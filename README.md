@@ -12,14 +12,19 @@ block itself.
 
 <img src="doc/images/rop_cluster_routed.png" alt="rop_cluster routed" width="360">
 
-**Status: release 1.0 (`make signoff` from a clean clone of commit 09c89f0,
-run record Chickweed-ROP release 1.0) gave SIGNOFF PASS at both levels with
-`--release`: the slice 30 passed, the top 31 passed, and every own check and
-fault run passed. The design is signed off at its targets.** The RTL is
-frozen at commit 5dbe113. The
-outlines follow from the frozen netlist (the Chickweed-ROP plan, section
-Outline at RTL freeze) and are goals in the locked limits. `signoff/pending`
-is empty, and `make ci` passed from a clean clone of commit 09c89f0.
+**Status: release 1.0 is the last release signed off.** `make signoff` from
+a clean clone of commit 09c89f0 (run record Chickweed-ROP release 1.0) gave
+SIGNOFF PASS at both levels with `--release`: the slice 30 passed, the top 31
+passed, and every own check and fault run passed. To rebuild it, run
+`git checkout 09c89f0`, then `make signoff`. The RTL is frozen at commit
+5dbe113. The outlines follow from the frozen netlist (the Chickweed-ROP
+plan, section Outline at RTL freeze) and are goals in the locked limits.
+
+Release 1.1 is in progress (run record Chickweed-ROP release 1.1): power and
+area recovery, shift-mode repair in the flow, flat port-path timing,
+per-corner hand-off constraints and full DRC window coverage. Its layouts
+are in flux, so every figure below is still release 1.0's, from the layouts
+of commit 09c89f0. `make ci` passes on each landing.
 
 ## Targets and results
 
