@@ -132,7 +132,9 @@ proc scan_drive_port {port net buffer_cell name} {
 # flops before it moves to the next leaf, nearest first. Two flops on one
 # leaf share their clock up to the leaf buffer, so a shift between them needs
 # no hold padding, where one between leaves takes the skew between them.
-# Returns the number of hops between leaves.
+# Repair may have put buffers or inverters on a chain; the chain is traced
+# through them, and they stay only where they drive other loads. Returns the
+# number of hops between leaves.
 proc scan_order_by_clock {chains in_port out_port {avoid_last ""} {record ""}} {
   set block [ord::get_db_block]
   set hops 0
@@ -162,7 +164,7 @@ proc scan_order_by_clock {chains in_port out_port {avoid_last ""} {record ""}} {
         if {![llength $flops]} { set tail $alone }
         set flops [linsert $flops 0 $inst]
         set net [[$inst findITerm SI] getNet]
-      } elseif {[regexp {^(BUF|HB)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
         lappend buffers $inst
         if {$to_port && $loads == 1 && ![llength $flops]} {
           set alone [$inst findITerm A]

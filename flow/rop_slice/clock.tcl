@@ -100,3 +100,11 @@ dict for {name entries} $by_memory {
   foreach entry $entries { [lindex $entry 0] connect $output }
   puts [format "clock: %s on %s from %s" $name [$buffer getName] [$feed getName]]
 }
+
+# The chains were stitched by place before the tree, and shifts between
+# leaves took 3,566 hold delay cells (release 1.0), so each chain now runs
+# through the flops of one leaf after another, as at the top.
+set record [open $flow_reports/scan_chains.txt w]
+set hops [scan_order_by_clock $block_scan_chains $block_scan_in $block_scan_out $block_sync_first_stage $record]
+close $record
+puts "clock: scan chains ordered by clock leaf, $hops hops between leaves"
