@@ -38,3 +38,19 @@ The worst hold at FF is a memory write-data input
 on its own parasitics and sign-off reads at 8.6 ps. It is above zero but
 below the release's floor of +10 ps, so it stays open for the slice's next
 layout. Electrical passed.
+
+Second ECO round (slice-restitch-2)
+-----------------------------------
+
+The slice now takes two ECO rounds, as the top does, the second timed on the
+wires that the first one routed. Run slice-restitch-2, otherwise the same as
+slice-restitch-1:
+
+=================================== ================== ==================
+figure                              slice-restitch-1   slice-restitch-2
+=================================== ================== ==================
+hold delay cells, all               2,248              2,284
+standard cells, final               41,967             42,003
+setup, sign-off, SS                 +18.4 ps           +17.2 ps
+hold, sign-off, every corner        +8.6 ps (FF)       +12.4 ps (FF)
+=================================== ================== ==================

@@ -59,3 +59,4 @@ slice-record-1,2026-12-23,b23c3db,rop_slice,gds,16.0,0.0,12.0,0,0,12903.6,signof
 cluster-record-1,2026-12-23,9c1c1bb,rop_cluster,gds,5.4,0.0,10.2,0,0,76255.0,signoff --only on the layout of cluster-route-39 with --record: bench size placement routing slack power ir exceptions constrained clocks electrical grid structure pass (sdc failed on a shift-mode max delay on the resets, taken out again); then exceptions sdc constrained slack pass on the committed shift constraints; power 287.2 mW; IR VDD 1.131% and VSS 1.058%; setup +5.4 ps; hold +10.2 ps; port skew 24.7 ps; wire 634970 um; figures written to runs/signoff.csv
 release-1.0,2026-12-23,09c89f0,both,gds,5.4,0.0,10.2,0,0,76255.0,make signoff from a clean clone with --release at both levels: SIGNOFF PASS rop_slice (30 passed) and SIGNOFF PASS rop_cluster (31 passed; record compared); power 286.4 mW; IR 1.127% VDD at the top and 0.287% in the slice; every own check and fault run passed; 109 minutes; runs/release_1_0.rst
 slice-restitch-1,2026-12-23,uncommitted,rop_slice,final,18.4,0.0,8.6,0,,16695.3,sign-off --only slack electrical; scan chains ordered by clock leaf: 599 scan hold cells (3566 in 1.0) and 41967 cells; hold FF 8.6 ps at a memory write-data pin; runs/rop_slice_scan_order.rst
+slice-restitch-2,2026-12-23,uncommitted,rop_slice,final,17.2,0.0,12.4,0,,16695.3,sign-off --only slack electrical; second ECO round timed on the first one's wires; 42003 cells; runs/rop_slice_scan_order.rst

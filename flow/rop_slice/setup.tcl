@@ -57,3 +57,9 @@ set block_route_repairs {setup hold design hold}
 # IR drop: activity of the peak workload, memories at their specified power (W)
 set block_peak_activity 0.2
 set block_macro_power   {fakeram_256x64 0.0035 fakeregfile_128x64 0.0030}
+
+# ECO rounds on the extracted wires. After one round a memory write-data pin
+# read 8.6 ps of hold at FF in sign-off against the 10 ps that the round had
+# left on its own wires (slice-restitch-1), so a second round is timed on the
+# first one's wires, as at the top.
+set block_eco_rounds 2
