@@ -31,6 +31,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 RTL_FILELIST ?= rtl/$(LEVEL).f
 SDC_FUNC     := constraints/$(LEVEL).func.sdc
+SDC_SHIFT    := constraints/$(LEVEL).shift.sdc
 SETUP        := flow/$(LEVEL)/setup.tcl
 MACROS       := fakeram_256x64 fakeregfile_128x64
 MACRO_VIEWS  := $(MACROS:%=$(VIEWS)/%.lib)
@@ -83,7 +84,7 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
 
 # layout stages: each reads the one before and saves a database and a DEF
 # LEVEL_INPUTS: more inputs of every stage, from the level's rules.mk
-PNR_COMMON = $(SDC_FUNC) $(SETUP) tools/tools.mk $(MACRO_VIEWS) $(LEVEL_INPUTS) \
+PNR_COMMON = $(SDC_FUNC) $(SDC_SHIFT) $(SETUP) tools/tools.mk $(MACRO_VIEWS) $(LEVEL_INPUTS) \
   $(addprefix flow/lib/,run.tcl kit.tcl flow.tcl scan.tcl scan_gates.tcl report.tcl)
 block_file = flow/$(LEVEL)/$(if $(filter cts,$(1)),clock,$(1)).tcl
 pnr_inputs = $(PNR_COMMON) flow/lib/stage_$(1).tcl $(wildcard $(block_file)) $(STAGE_INPUTS_$(1))

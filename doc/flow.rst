@@ -33,7 +33,9 @@ run uses four threads (``FLOW_THREADS`` in ``tools/tools.mk``).
 Everything lands in ``build/<level>/``: a database (``.odb``) and a DEF after
 every layout stage, ``logs/``, and ``reports/``. There ``summary.txt`` has one
 row a stage with cells, cell area, utilization, SLVT share, and WNS, TNS,
-worst hold slack and hold TNS at the slow and fast corners. Its rows
+worst hold slack and hold TNS at the slow and fast corners, first in the
+functional mode (``wns_slow``, ``hold_fast``) and then in shift mode
+(``wns_shift_slow``, ``hold_shift_fast``). Its rows
 ``6_1_grt`` (on the global routes) and ``7_eco_before`` (on the extracted
 routed wires, before the ECO round) fall between the stages.
 
@@ -45,7 +47,7 @@ Make computes the sums on every call and rewrites the file only when a sum,
 the tool or its options have changed, so a stage reruns when the content of
 an input changes and never because a file was touched. A layout stage sums
 the database of the stage before, its ``stage_<name>.tcl``, the shared
-library files, the functional constraints, the level's ``setup.tcl`` and its
+library files, the constraints of both modes, the level's ``setup.tcl`` and its
 own script for the stage where it has one, ``tools/tools.mk`` and the
 memories' views, and adds the thread count and the clock tree options.
 Synthesis sums the source list and every file on it. The GDS sums the final
@@ -91,8 +93,8 @@ Stages
        design and setup repair
    * - ``cts``
      - ``5_cts``
-     - clock tree, the constraints again against its latencies, setup and
-       hold repair
+     - clock tree, the constraints of both modes against its latencies,
+       setup and hold repair
    * - ``ir``
      - ``reports/ir.rpt``
      - the slice's static drop on the clock tree stage at the workload's
@@ -173,6 +175,28 @@ otherwise build a tree for a speed that no mode asks for. The slice's
 ``shift`` mode gives every input 0 ps outside against 20 ps in ``func``, so
 the slice repairs hold at its inputs against 0 ps (``block_hold_inputs``).
 The top does not, for the reason given in section Why the top differs.
+
+From the clock tree on, the flow also times the ``shift`` constraints, and
+every repair of the clock tree, routing and ECO stages works on both modes
+at both corners at once. Hold from the resets and the scan ports is thus
+repaired against ``scan_clk``, as sign-off times it. Before, the functional
+mode alone was timed, which exempts the resets from hold, so their shift
+hold was met by chance (run cluster-route-36 missed it by 5.7 ps). The
+timer keeps the shift mode in scenes of its own (``shift_slow`` and
+``shift_fast``), made before its file is read, because its port delays count
+from the mean clock arrival of that mode's registers. The placement stage
+times shift mode for its report alone, since with ideal clocks it asks
+nothing of placement's repairs. The kit has one set of extraction rules, so
+the routed stages read their parasitics once for every scene.
+
+Two things differ from sign-off, which times one mode and corner a session.
+The flow picks the reference register of the port delays at both corners
+together, where sign-off picks one a corner, so the flow's port slacks can
+differ from sign-off's by a few picoseconds. And in a session with several
+corners a divided clock can take the slow corner's latency up to its divider
+at the fast corner too, which would make the flow pad hold that sign-off
+does not ask for. That is a known trap of the timer, not measured on
+``ctl_clk`` here. Shift mode has no divided clock.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -503,10 +527,12 @@ mean reach fell from 168 um to 9.9 um and their worst slew from 284 ps to
 and was removed. The run record rop_cluster: south port rows has the
 figures.
 
-Hold at the inputs. Repairing the top's inputs against 0 ps, as the slice
-does, was tried in run cluster-route-21 and taken out again. The functional
-constraints already exempt the reset inputs from hold, and the least delay
-made the flow report a setup miss on them.
+Hold at the inputs. Repairing the top's inputs against 0 ps in the
+functional mode, as the slice does, was tried in run cluster-route-21 and
+taken out again. The functional constraints already exempt the reset inputs
+from hold, and the least delay made the flow report a setup miss on them.
+Since run flow-modes-2 the shift mode gives every input, the resets
+included, its hold check against ``scan_clk`` in the flow itself.
 
 The clock trunk. Each slice has a deep tree behind its clock pin, so the
 slices come off the root while the builder grows the spine's tree over the
@@ -704,11 +730,16 @@ time-out) fails.
      - ``check-faults``, a placed slice with one memory turned outward, one
        pin on the west edge and one chain cut
    * - ``check-flow``
-     - constraints that match nothing, unconstrained endpoints, illegal
-       macros, loose supply pins and, once routed, unrouted nets, router
-       violations and negative slack that ``signoff/pending`` doesn't list
+     - constraints of both modes that match nothing, unconstrained
+       endpoints, illegal macros, loose supply pins and, once routed,
+       unrouted nets and router violations; negative slack that
+       ``signoff/pending`` doesn't list, in both modes at both corners, from
+       the flow's report and timed again on the database (extracted wires
+       once routed), with every stage's figures printed
      - ``check-faults``, slice constraints with one output delay gone and one
-       line naming no port
+       line naming no port; the top's routed database with shift
+       constraints in which the resets' least input delay is -80 ps, which
+       must fail shift-mode hold at the fast corner alone
    * - ``xcheck``
      - four-state simulation of each level's RTL: no control output unknown
        after reset

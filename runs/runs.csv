@@ -60,3 +60,7 @@ cluster-record-1,2026-12-23,9c1c1bb,rop_cluster,gds,5.4,0.0,10.2,0,0,76255.0,sig
 release-1.0,2026-12-23,09c89f0,both,gds,5.4,0.0,10.2,0,0,76255.0,make signoff from a clean clone with --release at both levels: SIGNOFF PASS rop_slice (30 passed) and SIGNOFF PASS rop_cluster (31 passed; record compared); power 286.4 mW; IR 1.127% VDD at the top and 0.287% in the slice; every own check and fault run passed; 109 minutes; runs/release_1_0.rst
 slice-restitch-1,2026-12-23,uncommitted,rop_slice,final,18.4,0.0,8.6,0,,16695.3,sign-off --only slack electrical; scan chains ordered by clock leaf: 599 scan hold cells (3566 in 1.0) and 41967 cells; hold FF 8.6 ps at a memory write-data pin; runs/rop_slice_scan_order.rst
 slice-restitch-2,2026-12-23,uncommitted,rop_slice,final,17.2,0.0,12.4,0,,16695.3,sign-off --only slack electrical; second ECO round timed on the first one's wires; 42003 cells; runs/rop_slice_scan_order.rst
+flow-modes-1,2026-12-23,uncommitted,rop_slice,gds,14.0,0.0,10.2,0,0,16695.3,the slice from synthesis to GDS with shift mode timed and repaired beside the functional mode from the clock tree on; shift hold +31.3 ps at SS and +10.2 ps at FF; 45030 cells (44969 in release 1.0); check-flow on 6_route passes in both modes; runs/flow_modes.rst
+flow-modes-2,2026-12-23,uncommitted,rop_cluster,gds,0.0,0.0,12.5,0,0,133109.3,the top on the slice of flow-modes-1 with shift mode in repair; 0.0 ps is a latch borrow of 6.9 ps (worst into a flip-flop +8.96 ps at res_ready); shift hold +25.6 ps at SS and +12.5 ps at FF; resets' shift hold +60.4 ps at FF without delay cells; 36159 cells with 3158 hold delay cells; flat timing passes both modes; check-flow passes and its fault run (resets' least delay -80 ps) fails hold_shift_fast at -19.6 ps; runs/flow_modes.rst
+flow-modes-3,2026-12-23,uncommitted,rop_cluster,gds,0.0,0.0,12.3,0,0,133109.3,the release 1.0 flow (functional mode alone) from the placement of flow-modes-2; shift hold at FF +8.9 ps at res_ready and +9.4 ps at the AXI inputs when timed afterwards; 35586 cells with 2776 hold delay cells; same latch borrow; runs/flow_modes.rst
+flow-modes-4,2026-12-23,uncommitted,rop_cluster,gds,4.5,0.0,12.4,0,0,133109.3,signoff --only slack on the layout of flow-modes-2: 36 of 36 items pass; setup/func/SS +4.47 ps at res_ready to u_res_merge.res_valid (the flow reads +8.96 ps); hold/shift/FF +12.4 ps and hold/shift/SS +25.1 ps; no slack given to the latch borrow; runs/flow_modes.rst

@@ -1,11 +1,13 @@
 # Holds the last database of a level's flow to what CI requires of it.
 # Environment: LEVEL, STAGE (the stage's database name, e.g. 4_place), ROUTED
-# (1 once detailed routing ran), and CHECK_SDC to judge other constraints.
+# (1 once detailed routing ran), and CHECK_SDC or CHECK_SHIFT_SDC to judge
+# other functional or shift constraints.
 
 source flow/lib/kit.tcl
 source flow/lib/flow.tcl
 source flow/$::env(LEVEL)/setup.tcl
 if {[info exists ::env(CHECK_SDC)]} { set block_sdc $::env(CHECK_SDC) }
+if {[info exists ::env(CHECK_SHIFT_SDC)]} { set block_shift_sdc $::env(CHECK_SHIFT_SDC) }
 
 set level $::env(LEVEL)
 set stage $::env(STAGE)
@@ -38,12 +40,12 @@ proc listed {pattern} {
   return 0
 }
 
-# Constraints are read afresh, with every warning kept, so that a name that
-# matches nothing shows.
+# Constraints of both modes are read afresh, with every warning kept, so
+# that a name that matches nothing shows.
 flow_load $flow_build/$stage.odb
 set log $flow_build/check_flow_sdc.log
 set tree_built [expr {$stage ne "4_place" && $stage ne "2_floorplan"}]
-tee -file $log -quiet "flow_constraints $tree_built"
+tee -file $log -quiet "flow_constraints $tree_built {func shift}"
 set channel [open $log r]
 set sdc_text [read $channel]
 close $channel
@@ -137,7 +139,8 @@ if {$routed} {
   judge [expr {$markers == 0 || ($markers > 0 && [listed "$level:routing:*"])}] router_violations "$markers router violations"
 }
 
-# slack as the flow reported it for this stage, at each corner
+# Slack as the flow reported it at every stage, both modes at each corner.
+# The checked stage is judged.
 set summary $flow_reports/summary.txt
 set row {}
 set head {}
@@ -146,20 +149,55 @@ if {[file exists $summary]} {
   set lines [split [string trim [read $channel]] "\n"]
   close $channel
   set head [lindex $lines 0]
+  puts "flow figures: $head"
   foreach line [lrange $lines 1 end] {
     if {[lindex $line 0] eq $stage} { set row $line }
+    puts "flow figures: $line"
   }
 }
 judge [expr {[llength $row] > 0 && [llength $row] == [llength $head]}] summary "row of $stage in $summary"
-foreach corner $kit_corners {
-  foreach {column kind} [list wns_$corner setup hold_$corner hold] {
-    set index [lsearch -exact $head $column]
-    set value [expr {$index >= 0 ? [lindex $row $index] : ""}]
-    if {![string is double -strict $value]} {
-      judge 0 ${kind}_$corner "no $column figure for $stage"
-      continue
+foreach mode {func shift} {
+  foreach corner $kit_corners {
+    set scene [flow_scene $mode $corner]
+    foreach {column kind} [list wns_$scene setup hold_$scene hold] {
+      set index [lsearch -exact $head $column]
+      set value [expr {$index >= 0 ? [lindex $row $index] : ""}]
+      if {![string is double -strict $value]} {
+        judge 0 flow_${kind}_${mode}_$corner "no $column figure for $stage"
+        continue
+      }
+      judge [expr {$value >= 0 || [listed "$level:slack:$kind/*"]}] flow_${kind}_${mode}_$corner \
+        "worst $kind slack $value ps in the flow's report"
     }
-    judge [expr {$value >= 0 || [listed "$level:slack:$kind/*"]}] ${kind}_$corner "worst $kind slack $value ps"
+  }
+}
+
+# The database timed here with the constraints read above, both modes at each
+# corner: on extracted wires once routed, else on placement estimates.
+if {$routed} {
+  extract_parasitics -ext_model_file $kit_rcx
+  write_spef $flow_build/check_flow.spef
+  read_spef $flow_build/check_flow.spef
+  set wires "extracted wires"
+} else {
+  estimate_parasitics -placement
+  set wires "placement estimates"
+}
+foreach mode {func shift} {
+  foreach corner $kit_corners {
+    set scene [flow_scene $mode $corner]
+    foreach {kind side} {setup max hold min} {
+      set value [worst_slack -$side -scene $scene]
+      if {$value > 1e20 || $value < -1e20} {
+        judge 0 ${kind}_${mode}_$corner "no $kind check timed in $mode at $corner"
+        continue
+      }
+      set end ""
+      set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack]
+      if {[llength $paths]} { set end " at [get_full_name [get_property [lindex $paths 0] endpoint]]" }
+      judge [expr {$value >= 0 || [listed "$level:slack:$kind/*"]}] ${kind}_${mode}_$corner \
+        [format "worst %s slack %.1f ps%s on %s, constraints %s" $kind $value $end $wires [flow_mode_sdc $mode]]
+    }
   }
 }
 

@@ -23,9 +23,13 @@ proc flow_load {from} {
 
 # Functional constraints and wire values. The shift paths need hold repair
 # too, so the flow frees the scan enable, which the functional constraints
-# hold at 0 and sign-off's shift mode at 1.
-proc flow_constraints {{tree_built 0}} {
-  global block_sdc block_scan_enable kit_rc block_hold_inputs
+# hold at 0 and sign-off's shift mode at 1. With shift among the modes, the
+# shift constraints are timed beside the functional ones, each at both corners.
+proc flow_constraints {{tree_built 0} {modes func}} {
+  global block_sdc block_scan_enable kit_rc block_hold_inputs flow_modes
+  # The first mode named replaces the session's default one and drops its
+  # constraints, so the functional mode is named before its file is read.
+  if {"shift" in $modes} { set_mode func }
   set ::clock_tree_built $tree_built
   read_sdc $block_sdc
   unset_case_analysis [get_ports $block_scan_enable]
@@ -44,10 +48,49 @@ proc flow_constraints {{tree_built 0}} {
   # keeps its hold check at the launching edge.
   set_multicycle_path 2 -setup -start -from [get_ports $block_scan_enable]
   set_multicycle_path 1 -hold -start -from [get_ports $block_scan_enable]
+  set flow_modes func
+  if {"shift" in $modes} { flow_shift_constraints $tree_built }
   source $kit_rc
   # The platform prices clock wires at 51 ohm/um; the tree runs on M4 to M6,
   # and M5 has 19.
   set_wire_rc -clock -layer M5
+}
+
+# Shift mode as sign-off times it, in scenes of its own at both corners. The
+# scenes exist before the file is read, since its port delays count from the
+# registers' mean clock arrival in the mode's own scenes. Commands go back to
+# the functional mode afterwards.
+proc flow_shift_constraints {tree_built} {
+  global kit_corners block_macros flow_modes flow_shift_scenes
+  set_mode shift
+  foreach corner $kit_corners {
+    set scene [flow_scene shift $corner]
+    if {[info exists flow_shift_scenes] && $scene in $flow_shift_scenes} continue
+    set libs [kit_cell_libs $corner]
+    foreach macro $block_macros {
+      set lib [kit_macro_lib $macro $corner]
+      if {$lib ne ""} { lappend libs $lib }
+    }
+    define_scene $scene -mode shift -liberty $libs
+    lappend flow_shift_scenes $scene
+  }
+  set ::clock_tree_built $tree_built
+  read_sdc [flow_mode_sdc shift]
+  set_mode func
+  lappend flow_modes shift
+}
+
+proc flow_mode_sdc {mode} {
+  global block_sdc block_top block_shift_sdc
+  if {$mode eq "func"} { return $block_sdc }
+  if {$mode eq "shift" && [info exists block_shift_sdc]} { return $block_shift_sdc }
+  return constraints/$block_top.$mode.sdc
+}
+
+# The functional scenes keep the corners' own names.
+proc flow_scene {mode corner} {
+  if {$mode eq "func"} { return $corner }
+  return ${mode}_$corner
 }
 
 # The scan enable is left free in the flow, so that shift paths get hold

@@ -22,6 +22,14 @@ proc report_ns {value} {
   return [format %.1f $value]
 }
 
+# Figures of one scene, or dashes where the stage does not time it.
+proc report_scene_figures {scene timed} {
+  if {!$timed} { return [format " %8s %10s %8s %10s" - - - -] }
+  return [format " %8s %10s %8s %10s" \
+    [report_ns [worst_slack -max -scene $scene]] [report_ns [total_negative_slack -max -scene $scene]] \
+    [report_ns [worst_slack -min -scene $scene]] [report_ns [total_negative_slack -min -scene $scene]]]
+}
+
 proc report_stage {name {timing 1}} {
   global flow_reports kit_corners
   file mkdir $flow_reports
@@ -47,17 +55,20 @@ proc report_stage {name {timing 1}} {
   set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
   set utilization [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_area}]
 
-  # one row a stage: cells, area, utilization, SLVT share, then setup and hold at each corner
+  # One row a stage: cells, area, utilization, SLVT share, then setup and
+  # hold at each corner, functional mode first. The functional columns keep
+  # the corners' bare names.
+  set modes func
+  if {[info exists ::flow_modes]} { set modes $::flow_modes }
   set line [format "%-12s %7d %9.1f %6.1f%% %5.1f%%" $name $cells $cell_area $utilization $slvt]
   set head [format "%-12s %7s %9s %7s %6s" stage cells area_um2 util slvt]
-  foreach corner $kit_corners {
-    append head [format " %8s %10s %8s %10s" wns_$corner tns_$corner hold_$corner htns_$corner]
-    if {$timing} {
-      append line [format " %8s %10s %8s %10s" \
-        [report_ns [worst_slack -max -corner $corner]] [report_ns [total_negative_slack -max -corner $corner]] \
-        [report_ns [worst_slack -min -corner $corner]] [report_ns [total_negative_slack -min -corner $corner]]]
-    } else {
-      append line [format " %8s %10s %8s %10s" - - - -]
+  set scenes {}
+  foreach mode {func shift} {
+    foreach corner $kit_corners {
+      set scene [flow_scene $mode $corner]
+      append head [format " %8s %10s %8s %10s" wns_$scene tns_$scene hold_$scene htns_$scene]
+      append line [report_scene_figures $scene [expr {$timing && $mode in $modes}]]
+      if {$timing && $mode in $modes} { lappend scenes $scene }
     }
   }
   set summary $flow_reports/summary.txt
@@ -78,11 +89,9 @@ proc report_stage {name {timing 1}} {
 
   set detail $flow_reports/$name.rpt
   report_design_area > $detail
-  if {$timing} {
-    foreach corner $kit_corners {
-      report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded >> $detail
-      report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded >> $detail
-    }
-    report_check_types -violators >> $detail
+  foreach scene $scenes {
+    report_checks -path_delay max -scenes $scene -group_path_count 5 -format full_clock_expanded >> $detail
+    report_checks -path_delay min -scenes $scene -group_path_count 5 -format full_clock_expanded >> $detail
   }
+  if {$timing} { report_check_types -violators >> $detail }
 }

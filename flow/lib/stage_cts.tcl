@@ -1,4 +1,5 @@
-# Clock tree, then the constraints again against its latencies, and repair
+# Clock tree, then the constraints of both modes against its latencies, and
+# repair
 
 flow_load $flow_build/4_place.odb
 flow_constraints
@@ -11,8 +12,10 @@ source flow/$::env(LEVEL)/clock.tcl
 global_connect
 detailed_placement
 
-# port budgets now count from the registers' mean clock arrival
-flow_constraints 1
+# Port budgets now count from the registers' mean clock arrival. Repair
+# times shift mode beside the functional one from here on, so that hold at
+# the resets and scan inputs is repaired against scan_clk too.
+flow_constraints 1 {func shift}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $block_setup_margin
 report_checks -path_delay min -group_path_count 3000 -format end > $flow_reports/5_cts_hold_before.rpt

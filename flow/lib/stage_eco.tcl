@@ -2,7 +2,7 @@
 # routed wires' extracted parasitics, then the touched nets are routed again
 
 flow_load $flow_build/6_route.odb
-flow_constraints 1
+flow_constraints 1 {func shift}
 flow_layers
 flow_dont_use
 
@@ -14,9 +14,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   extract_parasitics -ext_model_file $kit_rcx
   set tag [expr {$round == 1 ? "7_eco_before" : "7_eco_round${round}_before"}]
   write_spef $flow_build/reports/$tag.spef
-  foreach corner $kit_corners {
-    read_spef -corner $corner $flow_build/reports/$tag.spef
-  }
+  # one set of extraction rules, so every scene of both modes reads the same file
+  read_spef $flow_build/reports/$tag.spef
   report_stage $tag
 
   # places and masters before the edits

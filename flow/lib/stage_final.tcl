@@ -2,7 +2,7 @@
 # the file list that the GDS stream reads
 
 flow_load $flow_build/$::env(FINAL_FROM).odb
-flow_constraints 1
+flow_constraints 1 {func shift}
 flow_layers
 
 # fill every gap in the rows; the taps stay where they are
@@ -27,9 +27,7 @@ foreach corner [concat $kit_corners typical] {
   file delete -force $flow_build/6_final_$corner.spef
   file link -hard $flow_build/6_final_$corner.spef $flow_build/6_final.spef
 }
-foreach corner $kit_corners {
-  read_spef -corner $corner $flow_build/6_final.spef
-}
+read_spef $flow_build/6_final.spef
 report_stage 6_final
 
 # files of the GDS stream: layer map, LEFs and cell layouts, black boxes

@@ -33,6 +33,9 @@ detailed_placement
 improve_placement
 check_placement
 
+# Shift mode is timed for the report alone. With ideal clocks its 10 ns
+# asks nothing of setup, and hold is not repaired before the tree.
+flow_constraints 0 {func shift}
 estimate_parasitics -placement
 report_stage 4_place
 flow_save 4_place

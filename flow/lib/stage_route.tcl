@@ -1,7 +1,7 @@
 # Routing: global routes, repair on their wires, then detailed routes
 
 flow_load $flow_build/5_cts.odb
-flow_constraints 1
+flow_constraints 1 {func shift}
 flow_layers
 flow_dont_use
 
