@@ -83,7 +83,7 @@ Final stage, GDS and hand-off views, tells how each view is written.
    * - SPEF
      - one for each RC corner
    * - SDC
-     - one for each mode, ``func`` and ``shift``
+     - one for each mode (``func``, ``shift``) and corner
    * - bump table
      - every bump with its net, pad centre and feed points
    * - manifest
@@ -122,13 +122,15 @@ A few things about these views are worth knowing before they are read:
 - The project's constraints set every port delay from the mean clock
   arrival at the port registers (section Ports and budgets), which a
   procedure of the sign-off installation finds. The hand-off SDC files stand
-  alone: the timer read the project's constraints on the final netlist and
-  parasitics at the slow corner and wrote them back, with each port delay
-  as a number against the register that the procedure picked
-  (``-reference_pin``). The folder's ``sdc_check.txt`` compares the worst
-  slacks under both, per mode, path group, port class and endpoint class,
-  and the build fails on a difference over 0.01 ps. The reference register
-  is the slow corner's, so the written SDC is exact at the slow corner only.
+  alone: at each corner the timer read the project's constraints on the
+  final netlist and parasitics and wrote them back, with each port delay as
+  a number against the register that the procedure picked at that corner
+  (``-reference_pin``). That register differs between corners, so each mode
+  has one file per corner, named ``<level>.<mode>.<corner>.sdc``, and a file
+  must be read only at its own corner. The folder's ``sdc_check.txt``
+  compares the worst slacks under the project's constraints and under the
+  written file, per mode and corner, path group, port class and endpoint
+  class, and the build fails on a difference over 0.01 ps.
 - The top's own scan chains exist only in the layout netlist. In the RTL,
   ``scan_out`` is tied to 0 and ``slice_scan_in`` runs through the slices'
   scan ports to ``slice_scan_out``, without the lockup latches and the
@@ -242,6 +244,48 @@ the least delay is 0 ps. In cluster-record-1 every port met its budget,
 and the worst slack in the block was +5.4 ps for setup and +10.2 ps for
 hold.
 
+The register nearest the mean is found afresh at every corner, and the
+hand-off SDC of each corner names its own. On the layout of release 1.0
+(run handoff-corners-1) they are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - SS
+     - TT
+     - FF
+   * - ``func``
+     - ``clk``
+     - ``u_router.stage_beat[139]``
+     - ``u_router.stage_beat[139]``
+     - ``u_router.table_port[2]``
+   * - ``func``
+     - ``ctl_clk``
+     - ``u_axi.write_data[12]``
+     - ``u_axi.write_data[12]``
+     - ``u_axi.write_data[12]``
+   * - ``shift``
+     - ``scan_clk``
+     - ``u_frag_port0.count[0]``
+     - ``u_clocks.lane_enable``
+     - ``u_stop0.cfg_out_data[20]``
+
+A file read at another corner moves every port's slack by the distance
+between the two registers there. Timed at FF, the slow corner's files of the
+same layout put the top's worst slacks up to 0.65 ps (``func``) and 5.38 ps
+(``shift``) away from the project's constraints, some input hold slacks on
+the optimistic side.
+
+Flat timing over both levels (``make own-flat-timing``) judges every port
+path against its budget from the same registers, read from the hand-off SDC
+of each mode and corner, and judges the distance between the two levels'
+mean register arrivals, at most 5 ps at SS and FF. On release 1.0's layout
+(run flat-ports-1) the worst port paths were +2.08 ps for setup at SS
+(``frag0_data[36]``) and +23.93 ps for hold at FF in ``func``, and the
+levels stood 3.1 ps apart at SS and 3.9 ps at FF.
+
 Clocks
 ------
 
@@ -273,6 +317,40 @@ and samples AXI signals only at the end of the core cycles in which
 ``ctl_phase`` is high (the Chickweed-ROP interface, section Clocks). There is
 no ``axi_phase`` port. The Chickweed-ROP design review, case 15, explains
 why the phase became a core-clock output.
+
+The top's timing views cannot show this. They have no ``ctl_clk`` pin, so
+every arc of an AXI port is related to ``clk``, and a Liberty view holds no
+multicycle path. A timer that reads the views therefore checks each AXI path
+within one ``clk`` period, where inside the block it is timed against
+``ctl_clk`` over two. In the views of release 1.0 (layout of
+cluster-route-39) the figures at SS are these, over every entry of their
+tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arcs to ``clk``
+     - pins
+     - ps
+   * - setup of the AXI inputs
+     - 61
+     - -212.1 to +67.0
+   * - hold of the AXI inputs
+     - 61
+     - 102.5 to 349.7
+   * - clock to output of the AXI outputs
+     - 37
+     - 734.8 to 1,244.4
+
+The outputs alone take about a period or more, so single-cycle timing from
+the views fails on them. At chip level the AXI inputs and outputs therefore
+need ``set_multicycle_path 2 -setup`` and ``set_multicycle_path 1 -hold``
+against ``clk``, and the master must keep to the ``ctl_phase`` rule above,
+since the views can't tell which ``clk`` edges are control-clock edges. The
+address bits ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]``, which are not
+read, and the responses ``axi_bresp`` and ``axi_rresp``, which are tied to
+0, have no arcs. The README in the hand-off folder gives the same figures
+for every corner's view, read from the views when the folder is built.
 
 Resets
 ------
@@ -515,8 +593,15 @@ removes them:
   of 1,443, all clean. The run record Chickweed-ROP release 1.0 lists the draws. LVS is
   traced metal, since ASAP7 has no LVS deck, and the antenna check did not
   apply.
-- Flat timing across both levels judges paths between registers only. Port
-  paths are judged by the top's sign-off with its own reference.
+- Flat timing runs in the layout tool's timer, which handles port delays
+  with a reference register differently from sign-off's timer: it takes no
+  credit for the common clock path on an input, and times an output's
+  required time from the register's early arrival, with that credit. On
+  release 1.0's layout the worst flat port slack of each class was at most
+  0.8 ps above the top's own timing of that class, and up to 62 ps below
+  it, mostly on the outputs and the AXI inputs (run record flat-ports-1).
+  Sign-off's timer could not stand in, since it left 3,504 slice drivers
+  without parasitics in the flat design.
 - The scan shift simulation has no cell delays, and capture has no timed
   mode of its own.
 - The hold delay cells that remain sit mostly on port paths (1,412 of 2,055
@@ -532,6 +617,5 @@ removes them:
   check, while shift mode times them as inputs of ``scan_clk`` with no
   least delay outside. Run cluster-route-36 missed that by 5.7 ps; the final
   layout meets it by chance, not by repair.
-- The hand-off SDC is exact at the slow corner only, and the timing models
-  hold no multicycle on the AXI inputs, which the interface gives two core
-  cycles.
+- The timing views cannot carry the AXI port's two-cycle timing, so the
+  chip must add the multicycle paths given in section Clocks.

@@ -64,3 +64,5 @@ flow-modes-1,2026-12-23,uncommitted,rop_slice,gds,14.0,0.0,10.2,0,0,16695.3,the 
 flow-modes-2,2026-12-23,uncommitted,rop_cluster,gds,0.0,0.0,12.5,0,0,133109.3,the top on the slice of flow-modes-1 with shift mode in repair; 0.0 ps is a latch borrow of 6.9 ps (worst into a flip-flop +8.96 ps at res_ready); shift hold +25.6 ps at SS and +12.5 ps at FF; resets' shift hold +60.4 ps at FF without delay cells; 36159 cells with 3158 hold delay cells; flat timing passes both modes; check-flow passes and its fault run (resets' least delay -80 ps) fails hold_shift_fast at -19.6 ps; runs/flow_modes.rst
 flow-modes-3,2026-12-23,uncommitted,rop_cluster,gds,0.0,0.0,12.3,0,0,133109.3,the release 1.0 flow (functional mode alone) from the placement of flow-modes-2; shift hold at FF +8.9 ps at res_ready and +9.4 ps at the AXI inputs when timed afterwards; 35586 cells with 2776 hold delay cells; same latch borrow; runs/flow_modes.rst
 flow-modes-4,2026-12-23,uncommitted,rop_cluster,gds,4.5,0.0,12.4,0,0,133109.3,signoff --only slack on the layout of flow-modes-2: 36 of 36 items pass; setup/func/SS +4.47 ps at res_ready to u_res_merge.res_valid (the flow reads +8.96 ps); hold/shift/FF +12.4 ps and hold/shift/SS +25.1 ps; no slack given to the latch borrow; runs/flow_modes.rst
+handoff-corners-1,2026-12-23,uncommitted,both,gds,,,,,,,make handoff-folder on the layouts of release 1.0 (slice-signoff-7 and cluster-route-39) with one hand-off SDC for each mode and corner: sdc_check 0 of 204 rows differ at the slice and 0 of 261 at the top; the slow files of release 1.0 timed at FF differed by up to 0.65 ps (func) and 5.38 ps (shift) at the top; handoff-check and handoff-check-fault pass; runs/handoff_corners_1.rst
+flat-ports-1,2026-12-23,uncommitted,rop_cluster,gds,12.6,0.0,10.5,,,,own-flat-timing on the layouts of release 1.0 with port paths judged from the reference registers of the hand-off SDC: func port setup +2.08 ps at SS (frag0_data[36]) and port hold +23.93 ps at FF; shift port hold +10.99 ps at FF; levels 3.1 ps apart at SS and 3.9 ps at FF (at most 5); the fault run fails on a reference at the clock root and on the gap; runs/flat_ports_1.rst

@@ -1,8 +1,10 @@
 # Flat timing of rop_cluster in one mode at one corner, each slice copy on the
 # slice's own routed netlist and parasitics.
-# Environment: MODE, CORNER, SDC, TOP_NETLIST, TOP_SPEF, SLICE_NETLIST,
-# SLICE_SPEFS (pairs of slice instance and parasitics file), PORT_UNANNOTATED
-# (top ports that may go without parasitics) and OUT (prefix of the results).
+# Environment: MODE, CORNER, SDC, HANDOFF_SDC (the top's hand-off constraints
+# of this mode and corner), TOP_NETLIST, TOP_SPEF, SLICE_NETLIST, SLICE_SPEFS
+# (pairs of slice instance and parasitics file), PORT_UNANNOTATED (top ports
+# that may go without parasitics), GAP_LIMIT (ps between the levels' mean
+# register arrivals) and OUT (prefix of the results).
 
 source flow/lib/kit.tcl
 
@@ -13,7 +15,7 @@ set slice_spefs $::env(SLICE_SPEFS)
 set tag "$mode $corner"
 if {![dict size $slice_spefs]} { error "flat_timing: no slice copies given" }
 
-foreach file [concat $::env(SDC) $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(SLICE_NETLIST) [dict values $slice_spefs]] {
+foreach file [concat $::env(SDC) $::env(HANDOFF_SDC) $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(SLICE_NETLIST) [dict values $slice_spefs]] {
   if {![file readable $file]} { error "flat_timing: no file $file" }
 }
 
@@ -90,12 +92,47 @@ set line "$verdict $tag parasitics: [llength $drivers] drivers without parasitic
 if {[llength $drivers] || [llength $ports]} { append line ", first [lrange [concat $drivers $ports] 0 2]" }
 puts $line
 
+# Port budgets count from the register nearest the mean clock arrival. Flat,
+# that mean would take in the slices' registers, which the top's sign-off
+# and its hand-off constraints never see, and the reference would move. The
+# copy of the constraints read here therefore names the reference register
+# of each clock that the hand-off constraints of this mode and corner name.
+set reader [open $::env(HANDOFF_SDC) r]
+set handoff_text [read $reader]
+close $reader
+set references {}
+foreach line [split $handoff_text "\n"] {
+  if {[regexp {^set_(input|output)_delay\s.*-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> side clock pin]} {
+    dict set references $clock $pin 1
+  }
+}
+if {![dict size $references]} { error "flat_timing: no reference pin in $::env(HANDOFF_SDC)" }
+dict for {clock pins} $references {
+  if {[dict size $pins] != 1} { error "flat_timing: $::env(HANDOFF_SDC) names [dict size $pins] reference pins for $clock" }
+  dict set references $clock [lindex [dict keys $pins] 0]
+}
+
+set reader [open $::env(SDC) r]
+set sdc_text [read $reader]
+close $reader
+set calls [regexp -all -inline {\[at_mean_arrival\s+(\S+)\]} $sdc_text]
+if {![llength $calls]} { error "flat_timing: $::env(SDC) sets no port delay against the mean clock arrival" }
+foreach {call clock} $calls {
+  if {![dict exists $references $clock]} { error "flat_timing: $::env(HANDOFF_SDC) names no reference pin for $clock" }
+  set words "-clock $clock -reference_pin \[get_pins \{[dict get $references $clock]\}\]"
+  set sdc_text [string map [list $call "\[list $words\]"] $sdc_text]
+}
+set sdc_copy $out.sdc
+set writer [open $sdc_copy w]
+puts -nonewline $writer $sdc_text
+close $writer
+
 # constraints of the mode, clocks as routed
 # A first update of the timing comes ahead of them, so that its messages on
 # the parasitics stay out of theirs.
 worst_slack -max
 set ::clock_tree_built 1
-tee -variable sdc_log -quiet "read_sdc $::env(SDC)"
+tee -variable sdc_log -quiet "read_sdc $sdc_copy"
 set_propagated_clock [all_clocks]
 source $kit_rc
 tee -variable units -quiet "report_units"
@@ -116,8 +153,11 @@ foreach line [split $sdc_log "\n"] {
     lappend warnings $line
   }
 }
+dict for {clock pin} $references {
+  if {[llength [get_pins -quiet $pin]] != 1} { lappend warnings "no reference pin $pin of $clock in the flat design" }
+}
 set verdict [expr {[llength $warnings] ? "FAIL" : "PASS"}]
-set line "$verdict $tag constraints: [llength $warnings] warnings from $::env(SDC)"
+set line "$verdict $tag constraints: [llength $warnings] warnings from $::env(SDC) with the reference registers of $::env(HANDOFF_SDC)"
 if {[llength $warnings]} { append line ", first [lindex $warnings 0]" }
 puts $line
 
@@ -128,24 +168,38 @@ set worst_paths [open $out.worst w]
 puts $report "== $tag: parasitics\n$annotation"
 puts $report "== $tag: constraints\n$sdc_log"
 
-# The port budgets count from the register nearest the mean clock arrival.
-# Flat, the mean takes in the slices' registers, which the top's sign-off
-# sees only through their abstract, so a port's reference moves (about 70 ps
-# earlier than the top's own). Port paths are therefore grouped apart and
-# reported, and sign-off judges them against the top's own registers;
-# setup and hold are judged on every path that starts and ends at a
-# register or a memory.
-foreach clock [get_clocks *] {
-  set name [get_full_name $clock]
-  set reference [at_mean_arrival $name]
-  if {[dict exists $reference -reference_pin]} {
-    set line "$tag: port budgets on $name count from [get_full_name [dict get $reference -reference_pin]]"
-    puts $report $line
-    puts $worst_paths $line
+# Clock arrival at a register's clock pin, midway between early and late,
+# from the clock's rising edge; empty where the clock doesn't reach it.
+proc register_arrival {pin clock} {
+  set head "($clock ^) r "
+  set rise [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
+  tee -variable text -quiet [list report_arrival -digits 3 $pin]
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return [expr {($early + $late) / 2 - $rise}]
+}
+
+# Port paths go into a group for each port class and direction (the name up
+# to its first underscore or index: frag0, req, res, axi, ...).
+set classes {}
+foreach {direction ports} [list in [all_inputs -no_clocks] out [all_outputs]] {
+  set by_class {}
+  foreach port $ports {
+    regexp {^([^_\[]+)} [get_full_name $port] -> class
+    dict lappend by_class $class $port
+  }
+  dict for {class members} $by_class {
+    set group ${direction}_$class
+    if {$direction eq "in"} {
+      group_path -name $group -from $members
+    } else {
+      group_path -name $group -to $members
+    }
+    lappend classes $group
   }
 }
-group_path -name ports_in -from [all_inputs]
-group_path -name ports_out -to [all_outputs]
 
 foreach {check delay} {setup max hold min} {
   tee -variable paths -quiet "report_checks -path_delay $delay -format full_clock_expanded -sort_by_slack -group_path_count 1 -digits 2"
@@ -163,59 +217,87 @@ foreach {check delay} {setup max hold min} {
       error "flat_timing: unparsed $check path in the report"
     }
     set entry [list $slack $start $end $group $block]
-    if {$group in {ports_in ports_out}} { lappend ports $entry } else { lappend judged $entry }
+    if {$group in $classes} { lappend ports $entry } else { lappend judged $entry }
     set from [string first "Startpoint: " $paths $to]
   }
-  if {![llength $judged]} {
-    puts "FAIL $tag $check: no constrained path between registers"
-    continue
-  }
-  lassign [lindex [lsort -real -index 0 $judged] 0] slack start end group block
   set overall [worst_slack -$delay]
   set lowest [lindex [lsort -real -index 0 [concat $judged $ports]] 0 0]
   if {abs($lowest - $overall) > 0.01} {
     error "flat_timing: the worst $check path has $lowest ps, and the worst slack is $overall ps"
   }
-  puts $worst_paths "\n== $tag $check: worst path between registers\n$block"
-  set verdict [expr {$slack >= 0 ? "PASS" : "FAIL"}]
-  puts [format "%s %s %s: WNS %.2f ps between registers, worst path %s to %s (group %s)" $verdict $tag $check $slack $start $end $group]
+
+  if {![llength $judged]} {
+    puts "FAIL $tag $check: no constrained path between registers"
+  } else {
+    lassign [lindex [lsort -real -index 0 $judged] 0] slack start end group block
+    puts $worst_paths "\n== $tag $check: worst path between registers\n$block"
+    set verdict [expr {$slack >= 0 ? "PASS" : "FAIL"}]
+    puts [format "%s %s %s: WNS %.2f ps between registers, worst path %s to %s (group %s)" $verdict $tag $check $slack $start $end $group]
+  }
+
+  # Every port path against its budget, from the reference registers above.
+  if {![llength $ports]} {
+    puts "FAIL $tag port $check: no constrained port path"
+    continue
+  }
+  set timed {}
   foreach entry [lsort -real -index 0 $ports] {
     lassign $entry slack start end group block
-    puts $worst_paths "\n== $tag $check: worst path of $group (not judged)\n$block"
-    puts [format "%s %s ports, not judged: %s WNS %.2f ps, worst path %s to %s" $tag $check $group $slack $start $end]
+    lappend timed $group
+    puts $worst_paths "\n== $tag port $check: worst path of $group\n$block"
+    regexp {^([a-z]+)_(.*)$} $group -> direction class
+    puts [format "%s port %s by class: %s %s %.2f ps, worst path %s to %s" $tag $check $direction $class $slack $start $end]
   }
+  set untimed {}
+  foreach group $classes {
+    if {$group ni $timed} { lappend untimed $group }
+  }
+  lassign [lindex [lsort -real -index 0 $ports] 0] slack start end group block
+  set verdict [expr {$slack >= 0 ? "PASS" : "FAIL"}]
+  puts [format "%s %s port %s: WNS %.2f ps over %d port groups, worst path %s to %s (group %s); no %s path in %s" \
+    $verdict $tag $check $slack [llength $timed] $start $end $group $check [expr {[llength $untimed] ? [join $untimed {, }] : "none"}]]
 }
 
-# Mean clock arrival of each level's registers, midway between early and
-# late, which the top's clock script balances. Reported, not judged.
+# Mean clock arrival of each level's registers, which the top's clock script
+# balances, and the reference registers' own arrivals. The distance between
+# the two means is judged.
 set core_clock [expr {$mode eq "func" ? "clk" : "scan_clk"}]
-set head "($core_clock ^) r "
-set rise [sta::time_sta_ui [lindex [[get_clocks $core_clock] waveform] 0]]
 set arrivals {top {} slices {}}
 set unclocked 0
 set others 0
 foreach pin [all_registers -rise_clock [get_clocks $core_clock] -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[get_property $cell is_macro] || [get_property $cell is_memory] || [get_property $cell is_clock_gate]} continue
-  tee -variable text -quiet [list report_arrival -digits 3 $pin]
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+  set at [register_arrival $pin $core_clock]
+  if {$at eq ""} {
+    tee -variable text -quiet [list report_arrival -digits 3 $pin]
     if {[regexp {\((\S+) \^\) r -?[0-9.]+:} $text]} { incr others } else { incr unclocked }
     continue
   }
   set level [expr {[regexp {^u_slice\d+/} [get_full_name $pin]] ? "slices" : "top"}]
-  dict lappend arrivals $level [expr {($early + $late) / 2 - $rise}]
+  dict lappend arrivals $level $at
 }
 set means {}
 dict for {level times} $arrivals {
   if {![llength $times]} { error "flat_timing: no register arrivals of $core_clock in the $level" }
   dict set means $level [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
-set line [format "%s clock by level: top registers %.1f ps (%d), slice registers %.1f ps (%d), top later by %.1f ps, %d on derived clocks left out, %d without an arrival" \
-  $tag [dict get $means top] [llength [dict get $arrivals top]] [dict get $means slices] \
-  [llength [dict get $arrivals slices]] [expr {[dict get $means top] - [dict get $means slices]}] $others $unclocked]
+set gap [expr {[dict get $means top] - [dict get $means slices]}]
+set limit $::env(GAP_LIMIT)
+set verdict [expr {abs($gap) <= $limit ? "PASS" : "FAIL"}]
+set line [format "%s %s level gap: top registers %.1f ps (%d), slice registers %.1f ps (%d), top later by %.1f ps (at most %s ps either way), %d on derived clocks left out, %d without an arrival" \
+  $verdict $tag [dict get $means top] [llength [dict get $arrivals top]] [dict get $means slices] \
+  [llength [dict get $arrivals slices]] $gap $limit $others $unclocked]
 puts $line
 puts $report "== $line"
+
+dict for {clock pin} $references {
+  set at [register_arrival [get_pins $pin] $clock]
+  set line "$tag reference of $clock: $pin at [expr {$at eq "" ? "no arrival" : [format "%.1f ps" $at]}]"
+  puts $line
+  puts $report "== $line"
+  puts $worst_paths $line
+}
 
 # the slices' own endpoints, for comparison with the slice alone
 foreach {check delay} {setup max hold min} {

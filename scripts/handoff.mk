@@ -11,15 +11,19 @@ HANDOFF_LEVELS := rop_slice rop_cluster
 # configuration; both levels hand off a view at each of them.
 HANDOFF_CORNERS := $(shell python3 scripts/handoff_config.py corners signoff/rop_cluster.toml rop_slice 2>/dev/null)
 
-# The hand-off constraints must give sign-off's slacks at this corner.
-HANDOFF_SDC_CORNER    := slow
+# The port delays count from the register nearest the mean clock arrival,
+# which differs by corner, so each mode has one file per corner and each
+# must give the project's slacks at its corner. The read-back check times
+# the netlist at the first.
 HANDOFF_SDC_TOLERANCE := 0.01
+HANDOFF_CHECK_CORNER   = $(firstword $(HANDOFF_CORNERS))
 
 HANDOFF_NETLIST  = $(HANDOFF_DIR)/$(LEVEL)_no_physical.v
 HANDOFF_PHYSICAL = $(HANDOFF_DIR)/$(LEVEL)_with_physical.v
 HANDOFF_SPEF     = $(HANDOFF_DIR)/$(LEVEL).spef
 HANDOFF_LIBS     = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(LEVEL)_%.lib)
-HANDOFF_SDCS     = $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(LEVEL).%.sdc)
+HANDOFF_SCENES   = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(mode).%))
+HANDOFF_SDCS     = $(HANDOFF_SCENES:%=$(HANDOFF_DIR)/$(LEVEL).%.sdc)
 HANDOFF_BUMPS    = $(if $(filter rop_cluster,$(LEVEL)),$(HANDOFF_DIR)/$(LEVEL)_bumps.txt)
 HANDOFF_README   = $(if $(filter rop_cluster,$(LEVEL)),$(HANDOFF_DIR)/README)
 HANDOFF_FILES    = $(HANDOFF_DIR)/$(LEVEL).gds $(HANDOFF_DIR)/$(LEVEL).lef $(HANDOFF_LIBS) \
@@ -62,28 +66,33 @@ $(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL) &: $(BUILD)/6_final.odb scripts/handoff_n
 	grep '^handoff_netlists' $(HANDOFF_WORK)/netlists.log
 
 # Constraints of each mode as the timer holds them after reading the
-# project's file, with the helper's reference pins written out, and the
-# worst slacks with both files at one corner. A session takes under a
-# minute at the top. One that searches from a port ahead of the clock tree
-# would not end, so the time limit fails it.
+# project's file at one corner, with the helper's reference pin of that
+# corner written out, and the worst slacks with both files. A session takes
+# under a minute at the top. One that searches from a port ahead of the
+# clock tree would not end, so the time limit fails it.
 HANDOFF_TIMING_LIMIT := 600
 
+# mode $(1), corner $(2), constraints $(3), table $(4), more variables $(5)
 define handoff_timing
-LEVEL=$(LEVEL) MODE=$(1) CORNER=$(HANDOFF_SDC_CORNER) NETLIST=$(HANDOFF_NETLIST) SPEF=$(HANDOFF_SPEF) \
-  SDC=$(2) OUT=$(3) $(4) timeout $(HANDOFF_TIMING_LIMIT) env $(VIEWER_RUN) scripts/handoff_timing.tcl > $(3:.txt=.log) 2>&1 || \
-  { tail -n 20 $(3:.txt=.log); exit 1; }
+LEVEL=$(LEVEL) MODE=$(1) CORNER=$(2) NETLIST=$(HANDOFF_NETLIST) SPEF=$(HANDOFF_SPEF) \
+  SDC=$(3) OUT=$(4) $(5) timeout $(HANDOFF_TIMING_LIMIT) env $(VIEWER_RUN) scripts/handoff_timing.tcl > $(4:.txt=.log) 2>&1 || \
+  { tail -n 20 $(4:.txt=.log); exit 1; }
 endef
 
-$(HANDOFF_DIR)/$(LEVEL).%.sdc: constraints/$(LEVEL).%.sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEF) scripts/handoff_timing.tcl
+# mode $(1), corner $(2)
+define handoff_scene
+$(HANDOFF_DIR)/$(LEVEL).$(1).$(2).sdc: constraints/$(LEVEL).$(1).sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEF) scripts/handoff_timing.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	$(call handoff_timing,$*,$<,$(HANDOFF_WORK)/$*_project.txt,WRITE_SDC=$@)
+	$$(call handoff_timing,$(1),$(2),$$<,$(HANDOFF_WORK)/$(1)_$(2)_project.txt,WRITE_SDC=$$@)
 
-$(HANDOFF_WORK)/%_handoff.txt: $(HANDOFF_DIR)/$(LEVEL).%.sdc
-	$(call handoff_timing,$*,$<,$@,)
+$(HANDOFF_WORK)/$(1)_$(2)_handoff.txt: $(HANDOFF_DIR)/$(LEVEL).$(1).$(2).sdc
+	$$(call handoff_timing,$(1),$(2),$$<,$$@,)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_scene,$(mode),$(corner)))))
 
-$(HANDOFF_DIR)/sdc_check.txt: $(HANDOFF_MODES:%=$(HANDOFF_WORK)/%_handoff.txt) scripts/handoff_compare.tcl
+$(HANDOFF_DIR)/sdc_check.txt: $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_WORK)/$(subst .,_,$(scene))_handoff.txt) scripts/handoff_compare.tcl
 	tclsh scripts/handoff_compare.tcl $@.tmp $(HANDOFF_SDC_TOLERANCE) \
-	  $(foreach mode,$(HANDOFF_MODES),$(mode) $(HANDOFF_WORK)/$(mode)_project.txt $(HANDOFF_WORK)/$(mode)_handoff.txt)
+	  $(foreach scene,$(HANDOFF_SCENES),$(subst ., ,$(scene)) $(HANDOFF_WORK)/$(subst .,_,$(scene))_project.txt $(HANDOFF_WORK)/$(subst .,_,$(scene))_handoff.txt)
 	mv $@.tmp $@
 
 # The top's bumps as a plain table, from the committed bump map. That is
@@ -93,9 +102,9 @@ $(HANDOFF_DIR)/rop_cluster_bumps.txt: $(CURDIR)/signoff/rop_cluster.bumps.toml s
 	@mkdir -p $(dir $@)
 	python3 scripts/handoff_config.py bumps signoff/rop_cluster.bumps.toml $@
 
-# the top's notes on its timing views, from the view itself
-$(HANDOFF_DIR)/README: $(HANDOFF_DIR)/$(LEVEL)_$(HANDOFF_SDC_CORNER).lib scripts/handoff_config.py
-	python3 scripts/handoff_config.py notes $< $@.tmp
+# the top's notes on its timing views, read from the views themselves
+$(HANDOFF_DIR)/README: $(HANDOFF_LIBS) scripts/handoff_config.py
+	python3 scripts/handoff_config.py notes $@.tmp $(HANDOFF_LIBS)
 	mv $@.tmp $@
 
 # name, size in bytes and SHA-256 of every file, written last
@@ -130,10 +139,10 @@ handoff-check-level:
 	  done < MANIFEST ) || status=1; \
 	LEVEL=$(LEVEL) LEF=$(HANDOFF_DIR)/$(LEVEL).lef LIBS="$(HANDOFF_LIBS)" \
 	  $(PNR_RUN) scripts/handoff_check_layout.tcl > $(HANDOFF_CHECK)/layout.log 2>&1 && echo 0 > $(HANDOFF_CHECK)/layout.status || echo $$? > $(HANDOFF_CHECK)/layout.status; \
-	LEVEL=$(LEVEL) HANDOFF=$(HANDOFF) CORNER=$(HANDOFF_SDC_CORNER) LEF=$(HANDOFF_DIR)/$(LEVEL).lef \
-	  LIBS="$(HANDOFF_LIBS)" NETLIST=$(HANDOFF_NETLIST) SPEF=$(HANDOFF_SPEF) SDC=$(HANDOFF_DIR)/$(LEVEL).func.sdc \
+	LEVEL=$(LEVEL) HANDOFF=$(HANDOFF) CORNER=$(HANDOFF_CHECK_CORNER) LEF=$(HANDOFF_DIR)/$(LEVEL).lef \
+	  LIBS="$(HANDOFF_LIBS)" NETLIST=$(HANDOFF_NETLIST) SPEF=$(HANDOFF_SPEF) SDC=$(HANDOFF_DIR)/$(LEVEL).func.$(HANDOFF_CHECK_CORNER).sdc \
 	  $(VIEWER_RUN) scripts/handoff_check_timing.tcl > $(HANDOFF_CHECK)/timing.log 2>&1 && echo 0 > $(HANDOFF_CHECK)/timing.status || echo $$? > $(HANDOFF_CHECK)/timing.status; \
-	LEVEL=$(LEVEL) HANDOFF=$(HANDOFF) CORNER=$(HANDOFF_SDC_CORNER) NETLIST=$(HANDOFF_PHYSICAL) \
+	LEVEL=$(LEVEL) HANDOFF=$(HANDOFF) CORNER=$(HANDOFF_CHECK_CORNER) NETLIST=$(HANDOFF_PHYSICAL) \
 	  $(VIEWER_RUN) scripts/handoff_check_timing.tcl > $(HANDOFF_CHECK)/physical.log 2>&1 && echo 0 > $(HANDOFF_CHECK)/physical.status || echo $$? > $(HANDOFF_CHECK)/physical.status; \
 	$(STREAM_RUN) -rd gds=$(HANDOFF_DIR)/$(LEVEL).gds -rd top=$(LEVEL) -r scripts/handoff_check_gds.py \
 	  > $(HANDOFF_CHECK)/gds.log 2>&1 && echo 0 > $(HANDOFF_CHECK)/gds.status || echo $$? > $(HANDOFF_CHECK)/gds.status; \
@@ -173,14 +182,15 @@ handoff-check-fault:
 	grep -qE '^FAIL (liberty $(HANDOFF_FAULT)/rop_slice/rop_slice_slow.lib|timing: the session ended)' $(HANDOFF_FAULT)/check.log
 	! grep -q '^PASS liberty $(HANDOFF_FAULT)/rop_slice/rop_slice_slow.lib' $(HANDOFF_FAULT)/check.log
 	@echo "handoff-check-fault: the check failed on a damaged Liberty view as expected"
-	sed -f tests/cases/faults/handoff_sdc_damage.sed build/handoff/rop_slice/rop_slice.func.sdc \
+	sed -f tests/cases/faults/handoff_sdc_damage.sed build/handoff/rop_slice/rop_slice.func.$(HANDOFF_CHECK_CORNER).sdc \
 	  > $(HANDOFF_FAULT)/rop_slice.func.sdc
-	! cmp -s build/handoff/rop_slice/rop_slice.func.sdc $(HANDOFF_FAULT)/rop_slice.func.sdc
-	LEVEL=rop_slice MODE=func CORNER=$(HANDOFF_SDC_CORNER) NETLIST=build/handoff/rop_slice/rop_slice_no_physical.v \
+	! cmp -s build/handoff/rop_slice/rop_slice.func.$(HANDOFF_CHECK_CORNER).sdc $(HANDOFF_FAULT)/rop_slice.func.sdc
+	LEVEL=rop_slice MODE=func CORNER=$(HANDOFF_CHECK_CORNER) NETLIST=build/handoff/rop_slice/rop_slice_no_physical.v \
 	  SPEF=build/handoff/rop_slice/rop_slice.spef SDC=$(HANDOFF_FAULT)/rop_slice.func.sdc OUT=$(HANDOFF_FAULT)/func_handoff.txt \
 	  timeout $(HANDOFF_TIMING_LIMIT) env $(VIEWER_RUN) scripts/handoff_timing.tcl > $(HANDOFF_FAULT)/func_handoff.log 2>&1
 	! tclsh scripts/handoff_compare.tcl $(HANDOFF_FAULT)/sdc_check.txt $(HANDOFF_SDC_TOLERANCE) \
-	  func build/handoff_work/rop_slice/func_project.txt $(HANDOFF_FAULT)/func_handoff.txt > $(HANDOFF_FAULT)/compare.log 2>&1
+	  func $(HANDOFF_CHECK_CORNER) build/handoff_work/rop_slice/func_$(HANDOFF_CHECK_CORNER)_project.txt $(HANDOFF_FAULT)/func_handoff.txt \
+	  > $(HANDOFF_FAULT)/compare.log 2>&1
 	grep -q '^FAIL [1-9]' $(HANDOFF_FAULT)/compare.log
-	grep -q '^func  *in:cfg  *setup .* DIFFERS' $(HANDOFF_FAULT)/sdc_check.txt
+	grep -q '^func  *$(HANDOFF_CHECK_CORNER)  *in:cfg  *setup .* DIFFERS' $(HANDOFF_FAULT)/sdc_check.txt
 	@echo "handoff-check-fault: the slack comparison failed on damaged constraints as expected"

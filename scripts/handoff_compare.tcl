@@ -1,10 +1,11 @@
-# Worst slacks of the hand-off constraints against the project's, mode by
-# mode, from the timer's tables; the report is written, then any difference
-# over TOLERANCE ps fails
-#   tclsh handoff_compare.tcl REPORT TOLERANCE MODE PROJECT HANDOFF ...
+# Worst slacks of the hand-off constraints against the project's, by mode
+# and corner, from the timer's tables; the report is written, then any
+# difference over TOLERANCE ps fails
+#   tclsh handoff_compare.tcl REPORT TOLERANCE MODE CORNER PROJECT HANDOFF ...
 
 lassign $argv report tolerance
-set pairs [lrange $argv 2 end]
+set scenes [lrange $argv 2 end]
+if {![llength $scenes] || [llength $scenes] % 4} { error "handoff_compare: give MODE CORNER PROJECT HANDOFF for each table" }
 
 proc table {file} {
   if {![file readable $file]} { error "handoff_compare: missing $file" }
@@ -22,19 +23,19 @@ proc table {file} {
 }
 
 set lines [list \
-  "Worst slacks of each mode with the project's constraints and with the hand-off constraints," \
-  "on the same netlist and parasitics at one corner. The comment lines of each mode say what" \
-  "its rows cover." \
+  "Worst slacks of each mode and corner with the project's constraints and with the hand-off" \
+  "constraints of that mode and corner, on the same netlist and parasitics. The comment lines" \
+  "of each table say what its rows cover." \
   ""]
 set failed 0
 set compared 0
-foreach {mode project handoff} $pairs {
+foreach {mode corner project handoff} $scenes {
   set ours [table $project]
   set theirs [table $handoff]
   set header [open $project r]
   while {[gets $header line] >= 0 && [string index $line 0] eq "#"} { lappend lines $line }
   close $header
-  lappend lines [format "%-6s %-16s %-6s %10s %10s %8s" mode class check project hand-off diff]
+  lappend lines [format "%-6s %-8s %-16s %-6s %10s %10s %8s" mode corner class check project hand-off diff]
   foreach key [lsort [dict keys [dict merge $ours $theirs]]] {
     lassign $key class check
     set a [expr {[dict exists $ours $key] ? [dict get $ours $key] : "missing"}]
@@ -48,7 +49,7 @@ foreach {mode project handoff} $pairs {
     }
     incr compared
     if {!$same} { incr failed }
-    lappend lines [format "%-6s %-16s %-6s %10s %10s %8s%s" $mode $class $check $a $b $diff [expr {$same ? "" : "  DIFFERS"}]]
+    lappend lines [format "%-6s %-8s %-16s %-6s %10s %10s %8s%s" $mode $corner $class $check $a $b $diff [expr {$same ? "" : "  DIFFERS"}]]
   }
   lappend lines ""
 }

@@ -1,12 +1,14 @@
-"""Sign-off configuration for the hand-off: the timing corners, and the bump map as a table.
+"""Sign-off configuration for the hand-off: the timing corners, the bump map as a table, and
+the notes on the top's timing views.
 
     handoff_config.py corners signoff/rop_cluster.toml rop_slice
     handoff_config.py bumps signoff/rop_cluster.bumps.toml OUT
-    handoff_config.py notes build/handoff/rop_cluster/rop_cluster_slow.lib OUT
+    handoff_config.py notes OUT build/handoff/rop_cluster/rop_cluster_slow.lib ...
 """
 
 import re
 import sys
+import textwrap
 import tomllib
 
 
@@ -71,50 +73,120 @@ def bumps(config, out):
     print(f"handoff_config: {len(table)} bumps, {sum(row[5] for row in table)} feed points")
 
 
-# Clock pins that the setup and hold arcs of each input pin are related to,
-# from a timing view that write_timing_model wrote (one pin group per bit).
-def constraint_clocks(lib):
-    clocks = {}
+# Timing arcs of each pin of a view that write_timing_model wrote (one pin
+# group per bit): {pin: [(related pin, timing type, values)]}, with the
+# values of the arc's delay or constraint tables, transitions left out.
+def arcs(lib):
+    found = {}
     pin = None
-    related = None
+    arc = None
+    depth = 0
+    pin_depth = 0
+    table = None
+    kind = None
     with open(lib) as source:
         for line in source:
-            found = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)', line)
-            if found:
-                pin = found.group(1)
-            found = re.match(r'\s*related_pin\s*:\s*"?([^";]+)"?', line)
-            if found:
-                related = found.group(1)
-            found = re.match(r'\s*timing_type\s*:\s*"?(\w+)"?', line)
-            if found and found.group(1).startswith(("setup", "hold")) and pin and related:
-                clocks.setdefault(pin, set()).add(related)
-    return clocks
+            match = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)', line)
+            if match and pin is None:
+                pin = match.group(1)
+                pin_depth = depth
+                found.setdefault(pin, [])
+            if pin is not None and re.match(r"\s*timing\s*\(\s*\)", line):
+                arc = {"related": None, "type": "combinational", "values": []}
+                found[pin].append(arc)
+            if arc is not None:
+                match = re.match(r'\s*related_pin\s*:\s*"?([^";]+)"?', line)
+                if match:
+                    arc["related"] = match.group(1)
+                match = re.match(r'\s*timing_type\s*:\s*"?(\w+)"?', line)
+                if match:
+                    arc["type"] = match.group(1)
+                match = re.match(r"\s*(\w+)\s*\(", line)
+                if match and match.group(1) != "values":
+                    kind = match.group(1)
+                if "values" in line and kind in ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint"):
+                    table = ""
+                if table is not None:
+                    table += line
+                    if ")" in line:
+                        arc["values"] += [float(number) for number in re.findall(r"-?\d+(?:\.\d+)?(?:e-?\d+)?", table.split("values", 1)[1])]
+                        table = None
+            depth += line.count("{") - line.count("}")
+            if pin is not None and depth <= pin_depth:
+                pin = None
+                arc = None
+    return found
 
 
 # The top's view has no control clock: it is made inside the cluster, so the
-# AXI port's arcs can only refer to clk, one core cycle apart.
-def notes(lib, out):
-    clocks = constraint_clocks(lib)
-    axi = {pin: related for pin, related in clocks.items() if pin.startswith("axi_")}
-    if not axi:
-        fail(f"{lib} has no setup or hold arcs on axi_ inputs")
-    if any("ctl_clk" in related or "clk" not in related for related in axi.values()):
-        fail(f"{lib}: axi_ arcs refer to {sorted(set().union(*axi.values()))}, not clk")
+# AXI port's arcs can only refer to clk. The figures in the notes come from
+# the views themselves.
+def notes(out, libs):
+    lines = []
+    for lib in libs:
+        corner = re.sub(r"^rop_cluster_|\.lib$", "", lib.split("/")[-1])
+        axi = {pin: entries for pin, entries in arcs(lib).items() if pin.startswith("axi_")}
+        if not axi:
+            fail(f"{lib} has no axi_ pins")
+        related = {entry["related"] for entries in axi.values() for entry in entries}
+        if "ctl_clk" in related:
+            fail(f"{lib}: axi_ arcs refer to ctl_clk")
+        figures = {}
+        for pin, entries in axi.items():
+            for entry in entries:
+                if entry["related"] != "clk":
+                    continue
+                kind = entry["type"]
+                if kind.startswith("setup"):
+                    key = "setup"
+                elif kind.startswith("hold"):
+                    key = "hold"
+                elif kind == "rising_edge":
+                    key = "output"
+                else:
+                    fail(f"{lib}: {pin} has a {kind} arc to clk")
+                if not entry["values"]:
+                    fail(f"{lib}: {pin} has a {kind} arc to clk without values")
+                figure = figures.setdefault(key, {"pins": set(), "values": []})
+                figure["pins"].add(pin)
+                figure["values"] += entry["values"]
+        for key in ("setup", "hold", "output"):
+            if key not in figures:
+                fail(f"{lib}: no {key} arcs of axi_ pins to clk")
+        silent = sorted(pin for pin, entries in axi.items() if not any(entry["related"] == "clk" for entry in entries))
+        lines.append((corner, figures, silent))
     with open(out, "w") as target:
         target.write("rop_cluster hand-off views, written by make rop_cluster-handoff.\n\n")
-        target.write(f"In the Liberty views the setup and hold arcs of the AXI inputs ({len(axi)} have arcs) are\n")
-        target.write("related to clk, since the control clock is made inside the cluster. They are single-cycle\n")
-        target.write("to clk, while ctl_clk, which times these paths in the cluster, rises on every second clk\n")
-        target.write("edge. A two-cycle setup multicycle path on the AXI inputs gives them the control clock's\n")
-        target.write("period when the cluster is timed from these views.\n")
-    print(f"handoff_config: {len(axi)} AXI inputs with arcs to clk in {lib}")
+        target.write("The control clock ctl_clk is made inside the cluster and has no pin, so in the Liberty\n")
+        target.write("views every arc of the AXI ports is related to clk. The views hold no multicycle: a\n")
+        target.write("timer that reads them checks each AXI path within one clk period, while inside the\n")
+        target.write("cluster the same paths are timed against ctl_clk, which rises on every second clk edge.\n")
+        target.write("Timed from these views, the AXI inputs and outputs need a setup multicycle of 2 and a\n")
+        target.write("hold multicycle of 1 against clk, with the AXI master launching and sampling on the clk\n")
+        target.write("edges at which ctl_phase is high.\n\n")
+        target.write("Arcs to clk, in ps over every table entry:\n\n")
+        target.write(f"{'view':<10}{'setup (inputs)':>24}{'hold (inputs)':>24}{'clock to output':>24}\n")
+        for corner, figures, silent in lines:
+            cells = []
+            for key in ("setup", "hold", "output"):
+                figure = figures[key]
+                cells.append(f"{min(figure['values']):.1f} to {max(figure['values']):.1f} ({len(figure['pins'])})")
+            target.write(f"{corner:<10}" + "".join(f"{cell:>24}" for cell in cells) + "\n")
+        text = ("The number of pins with such arcs stands in parentheses. AXI pins without arcs, "
+                "whose logic is constant or unread inside the cluster: " + ", ".join(lines[0][2]) + ".")
+        target.write("\n" + textwrap.fill(text, 90) + "\n")
+        if any(silent != lines[0][2] for corner, figures, silent in lines):
+            fail("the views differ in which AXI pins have arcs")
+    for corner, figures, silent in lines:
+        print(f"handoff_config: {corner}: {len(figures['setup']['pins'])} AXI inputs and "
+              f"{len(figures['output']['pins'])} AXI outputs with arcs to clk")
 
 
 if len(sys.argv) == 4 and sys.argv[1] == "corners":
     corners(sys.argv[2], sys.argv[3])
 elif len(sys.argv) == 4 and sys.argv[1] == "bumps":
     bumps(sys.argv[2], sys.argv[3])
-elif len(sys.argv) == 4 and sys.argv[1] == "notes":
-    notes(sys.argv[2], sys.argv[3])
+elif len(sys.argv) >= 4 and sys.argv[1] == "notes":
+    notes(sys.argv[2], sys.argv[3:])
 else:
-    fail("usage: corners CONFIG MACRO, bumps CONFIG OUT, or notes LIB OUT")
+    fail("usage: corners CONFIG MACRO, bumps CONFIG OUT, or notes OUT LIB ...")

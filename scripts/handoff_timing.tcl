@@ -124,7 +124,7 @@ if {[info exists ::env(WRITE_SDC)]} {
   set kept {}
   lappend kept "# $block_top, $mode mode: the constraints of $sdc as the timer read them at the $corner corner,"
   lappend kept "# written by scripts/handoff_timing.tcl. Port delays count from the clock arrival at their"
-  lappend kept "# -reference_pin, the register nearest the mean arrival."
+  lappend kept "# -reference_pin, the register nearest the mean arrival at this corner."
   foreach line $lines {
     if {[regexp {^# (Created by write_sdc|\w{3} \w{3} +\d+ [\d:]+ \d{4})$} $line]} continue
     if {[regexp {^\s*source\s} $line] || [string match *at_mean_arrival* $line]} {
