@@ -622,11 +622,13 @@ Everything in it comes from the final database:
      - the netlist without and with taps, fill and other physical-only cells
    * - ``<level>.spef``
      - the parasitics, one file for every corner
-   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
-     - one stand-alone file a mode, written back by the timer after it read
-       the project's constraints, with the port delays as numbers
+   * - ``<level>.<mode>.<corner>.sdc``
+     - one stand-alone file a mode and corner (slow, typical, fast), written
+       back by the timer in a session of that corner alone after it read the
+       project's constraints, with the port delays as numbers counted from
+       the register nearest the mean arrival at that corner
    * - ``sdc_check.txt``
-     - worst slacks of each mode at the slow corner with the project's
+     - worst slacks of each mode at every corner with the project's
        constraints and with the written ones, which must agree within
        0.01 ps
    * - ``rop_cluster_bumps.txt``, ``README``
@@ -793,11 +795,14 @@ time-out) fails.
    * - ``own-flat-timing``
      - the top with every slice copy on the slice's routed netlist and
        parasitics, in both modes at both corners: parasitics, constraints,
-       setup and hold between registers and memories (port paths and the
-       mean register arrival of each level are reported, not judged)
+       setup and hold between registers and memories, every port path
+       against its budget from the reference register that the hand-off SDC
+       names for that mode and corner, and the gap between the two levels'
+       mean register arrivals (at most 5 ps at SS and FF)
      - ``own-fault-flat-timing``, one copy at ten times its resistance and
-       capacitance, one with a single net's parasitics, and a missing
-       netlist
+       capacitance (which also fails the gap), one with a single net's
+       parasitics, a missing netlist, and hand-off SDCs whose core-clock
+       reference is moved to a pin about 320 ps early
    * - ``own-clock``
      - insertion delay and skew of each level's final database at every
        corner, with parasitics; every register and memory clock pin must

@@ -613,9 +613,10 @@ removes them:
   at the workload's power), since the clock tree keeps more of its current.
 - The workload draws 5.5% more than the throughput run in the slices on one
   seed; other seeds pass on the RTL but were not run for power.
-- The flow times the functional mode alone, where the resets have no hold
-  check, while shift mode times them as inputs of ``scan_clk`` with no
-  least delay outside. Run cluster-route-36 missed that by 5.7 ps; the final
-  layout meets it by chance, not by repair.
+- The flow repairs and reports the shift mode beside the functional one since
+  flow-modes-2, but its fault run lowers the resets' least shift delay to
+  -80 ps, which depends on the layout's margin there (about 60 ps at FF in
+  flow-modes-2). A layout with more margin would let the fault pass, and
+  ``check-faults`` then fails until the value is set again.
 - The timing views cannot carry the AXI port's two-cycle timing, so the
   chip must add the multicycle paths given in section Clocks.
