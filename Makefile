@@ -92,7 +92,7 @@ pnr_inputs = $(PNR_COMMON) flow/lib/stage_$(1).tcl $(wildcard $(block_file)) $(S
 define stage
 $(1): $(BUILD)/$(2).odb
 $(BUILD)/$(2).sum: $(3) FORCE
-	$$(call checksum,$(3) $$(call pnr_inputs,$(1)),$$(PNR) $$(FLOW_THREADS) $$(PNR_CTS_OPTIONS))
+	$$(call checksum,$(3) $$(call pnr_inputs,$(1)),$$(PNR) $$(FLOW_THREADS) $$(PNR_CTS_OPTIONS) $$(PNR_HOLD_OPTIONS))
 $(BUILD)/$(2).odb: $(BUILD)/$(2).sum
 	@mkdir -p $(REPORTS) $(LOGS)
 	STAGE=$(1) $$(PNR_RUN) flow/lib/run.tcl 2>&1 | tee $(LOGS)/$(2).log

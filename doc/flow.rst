@@ -545,11 +545,17 @@ the pin (``slice_clock.txt``, made by ``flow/rop_cluster/slice_clock.tcl``).
 The slice's timing view is no use for this, since it gives only the shortest
 and longest clock-tree paths, and the longest ends at a memory. Every arrival
 is taken midway between early and late, as the port budgets' mean arrival
-is. Delay cells (``BUFx4_ASAP7_75t_R``) then go in front of the trunk or of
-the spine's tree, whichever is early, until the two mean arrivals are within
-5 ps or within half a delay cell, with at most 12 cells. One such cell moves
-the balance by about 30 ps, so the last one is then sized from a list of
-eight buffers for the smallest gap. The figure is 5 ps because the routed
+is. The table is timed at the slow and the fast corner. Delay cells
+(``BUFx4_ASAP7_75t_R``) then go in front of the trunk or of the spine's tree,
+whichever is early, until the two mean arrivals are within 5 ps or within
+half a delay cell, with at most 12 cells. One such cell moves the balance by
+about 30 ps, so every delay cell is then sized in turn from a list of twelve
+buffers for the smallest gap at the worse corner. Buffers in LVT and RVT
+scale differently between the corners, which is what lets both gaps come
+within 5 ps. The balance aims at the routed gaps, which flat timing read
+1.5 ps (SS) and about 2.3 ps (FF) later on the spine's side than the clock
+stage's estimate (run record rop_cluster: clock insertion, entry registers
+and repair buffers). The figure is 5 ps because the routed
 trunk came out about 5 ps faster than its estimate, against the spine's
 tree. ``reports/5_cts_clock.rpt`` gives the figures, and flat timing gives
 the routed ones: in cluster-route-38 the spine's registers are 1.8 ps later
@@ -575,6 +581,28 @@ the changes above. The gates of the two entries are split into copies of about
 32 registers each, so that the tree places each copy beside its registers.
 The run record rop_cluster: the resolved-beat port's gate and registers has
 the whole story.
+
+The fragment entry registers. Each fragment port's three entry gates are
+split the same way into copies of about 32 registers, and the tree buffers
+that the builder put below each copy are taken out again, so that each copy
+drives its registers directly and clocks them ahead of the mean. The gates
+stay beside their registers and behind the test clock mux, since their
+enable comes from the same cycle's handshake. Each copy then takes the gate
+cell (ICGx3 to ICGx5, in LVT, RVT or SLVT) that puts its registers earliest
+at both corners without passing 31 ps ahead of the mean, which leaves 6 ps
+of sign-off's 37 ps window for routing, and the copies are kept from later
+sizing. The script can also move a copy onto another tree net within
+reach. In cluster-route-42 that brought 13 copies 20 to 29 ps ahead, but the
+mean moved with them and shift-mode hold failed on another port register, so
+no net move is tried now. The copies' registers lead the mean by about 9 ps.
+
+Hold repair at the top mends only ends below the 10 ps margin and aims them
+2 ps past it. The router's own padding of ends that already meet the margin,
+for coupling, put 413 delay cells on the entry paths in one ECO round of
+cluster-route-40, and no limit asks for it. The options are the router's own
+and stand in ``tools/`` (``PNR_HOLD_OPTIONS``). Without the padding, the
+port paths of the shift mode, which the flow does not time yet, read down to
+-2.4 ps at sign-off in cluster-route-43.
 
 Final stage, GDS and hand-off views
 -----------------------------------

@@ -66,3 +66,7 @@ flow-modes-3,2026-12-23,uncommitted,rop_cluster,gds,0.0,0.0,12.3,0,0,133109.3,th
 flow-modes-4,2026-12-23,uncommitted,rop_cluster,gds,4.5,0.0,12.4,0,0,133109.3,signoff --only slack on the layout of flow-modes-2: 36 of 36 items pass; setup/func/SS +4.47 ps at res_ready to u_res_merge.res_valid (the flow reads +8.96 ps); hold/shift/FF +12.4 ps and hold/shift/SS +25.1 ps; no slack given to the latch borrow; runs/flow_modes.rst
 handoff-corners-1,2026-12-23,uncommitted,both,gds,,,,,,,make handoff-folder on the layouts of release 1.0 (slice-signoff-7 and cluster-route-39) with one hand-off SDC for each mode and corner: sdc_check 0 of 204 rows differ at the slice and 0 of 261 at the top; the slow files of release 1.0 timed at FF differed by up to 0.65 ps (func) and 5.38 ps (shift) at the top; handoff-check and handoff-check-fault pass; runs/handoff_corners_1.rst
 flat-ports-1,2026-12-23,uncommitted,rop_cluster,gds,12.6,0.0,10.5,,,,own-flat-timing on the layouts of release 1.0 with port paths judged from the reference registers of the hand-off SDC: func port setup +2.08 ps at SS (frag0_data[36]) and port hold +23.93 ps at FF; shift port hold +10.99 ps at FF; levels 3.1 ps apart at SS and 3.9 ps at FF (at most 5); the fault run fails on a reference at the clock root and on the gap; runs/flat_ports_1.rst
+cluster-route-40,2026-12-23,uncommitted,rop_cluster,gds,3.3,0.0,7.6,2,0,76255.0,crosstalk repair of the layout tool off from the clock tree on; fragment entry gates split into 36 copies driving their registers directly (leads 4.4 to 26.7 ps at SS after the tree); the port net's root buffer out and BUFx16f trunk; balance -0.8 ps with a third delay cell; 31133 cells (35119 before) with 4736 repair buffers (8629) and 1655 hold delay cells (2055: 873 port and 559 shift); clk mean 445.8 ps SS and 262.4 ps FF (469.0 and 275.7); flat top later by 0.7 ps SS and -6.0 ps FF; sign-off --only slack electrical clocks: slack and electrical pass, setup +3.3 ps at a lockup latch, hold +7.6 ps in shift mode at FF (res_ready); own scan shift passes; runs/rop_cluster_clock_repairs.rst
+cluster-route-41,2026-12-23,uncommitted,rop_cluster,gds,13.4,0.0,4.7,4,0,76255.0,hold repair with -hold_missed_only at the top (no padding of ends that meet the 10 ps margin); slice insertion table at both corners; 30075 cells with 4712 repair buffers and 696 hold delay cells (550 port and 130 shift; 6 into lockup latches); clk mean 450.6 ps SS and 265.4 ps FF; flat top later by 6.1 ps SS and -2.4 ps FF; sign-off --only slack electrical clocks passes: setup +13.4 ps; hold +9.1 ps func FF and +4.7 ps shift FF; port window 21.9 ps SS; runs/rop_cluster_clock_repairs.rst
+cluster-route-42,2026-12-23,uncommitted,rop_cluster,gds,13.5,0.0,-3.9,0,0,76255.0,as cluster-route-41 with repaired hold ends aimed 2 ps past the margin; entry copies on other tree nets and gate cells (13 moved; 20 to 29 ps ahead at SS); balance at both corners with the routed offset; no global route capacity held back; 30364 cells with 821 hold delay cells (652 port); flat top later by 2.8 ps SS and -4.2 ps FF; sign-off slack fails: shift hold -3.9 ps SS at u_frag_port0.count[0]; port window 30.9 ps SS; runs/rop_cluster_clock_repairs.rst
+cluster-route-43,2026-12-23,uncommitted,rop_cluster,gds,24.0,0.0,-2.4,0,0,76255.0,as cluster-route-42 with no entry copy moved to another net (gate cells only; 9.3 ps ahead at SS); 30284 cells with 4868 repair buffers and 723 hold delay cells (583 port and 129 shift; 3 into lockup latches); clk mean 446.4 ps SS and 263.2 ps FF; flat top later by 3.1 ps SS and -4.0 ps FF; sign-off slack fails: shift hold -2.4 ps FF at req_ready into u_req_merge.entry_valid[0]; func hold +6.5 ps FF; runs/rop_cluster_clock_repairs.rst

@@ -155,10 +155,12 @@ proc flow_hold_cells_hold_only {} {
   return [expr {[info exists block_hold_cells_hold_only] && $block_hold_cells_hold_only}]
 }
 
+# A level may give hold repair options of the router's own (tools/README.rst).
 proc flow_repair_hold {} {
   global kit_hold_cells block_hold_margin
   if {[flow_hold_cells_hold_only]} { unset_dont_use $kit_hold_cells }
-  repair_timing -hold -hold_margin $block_hold_margin
+  set options [expr {[info exists ::env(PNR_HOLD_OPTIONS)] ? $::env(PNR_HOLD_OPTIONS) : ""}]
+  repair_timing -hold -hold_margin $block_hold_margin {*}$options
   if {[flow_hold_cells_hold_only]} { set_dont_use $kit_hold_cells }
 }
 

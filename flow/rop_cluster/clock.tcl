@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set reports build/$::env(LEVEL)/reports
 
-# Insertion delay inside a slice at the slow corner, from its clock pin to its
+# Insertion delay inside a slice at each corner, from its clock pin to its
 # registers, by slew at the pin. The slice's timing view gives only its
 # shortest and longest clock-tree paths, whose middle lies 22 ps above the
 # registers' mean because the memories' clock pins come last, so the figure
@@ -12,13 +12,18 @@ set reports build/$::env(LEVEL)/reports
 proc slice_insertion_table {file} {
   if {![file readable $file]} { error "clock: no slice insertion table $file" }
   set channel [open $file r]
-  set table {}
+  set tables {}
   while {[gets $channel line] >= 0} {
-    if {[regexp {^slew (\S+) insertion (\S+) registers} $line -> slew insertion]} { lappend table [list $slew $insertion] }
+    if {[regexp {^(\S+) slew (\S+) insertion (\S+) registers} $line -> corner slew insertion]} {
+      dict lappend tables $corner [list $slew $insertion]
+    }
   }
   close $channel
-  if {[llength $table] < 2} { error "clock: [llength $table] rows in $file" }
-  return [lsort -real -index 0 $table]
+  foreach corner {slow fast} {
+    if {![dict exists $tables $corner] || [llength [dict get $tables $corner]] < 2} { error "clock: no $corner rows in $file" }
+    dict set tables $corner [lsort -real -index 0 [dict get $tables $corner]]
+  }
+  return $tables
 }
 
 proc slice_insertion {table slew} {
@@ -72,9 +77,15 @@ proc clock_net {name} {
   return $net
 }
 
+# the layout tool's own settings at the top, kept in the database from here on
+if {[info exists ::env(PNR_LEVEL_SETTINGS)]} { source $::env(PNR_LEVEL_SETTINGS) }
+
 set insertion_table [slice_insertion_table $block_slice_clock_table]
-set insertion_text "slice insertion at the slow corner from $block_slice_clock_table:\
-  [join [lmap row $insertion_table { format "%.1f ps at %s ps" [lindex $row 1] [lindex $row 0] }] {, }]"
+set insertion_text "slice insertion from $block_slice_clock_table"
+foreach corner {slow fast} {
+  append insertion_text [format "; %s corner " $corner] \
+    [join [lmap row [dict get $insertion_table $corner] { format "%.1f ps at %s ps" [lindex $row 1] [lindex $row 0] }] {, }]
+}
 puts "clock: $insertion_text"
 
 # Each slice has a deep tree of its own behind its clock pin, so the slices
@@ -141,12 +152,35 @@ proc split_clock_gate {name size} {
   }
   puts "clock: $name split into $groups gates of about $size registers"
 }
-foreach name $block_split_clock_gates { split_clock_gate $name $block_split_gate_size }
+foreach name [concat $block_split_clock_gates $block_entry_clock_gates] { split_clock_gate $name $block_split_gate_size }
 detailed_placement
 
 # the top's own tree
 clock_tree_synthesis -buf_list $block_clock_buffers -root_buf $block_clock_root_buffer \
   -sink_clustering_enable -balance_levels {*}$::env(PNR_CTS_OPTIONS)
+
+# The builder puts a root buffer of its own on the clock port's net, in front
+# of the entry buffer that already stands at the pin. That buffer goes again,
+# which takes about 20 ps off every clock path at the slow corner.
+set port_net [[$block findBTerm $block_clock_port] getNet]
+if {[llength [$port_net getITerms]] == 1} {
+  set extra [[lindex [$port_net getITerms] 0] getInst]
+  if {[string match clkbuf_* [$extra getName]] && [string match BUF* [[$extra getMaster] getName]]} {
+    set extra_net [[$extra findITerm Y] getNet]
+    set moved [lmap iterm [$extra_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    [$extra findITerm A] disconnect
+    foreach iterm $moved {
+      set held [[$iterm getInst] isDoNotTouch]
+      [$iterm getInst] setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $port_net
+      [$iterm getInst] setDoNotTouch $held
+    }
+    odb::dbInst_destroy $extra
+    odb::dbNet_destroy $extra_net
+    puts "clock: [llength $moved] loads of the port's root buffer moved back onto [$port_net getName]"
+  }
+}
 
 # The cell that the builder put at the root, between the mux and the tree.
 set tree_root ""
@@ -192,24 +226,277 @@ dict for {x entries} $columns {
 }
 detailed_placement
 
+# Fragment entry registers. Their inputs have a least delay of 0 from the
+# registers' mean arrival, and the hold check takes that reference early and
+# the entry register late, so an entry register at the mean still needs about
+# 45 ps of padding at the fast corner (run record rop_cluster: clock
+# insertion, entry registers and repair buffers). The gates stay beside their
+# registers, behind the test clock mux, and each copy drives its registers
+# without a buffer of its own, so that they are clocked ahead of the mean,
+# within the port window of the clocks check (5% of the period).
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clkbuf_* [$inst getName]]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm Y] getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc clock_buffers_below {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clkbuf_* [$inst getName]]} {
+      lappend buffers $inst {*}[clock_buffers_below [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $buffers
+}
+
+proc entry_gate_copies {names} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach name $names {
+    set gate [$block findInst $name]
+    if {$gate eq "NULL"} { error "clock: no clock gate $name" }
+    lappend gates $gate
+    set base [regsub -all {[][\\]} $name _]
+    foreach inst [$block getInsts] {
+      if {[string match ${base}_copy_* [$inst getName]]} { lappend gates $inst }
+    }
+  }
+  return $gates
+}
+
+# mean arrival of a gate's registers at one corner, in ps
+proc gate_arrival {gate corner {sample 0}} {
+  set total 0.0
+  set count 0
+  set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+  if {$sample && [llength $sinks] > $sample} {
+    set step [expr {double([llength $sinks]) / $sample}]
+    set sinks [lmap k [lrange {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} 0 [expr {$sample - 1}]] { lindex $sinks [expr {int($k * $step)}] }]
+  }
+  foreach iterm $sinks {
+    set total [expr {$total + [clock_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $corner]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+set entry_gates [entry_gate_copies $block_entry_clock_gates]
+set removed 0
+foreach gate $entry_gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set buffers [clock_buffers_below $gated]
+  if {![llength $buffers]} continue
+  set sinks [clock_sinks $gated]
+  set below [lmap buffer $buffers { [$buffer findITerm Y] getNet }]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $gated
+  }
+  foreach buffer $buffers {
+    odb::dbInst_destroy $buffer
+    incr removed
+  }
+  foreach net $below { odb::dbNet_destroy $net }
+}
+puts "clock: [llength $entry_gates] fragment entry gates drive their registers directly, $removed tree buffers removed"
+
+# Each copy takes its clock from a tree net, with the gate cell, that put its
+# registers earliest at both corners while neither corner passes the limit.
+# Only nets that the spine's tree reaches through buffers are taken, so that
+# no copy hangs below another gate and every one stays behind the test clock
+# mux. One level of the tree moves a copy about 30 ps, past the limit, and
+# the gate's size and threshold voltage take back part of that: into its 32
+# registers an ICGx5 in SLVT is about 50 ps faster than an ICGx2 in RVT at
+# the slow corner. A net is within reach where any cell on it is. Copies
+# crowding onto one net slow it for all, so a net takes only a few. The
+# copies are then kept from later sizing.
+proc ungated_tree_nets {root} {
+  set nets {}
+  set queue [list [[$root findITerm Y] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+proc entry_leads {gate references {sample 0}} {
+  lmap corner {slow fast} reference $references { expr {$reference - [gate_arrival $gate $corner $sample]} }
+}
+
+# copies are scored by their lesser lead, and one past the limit scores nothing
+proc entry_score {leads limit} {
+  if {[tcl::mathfunc::max {*}$leads] > $limit} { return -1e9 }
+  return [tcl::mathfunc::min {*}$leads]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+  return ""
+}
+
+proc entry_hang {gate net} {
+  set clock_iterm [$gate findITerm CLK]
+  $clock_iterm disconnect
+  $clock_iterm connect $net
+  estimate_parasitics -placement
+}
+
+set tree_nets [ungated_tree_nets $tree_root]
+set first_nets [lmap gate $entry_gates { [$gate findITerm CLK] getNet }]
+set first_masters [lmap gate $entry_gates { [$gate getMaster] getName }]
+set taken {}
+for {set pass 1} {$pass <= 2} {incr pass} {
+  # the entry registers are port registers, so the mean moves with them
+  set references [list [top_arrival slow] [top_arrival fast]]
+  foreach gate $entry_gates first $first_nets {
+    set master [[$gate getMaster] getName]
+    set current [[$gate findITerm CLK] getNet]
+    if {$current ne $first} { dict incr taken [$current getName] -1 }
+    lassign [$gate getLocation] gate_x gate_y
+    set leads [entry_leads $gate $references $block_entry_clock_sample]
+    set best [list [entry_score $leads $block_entry_clock_limit] $current $master]
+
+    # nets by the lead that their driver's arrival promises, the earliest first
+    set here [clock_arrival [[net_driver $first] getName]/Y slow]
+    set candidates {}
+    foreach net $tree_nets {
+      if {$net eq $first} continue
+      if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= $block_entry_clock_share} continue
+      set driver [net_driver $net]
+      if {$driver eq ""} continue
+      set distance 1e9
+      foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {min($distance, abs($x - $gate_x) + abs($y - $gate_y))}]
+      }
+      if {$distance / double($units) > $block_entry_clock_reach} continue
+      set gain [expr {$here - [clock_arrival [$driver getName]/Y slow]}]
+      if {$gain > 0 && $gain <= $block_entry_clock_limit + $block_entry_clock_reclaim} { lappend candidates [list $gain $net] }
+    }
+    set candidates [lrange [lsort -real -decreasing -index 0 $candidates] 0 [expr {$block_entry_clock_trials - 1}]]
+
+    foreach net [concat [list $first] [lmap candidate $candidates { lindex $candidate 1 }]] {
+      entry_hang $gate $net
+      foreach trial_master [lsort -unique [concat $block_entry_gate_masters [list $master]]] {
+        $gate swapMaster [[ord::get_db] findMaster $trial_master]
+        set score [entry_score [entry_leads $gate $references $block_entry_clock_sample] $block_entry_clock_limit]
+        if {$score > [lindex $best 0]} { set best [list $score $net $trial_master] }
+      }
+    }
+    lassign $best score net trial_master
+    entry_hang $gate $net
+    $gate swapMaster [[ord::get_db] findMaster $trial_master]
+    if {$net ne $first} { dict incr taken [$net getName] }
+  }
+  estimate_parasitics -placement
+}
+foreach gate $entry_gates { $gate setDoNotTouch 1 }
+detailed_placement
+
+set moved 0
+set resized 0
+foreach gate $entry_gates net $first_nets master $first_masters {
+  if {[[$gate findITerm CLK] getNet] ne $net} { incr moved }
+  if {[[$gate getMaster] getName] ne $master} { incr resized }
+}
+set references [list [top_arrival slow] [top_arrival fast]]
+set slow_leads {}
+set fast_leads {}
+foreach gate $entry_gates {
+  lassign [entry_leads $gate $references] slow fast
+  lappend slow_leads $slow
+  lappend fast_leads $fast
+}
+proc lead_range {leads} {
+  format "%.1f to %.1f ps (mean %.1f)" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] \
+    [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]
+}
+set entry_text [format "fragment entry gates: %d copies, %d on other tree nets, %d resized; registers ahead of the mean %s at the slow corner, %s at the fast corner" \
+  [llength $entry_gates] $moved $resized [lead_range $slow_leads] [lead_range $fast_leads]]
+puts "clock: $entry_text"
+
 # Balance: the slices' registers see their clock pin's arrival plus their
 # own insertion at the pin's slew, the spine's registers the tree's mean.
 # Delay cells go in front of the trunk or of the tree, whichever is early,
 # until the two are within the balance figure or half a delay cell.
-proc slice_arrival {slices pin table corner} {
+# The pin's slew is the slow corner's at both corners. The fast corner's is
+# smaller, and the fast table moves under 1 ps for the difference.
+proc slice_arrival {slices pin tables corner} {
   set total 0.0
   foreach inst $slices {
     set name [$inst getName]/$pin
     set slew [get_property [get_pins $name] slew_max]
-    set total [expr {$total + [clock_arrival $name $corner] + [slice_insertion $table $slew]}]
+    set total [expr {$total + [clock_arrival $name $corner] + [slice_insertion [dict get $tables $corner] $slew]}]
   }
   return [expr {$total / [llength $slices]}]
 }
 
-proc balance_gap {slices pin table} {
-  set top [top_arrival slow]
-  set slice [slice_arrival $slices $pin $table slow]
-  return [list [expr {$top - $slice}] $top $slice]
+# gap, spine and slice arrivals at the slow corner, then the same at the fast one
+proc balance_gap {slices pin tables} {
+  set result {}
+  foreach corner {slow fast} {
+    set top [top_arrival $corner]
+    set slice [slice_arrival $slices $pin $tables $corner]
+    lappend result [expr {$top - $slice}] $top $slice
+  }
+  return $result
+}
+
+# The larger gap of the two corners. Balancing at the slow corner alone left
+# the fast one 6.0 ps apart in flat timing (run cluster-route-40).
+proc balance_worst {gaps} {
+  global block_clock_balance_offset
+  lassign $block_clock_balance_offset slow fast
+  expr {max(abs([lindex $gaps 0] + $slow), abs([lindex $gaps 3] + $fast))}
+}
+
+# One delay cell in front of the early side, with its own net.
+proc add_delay {early index} {
+  global block_clock_delay_buffer root_x root_y
+  set input [[$early findITerm A] getNet]
+  # A net may not share its instance's name: the netlist puts both in one
+  # namespace, and a reader then leaves the net without parasitics.
+  set net [clock_net clock_delayed_$index]
+  set cell [add_buffer clock_delay_$index $block_clock_delay_buffer $input $net $root_x $root_y]
+  [$early findITerm A] disconnect
+  [$early findITerm A] connect $net
+  detailed_placement
+  return $cell
+}
+
+# The last delay cell takes the buffer of the trim list whose worse corner
+# comes closest; returns the gaps.
+proc trim_delay {cell} {
+  global slices block_slice_clock_pin insertion_table block_clock_trim_buffers
+  set best [list [balance_worst [balance_gap $slices $block_slice_clock_pin $insertion_table]] [[$cell getMaster] getName]]
+  foreach master $block_clock_trim_buffers {
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    set trial [balance_gap $slices $block_slice_clock_pin $insertion_table]
+    puts [format "clock: last delay cell %s, gap %.1f ps slow, %.1f ps fast" $master [lindex $trial 0] [lindex $trial 3]]
+    if {[balance_worst $trial] < [lindex $best 0]} { set best [list [balance_worst $trial] $master] }
+  }
+  $cell swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  detailed_placement
+  return [balance_gap $slices $block_slice_clock_pin $insertion_table]
 }
 
 set delays 0
@@ -221,35 +508,50 @@ while 1 {
   if {[info exists step] && abs($gap) < $step / 2} break
   if {$delays >= $block_clock_delay_limit} { error "clock: $delays delay cells and still [format %.1f $gap] ps apart" }
   set early [expr {$gap > 0 ? $trunk_root : $tree_root}]
-  set input [[$early findITerm A] getNet]
-  # A net may not share its instance's name: the netlist puts both in one
-  # namespace, and a reader then leaves the net without parasitics.
-  set net [clock_net clock_delayed_$delays]
-  set last_delay [add_buffer clock_delay_$delays $block_clock_delay_buffer $input $net $root_x $root_y]
-  [$early findITerm A] disconnect
-  [$early findITerm A] connect $net
-  detailed_placement
+  set last_delay [add_delay $early $delays]
   incr delays
   set step [expr {abs($gap - [lindex [balance_gap $slices $block_slice_clock_pin $insertion_table] 0])}]
 }
 
 # A delay cell moves the balance by about 30 ps, so the last one takes the
-# buffer that leaves the smallest gap.
-set trim $block_clock_delay_buffer
-if {$delays && abs($gap) > $block_clock_trim} {
-  set best [list [expr {abs($gap)}] $block_clock_delay_buffer]
-  foreach master $block_clock_trim_buffers {
-    $last_delay swapMaster [[ord::get_db] findMaster $master]
-    set trial [lindex [balance_gap $slices $block_slice_clock_pin $insertion_table] 0]
-    puts [format "clock: last delay cell %s, gap %.1f ps" $master $trial]
-    if {abs($trial) < [lindex $best 0]} { set best [list [expr {abs($trial)}] $master] }
+# buffer that leaves the smallest gap at the worse corner. Where no buffer brings the gap within
+# the balance figure, one more cell is tried with the faster buffers of the
+# list, and kept if it leaves a smaller gap.
+if {$delays && [balance_worst [balance_gap $slices $block_slice_clock_pin $insertion_table]] > $block_clock_trim} {
+  set gaps [trim_delay $last_delay]
+  if {[balance_worst $gaps] > $block_clock_balance && $delays < $block_clock_delay_limit} {
+    set before $gaps
+    set previous [[$early findITerm A] getNet]
+    set extra [add_delay $early $delays]
+    set gaps [trim_delay $extra]
+    if {[balance_worst $gaps] < [balance_worst $before]} {
+      set last_delay $extra
+      incr delays
+    } else {
+      set extra_net [[$extra findITerm Y] getNet]
+      [$early findITerm A] disconnect
+      [$early findITerm A] connect $previous
+      odb::dbInst_destroy $extra
+      odb::dbNet_destroy $extra_net
+      detailed_placement
+    }
   }
-  set trim [lindex $best 1]
-  $last_delay swapMaster [[ord::get_db] findMaster $trim]
-  detailed_placement
-  lassign [balance_gap $slices $block_slice_clock_pin $insertion_table] gap top slice
-  puts [format "clock: spine registers at %.1f ps, slice registers at %.1f ps, gap %.1f ps" $top $slice $gap]
 }
+
+# The two threshold voltages' buffers scale differently between the corners:
+# a BUFx4 in LVT in place of RVT took 8.4 ps off the slow corner's gap and
+# only 2.6 ps off the fast one's (run cluster-route-41). So each delay cell in
+# turn takes the buffer that leaves the smaller worse gap, twice over.
+set delay_cells [lmap index [lsearch -all [lrepeat $delays x] x] { $block findInst clock_delay_$index }]
+if {[llength $delay_cells] > 1 && [balance_worst [balance_gap $slices $block_slice_clock_pin $insertion_table]] > $block_clock_trim} {
+  for {set sweep 1} {$sweep <= 2} {incr sweep} {
+    foreach cell $delay_cells { trim_delay $cell }
+  }
+}
+lassign [balance_gap $slices $block_slice_clock_pin $insertion_table] gap top slice fast_gap fast_top fast_slice
+puts [format "clock: spine registers at %.1f ps, slice registers at %.1f ps, gap %.1f ps; fast corner %.1f, %.1f and %.1f ps" \
+  $top $slice $gap $fast_top $fast_slice $fast_gap]
+set trim [join [lmap index [lsearch -all [lrepeat $delays x] x] { [[$block findInst clock_delay_$index] getMaster] getName }] {, }]
 
 # the trunk's and delay cells' supplies
 global_connect
@@ -265,8 +567,9 @@ puts "clock: scan chains ordered by clock leaf, $hops hops between leaves"
 # report
 set channel [open $reports/5_cts_clock.rpt w]
 puts $channel $insertion_text
+puts $channel $entry_text
 if {$delays} {
-  puts $channel "delay cells: $delays in front of [$early getName], the last one $trim, the others $block_clock_delay_buffer"
+  puts $channel "delay cells: $delays in front of [$early getName]: $trim"
 } else {
   puts $channel "delay cells: none"
 }
@@ -282,4 +585,5 @@ foreach corner $kit_corners {
   }
 }
 puts $channel [format "slow: slice registers, pins and insertion, mean %.1f ps; spine later by %.1f ps" $slice $gap]
+puts $channel [format "fast: slice registers, pins and insertion, mean %.1f ps; spine later by %.1f ps" $fast_slice $fast_gap]
 close $channel

@@ -5,12 +5,17 @@
 # new slice layout builds the top again.
 LEVEL_INPUTS := build/rop_slice/rop_slice.lef $(VIEW_CORNERS:%=build/rop_slice/rop_slice_%.lib)
 
+# Settings of the layout tool's own at the top, which the clock tree stage
+# applies (tools/README.rst)
+export PNR_LEVEL_SETTINGS := tools/rop_cluster_settings.tcl
+
 # The clock tree balances the spine's registers against the slices' registers
 # as timed through the slice's routed tree and parasitics.
 SLICE_CLOCK       := $(BUILD)/slice_clock.txt
-STAGE_INPUTS_cts  := $(SLICE_CLOCK)
+STAGE_INPUTS_cts  := $(SLICE_CLOCK) $(PNR_LEVEL_SETTINGS)
 $(BUILD)/5_cts.sum: $(SLICE_CLOCK)
-$(SLICE_CLOCK): build/rop_slice/6_final.odb build/rop_slice/6_final_slow.spef flow/rop_cluster/slice_clock.tcl \
+$(SLICE_CLOCK): build/rop_slice/6_final.odb build/rop_slice/6_final_slow.spef build/rop_slice/6_final_fast.spef \
+  flow/rop_cluster/slice_clock.tcl \
   constraints/rop_slice.func.sdc flow/rop_slice/setup.tcl flow/lib/kit.tcl flow/lib/flow.tcl
 	@mkdir -p $(LOGS)
 	@rm -f $@

@@ -82,25 +82,33 @@ set block_sync_first_stage *first_stage*
 
 # clock tree: a buffer at the clock pin drives the trunk to the root mux in the
 # middle of the spine, and the tree spreads from there
-set block_clock_entry_buffer BUFx12f_ASAP7_75t_L
+set block_clock_entry_buffer BUFx16f_ASAP7_75t_L
 set block_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set block_clock_root_buffer BUFx16f_ASAP7_75t_L
 
 # Slice trunk and balance. The slices' insertion delay, by slew at their
 # clock pin, is timed on the slice's routed tree (slice_clock.tcl); delay
 # cells go on the early side until the slices' registers and the spine's are
-# within the balance figure (ps), and the last one is then sized from the trim
-# list for the smallest gap. The routed trunk came out about 5 ps faster than
+# within the balance figure (ps), and the delay cells are then sized from
+# the trim list for the smallest gap at the worse corner. The routed trunk came out about 5 ps faster than
 # its estimate, against the spine's tree (run cluster-route-29), so the
 # figure is 5 ps.
 set block_slice_clock_table  build/rop_cluster/slice_clock.txt
-set block_slice_trunk_buffer BUFx12f_ASAP7_75t_L
+set block_slice_trunk_buffer BUFx16f_ASAP7_75t_L
 set block_clock_delay_buffer BUFx4_ASAP7_75t_R
 set block_clock_balance      5
 set block_clock_trim         2
 set block_clock_trim_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R
-  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L}
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set block_clock_delay_limit  12
+
+# Flat timing on the routed layout read the spine later against the slices
+# than the clock stage's estimate did, by 1.5 ps at the slow corner and by 2.1
+# and 2.5 ps at the fast one (runs cluster-route-40 and -41). The balance
+# aims at the routed gaps, slow then fast (ps), and the trim takes the cells
+# whose worse corner comes closest.
+set block_clock_balance_offset {1.5 2.3}
 
 # The gates of the two resolved-port entries clock about 535 registers each.
 # Each is split into copies of about this many registers, so that the tree
@@ -108,14 +116,42 @@ set block_clock_delay_limit  12
 set block_split_clock_gates {u_res_merge.gen_entry[0].u_gate.u_icg u_res_merge.gen_entry[1].u_gate.u_icg}
 set block_split_gate_size   32
 
+# The fragment entry gates, split the same way. Each copy then drives its
+# registers without a buffer and takes its clock from a tree net that passes
+# within reach (um), with the gate cell, that put them earliest, as long as neither
+# corner comes more than the limit (ps) ahead of the mean. Sign-off holds
+# registers on port paths to 37.0 ps of the mean (5% of the period) at every
+# corner, and the limit keeps 6 ps of that for routing. Nets up to the
+# reclaim (ps) past the limit are tried, since a slower gate cell takes that
+# back, and each net takes at most a share of copies. The best few nets by
+# their drivers' arrival are timed in place, on a sample of each copy's
+# registers.
+set block_entry_clock_gates {u_frag_port0.gen_entry[0].u_gate.u_icg u_frag_port0.gen_entry[1].u_gate.u_icg
+  u_frag_port0.gen_entry[2].u_gate.u_icg u_frag_port1.gen_entry[0].u_gate.u_icg
+  u_frag_port1.gen_entry[1].u_gate.u_icg u_frag_port1.gen_entry[2].u_gate.u_icg}
+set block_entry_clock_limit   31
+set block_entry_clock_reach   50
+set block_entry_clock_reclaim 20
+set block_entry_clock_share   3
+# No other net is tried. In cluster-route-42 thirteen copies moved up the
+# tree came 20 to 29 ps ahead at the slow corner, but the mean moved with them
+# and sign-off read frag0_valid into u_frag_port0.count[0] at -3.9 ps in the
+# shift mode, which the flow does not time, and +7.3 ps at the fast corner.
+set block_entry_clock_trials  0
+set block_entry_clock_sample  6
+set block_entry_gate_masters  {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+  ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+
 # routing
 # The top's rows are a quarter full, and its wiring is the spine's bus on M4
 # and M6 where the stops of two columns meet. With a quarter of every layer
 # held back, global routing left about 110 gcell edges one to three tracks
 # over, all with free tracks, and detailed routing ended clean. A twentieth
 # leaves one to three edges there, and about 15 at the side of the resolved
-# port's region, each one track over, with free tracks.
-set block_route_adjustment 0.05
+# port's region, each one track over, with free tracks. With the split gates'
+# leaves there, two to four edges beside that region stayed one track over
+# (runs cluster-route-40 and -41), so no capacity is held back.
+set block_route_adjustment 0
 
 # Repairs on the global routes, in order. Design repair on the top's long
 # wires took setup from +11.5 ps to -156.7 ps after setup repair (run
