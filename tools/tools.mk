@@ -17,6 +17,16 @@ PNR_RUN    = $(PNR) $(PNR_FLAGS)
 # on timing, which the port registers can't afford (5% of the period).
 export PNR_CTS_OPTIONS := -max_skew 30
 
+# Hold repair options of laypnr's own, by level. At the top, repair padded
+# ends that already met the hold margin for coupling and variation, which no
+# limit asks for: the ECO round of cluster-route-40 put 413 delay cells on 873
+# such ends, more since the entry registers are early on purpose. Without
+# that, sign-off read ends that repair had brought to the margin up to 0.9 ps
+# below the flow's figure (cluster-route-41), so a repaired end is aimed 2 ps
+# past the margin.
+PNR_HOLD_OPTIONS_rop_cluster := -hold_missed_only -hold_beyond 2
+export PNR_HOLD_OPTIONS = $(PNR_HOLD_OPTIONS_$(LEVEL))
+
 # simulation and equivalence
 SIM       := poppy sim
 SIM_FLAGS :=
