@@ -18,6 +18,7 @@ LEVEL ?= rop_slice
 -include scripts/flat.mk
 -include scripts/clock.mk
 -include scripts/ports.mk
+-include scripts/drc.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -ec

@@ -844,6 +844,12 @@ time-out) fails.
        a kind
      - ``own-fault-cell-kinds``, a repair buffer under a name that no step
        gives, and a cut-off database
+   * - ``drc-coverage``
+     - the DRC windows that sign-off's draws read, over the run folders of
+       ``make drc-draws``, and those not read at each level; every clip must
+       be readable and placed in one window, and its deck must have finished
+     - ``drc-coverage-fault``, a draw with one window's clip cut to half its
+       length, and a draw with no clip
    * - ``handoff-check``
      - every file of both hand-off folders read back by the tool that
        consumes it, and the manifest against the files
@@ -857,6 +863,13 @@ time-out) fails.
 ``+test=workload``. The workload was reworked in commit b23c3db and now
 draws the most at every level (the Chickweed-ROP idle power, section Full
 load among the bench runs).
+
+Sign-off's DRC check reads a sample of windows in each run, drawn by the
+seed and weighted towards windows with wired cell pins. ``make drc-draws
+LEVEL=... DRC_SEEDS="..."`` runs further draws, each with its own output
+folder, and ``make drc-coverage`` reports the windows read over them. Neither
+is a step of ``make signoff``. The run record drc-coverage-1 gives the draw
+rates and how seeds are chosen on a new layout.
 
 The runs cited here stand in the table of runs in ``runs/``, and each run
 that decided something has a record there.

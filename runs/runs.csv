@@ -70,3 +70,5 @@ cluster-route-40,2026-12-23,uncommitted,rop_cluster,gds,3.3,0.0,7.6,2,0,76255.0,
 cluster-route-41,2026-12-23,uncommitted,rop_cluster,gds,13.4,0.0,4.7,4,0,76255.0,hold repair with -hold_missed_only at the top (no padding of ends that meet the 10 ps margin); slice insertion table at both corners; 30075 cells with 4712 repair buffers and 696 hold delay cells (550 port and 130 shift; 6 into lockup latches); clk mean 450.6 ps SS and 265.4 ps FF; flat top later by 6.1 ps SS and -2.4 ps FF; sign-off --only slack electrical clocks passes: setup +13.4 ps; hold +9.1 ps func FF and +4.7 ps shift FF; port window 21.9 ps SS; runs/rop_cluster_clock_repairs.rst
 cluster-route-42,2026-12-23,uncommitted,rop_cluster,gds,13.5,0.0,-3.9,0,0,76255.0,as cluster-route-41 with repaired hold ends aimed 2 ps past the margin; entry copies on other tree nets and gate cells (13 moved; 20 to 29 ps ahead at SS); balance at both corners with the routed offset; no global route capacity held back; 30364 cells with 821 hold delay cells (652 port); flat top later by 2.8 ps SS and -4.2 ps FF; sign-off slack fails: shift hold -3.9 ps SS at u_frag_port0.count[0]; port window 30.9 ps SS; runs/rop_cluster_clock_repairs.rst
 cluster-route-43,2026-12-23,uncommitted,rop_cluster,gds,24.0,0.0,-2.4,0,0,76255.0,as cluster-route-42 with no entry copy moved to another net (gate cells only; 9.3 ps ahead at SS); 30284 cells with 4868 repair buffers and 723 hold delay cells (583 port and 129 shift; 3 into lockup latches); clk mean 446.4 ps SS and 263.2 ps FF; flat top later by 3.1 ps SS and -4.0 ps FF; sign-off slack fails: shift hold -2.4 ps FF at req_ready into u_req_merge.entry_valid[0]; func hold +6.5 ps FF; runs/rop_cluster_clock_repairs.rst
+drc-coverage-1-slice,2026-12-23,09c89f0,rop_slice,gds,,,,,0,,--only drc --seed 12 1 11 26 9 10 13 15 -j 4 on the release 1.0 slice layout: all pass with no marker; 5.6 to 7.0 minutes and at most 1.77 GB each; 130 of 192 windows over the eight and 146 with the release draws (every window with cells and 13 of 59 without); seeds 0 to 51 also drawn and stopped to learn the draw; runs/drc_coverage_1.rst
+drc-coverage-1-top,2026-12-23,09c89f0,rop_cluster,gds,,,,,,,--only drc seeds 0 and 2 on the release 1.0 top layout drawn and stopped after the clips (5.3 minutes and 4.5 GB each) to place the windows: 410 of 1443 as in release 1.0; no full draw run; runs/drc_coverage_1.rst
