@@ -238,9 +238,11 @@ clock to output at the fast corner (about 30 ps) less 10 ps of skew between
 the levels, and the least output delay is 0, the stop register's hold time.
 The top must meet the same figures from the other side.
 
-``rst_n`` is the exception. It also opens the root clock gate, which stands
-at the clock entry about 250 ps ahead of the registers, so the top drives it
-from a register at the pin and it gets 200 ps outside.
+``rst_n`` is the exception. It also opens the root clock gate, which is
+clocked about 120 ps ahead of the registers at the slow corner, so the top
+drives it from a register at the pin and it gets 200 ps outside. The budget
+dates from when the gate stood at the clock entry, about 250 ps ahead of the
+registers, and keeps that margin.
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +276,11 @@ taller than wide. Its width is on a 0.432 um grid (sites and the M3 and M5
 tracks) and its height on a 2.16 um grid (rows, and the memories' M4 pins on
 M4 tracks), and the core sits 2.16 um inside the die. The Chickweed-ROP plan,
 section Outline at RTL freeze, works the figures through for the frozen
-netlist.
+netlist. The top is built around that outline, so the slice keeps its
+108.864 x 153.360 um core (``block_core_size``) when a later netlist comes
+out smaller. The written bits' row gates of release 1.1 took the cells to
+6,379.4 um2 at the floorplan, which gives 61.8% on that core against 62.4%
+before.
 
 The memories form a U open toward the spine. The color banks stand two high
 at the bottom of each long edge, the left ones mirrored so that every pin edge
@@ -298,7 +304,9 @@ between M3 and M5 on their own tracks. From west to east they come by
 interface: requests, beats and credits, configuration, status, test and scan,
 then the reset beside the clock in the middle of the edge, then the resolved
 beats. The order holds in the mirrored upper row, so the stop's lanes line up
-with both rows. The root clock gate stands on the top row below the clock pin.
+with both rows. The floorplan puts the root clock gate on the top row below
+the clock pin, and the clock tree stage moves it to the centre of the
+registers (section Clock tree).
 
 Power grid
 ~~~~~~~~~~
@@ -350,15 +358,27 @@ tree of ``scan_en``.
 Clock tree
 ~~~~~~~~~~
 
+Before the tree is built, the root clock gate moves from the clock entry to
+the centre of the slice's registers, about 45 um down from the top edge, and
+the gated tree starts there. The clock entry then has one wire to the gate
+instead of the tree's first levels. Leaf clusters hold up to 32 registers
+within 40 um, and the tree uses BUFx8, BUFx12f and BUFx16f only. In run
+slice-power-4 the registers are seven or eight cells from the clock port,
+against eight to ten with the gate at the entry (slice-power-1), and their
+mean insertion is 225.4 ps at the slow corner and 136.0 ps at the fast one.
+
 The tree is built from LVT buffers with wires estimated on M5, and its skew is
 held to 30 ps so that the port registers stay near the mean arrival. The
 memories' clock pins come off the tree while it is built, because the builder
 would otherwise give them a tree of their own far from the registers'. Each
 memory then gets a buffer beside its clock pins, fed from the net that feeds
 the nearest leaf buffer, so that it sits at the depth of the registers around
-it. After the tree the constraints are read again, so that the port budgets
-count from the registers' mean clock arrival, and setup and hold are repaired
-at both corners.
+it. The buffer is a BUFx12f, because a BUFx6f on a depth bank's two clock
+pins (51 fF) put the bank 40 ps after the registers that feed it and left
++8.4 ps of hold at the fast corner (run slice-power-3). After the tree the
+constraints are read again, so that the port budgets count from the
+registers' mean clock arrival, and setup and hold are repaired at both
+corners.
 
 The top
 -------

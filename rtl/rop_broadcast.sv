@@ -12,6 +12,7 @@ module rop_broadcast #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  tile_clear,
 
   input  logic                  d_valid,
@@ -119,7 +120,7 @@ module rop_broadcast #(
   // Written bits, marked from a copy of the write register so that the banks' pins see a light load
   logic [3:0]   mark_enable;
   logic [7:0]   mark_address;
-  logic [255:0] color_written [4];
+  logic [15:0]  color_written [4][16];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -135,16 +136,27 @@ module rop_broadcast #(
     mark_address <= hold_address[HOLD-1];
   end
 
+  // Written bits, a clock gate per pixel row, as in the depth lanes
   for (genvar b = 0; b < 4; b++) begin : g_written
-    always_ff @(posedge clk) begin
-      if (tile_clear) begin
-        color_written[b] <= '0;
-      end else if (mark_enable[b]) begin
-        color_written[b][mark_address] <= 1'b1;
+    for (genvar row = 0; row < 16; row++) begin : g_row
+      logic        row_clk;
+      logic [15:0] written;
+
+      rop_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (tile_clear || (mark_enable[b] && mark_address[7:4] == 4'(row))),
+        .test_enable(scan_en),
+        .gated_clk  (row_clk)
+      );
+
+      always_ff @(posedge row_clk) begin
+        written <= {16{!tile_clear}} & (written | (16'd1 << mark_address[3:0]));
       end
+
+      assign color_written[b][row] = written;
     end
 
-    assign row_written[b] = color_written[b][16*written_row_address +: 16];
+    assign row_written[b] = color_written[b][written_row_address];
   end
 
   always_comb begin

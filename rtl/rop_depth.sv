@@ -14,6 +14,7 @@ module rop_depth #(
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
   input  logic                           tile_clear,
 
   input  logic [2:0]                     depth_func,
@@ -159,7 +160,7 @@ module rop_depth #(
   end
 
   // P and R: written-bit lookup, the pixel row in P and the pixel in R
-  logic [255:0] sample_written [ROUNDS];
+  logic [15:0]  sample_written [ROUNDS][16];
   logic [15:0]  r_written_row;
   logic         r_written;
   logic         t_use_low;
@@ -167,10 +168,10 @@ module rop_depth #(
   logic         t_use_clear;
 
   always_ff @(posedge clk) begin
-    r_written_row <= sample_written[0][16*p_y +: 16];
+    r_written_row <= sample_written[0][p_y];
     for (int k = 1; k < ROUNDS; k++) begin
       if (int'(p_round) == k) begin
-        r_written_row <= sample_written[k][16*p_y +: 16];
+        r_written_row <= sample_written[k][p_y];
       end
     end
   end
@@ -266,12 +267,26 @@ module rop_depth #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (tile_clear) begin
-        sample_written[k] <= '0;
-      end else if (sample_write_round) begin
-        sample_written[k][{w_y, w_x}] <= 1'b1;
+    // Written bits, a clock gate per pixel row. A bit is set by its own decode and cleared with
+    // the tile, so synthesis finds no enable that bits share. It takes none at all here, because
+    // tile_clear is loaded from the reset on the gated clock. Without the gates each bit would take
+    // every clock edge.
+    for (genvar row = 0; row < 16; row++) begin : g_row
+      logic        row_clk;
+      logic [15:0] written;
+
+      rop_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (tile_clear || (sample_write_round && w_y == 4'(row))),
+        .test_enable(scan_en),
+        .gated_clk  (row_clk)
+      );
+
+      always_ff @(posedge row_clk) begin
+        written <= {16{!tile_clear}} & (written | (16'd1 << w_x));
       end
+
+      assign sample_written[k][row] = written;
     end
   end
 

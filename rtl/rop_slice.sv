@@ -254,6 +254,7 @@ module rop_slice #(
     ) u_depth (
       .clk                  (core_clk),
       .rst_n                (rst_n),
+      .scan_en              (scan_en),
       .tile_clear           (tile_clear),
       .depth_func           (depth_func),
       .depth_write          (depth_write),
@@ -367,6 +368,7 @@ module rop_slice #(
   ) u_broadcast (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .tile_clear     (tile_clear),
     .d_valid        (d_valid),
     .d_fine         (d_fine),

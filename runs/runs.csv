@@ -72,3 +72,7 @@ cluster-route-42,2026-12-23,uncommitted,rop_cluster,gds,13.5,0.0,-3.9,0,0,76255.
 cluster-route-43,2026-12-23,uncommitted,rop_cluster,gds,24.0,0.0,-2.4,0,0,76255.0,as cluster-route-42 with no entry copy moved to another net (gate cells only; 9.3 ps ahead at SS); 30284 cells with 4868 repair buffers and 723 hold delay cells (583 port and 129 shift; 3 into lockup latches); clk mean 446.4 ps SS and 263.2 ps FF; flat top later by 3.1 ps SS and -4.0 ps FF; sign-off slack fails: shift hold -2.4 ps FF at req_ready into u_req_merge.entry_valid[0]; func hold +6.5 ps FF; runs/rop_cluster_clock_repairs.rst
 drc-coverage-1-slice,2026-12-23,09c89f0,rop_slice,gds,,,,,0,,--only drc --seed 12 1 11 26 9 10 13 15 -j 4 on the release 1.0 slice layout: all pass with no marker; 5.6 to 7.0 minutes and at most 1.77 GB each; 130 of 192 windows over the eight and 146 with the release draws (every window with cells and 13 of 59 without); seeds 0 to 51 also drawn and stopped to learn the draw; runs/drc_coverage_1.rst
 drc-coverage-1-top,2026-12-23,09c89f0,rop_cluster,gds,,,,,,,--only drc seeds 0 and 2 on the release 1.0 top layout drawn and stopped after the clips (5.3 minutes and 4.5 GB each) to place the windows: 410 of 1443 as in release 1.0; no full draw run; runs/drc_coverage_1.rst
+slice-power-1,2026-12-23,uncommitted,rop_slice,cts,13.6,0.0,10.0,,,16629.1,written bits in pixel rows of 16 behind RTL clock gates (synthesis took no enable for bits cleared by tile_clear and found only per-bit sets); 8006 of 10309 registers behind a gate below the root (5958); 365 clock buffers; standard cells at the workload and TT on u_slice0 at the clock tree 11.43 mW against 16.80 mW; runs/rop_slice_power.rst
+slice-power-2,2026-12-23,uncommitted,rop_slice,gds,16.8,0.0,11.7,0,0,16629.1,root gate moved to the centre of the registers; tree of BUFx8 to BUFx16f in leaf clusters of 32 within 40 um; 5 to 7 cells deep with 367 buffers; 10.74 mW at the clock tree; sign-off --only slack electrical clocks pass; core 0.432 um narrower than the frozen outline; dropped; runs/rop_slice_power.rst
+slice-power-3,2026-12-23,uncommitted,rop_slice,gds,20.4,0.0,8.4,0,0,16695.3,slice-power-2 on the frozen 108.864 x 153.360 um core (61.8% at the floorplan); sign-off slack and electrical pass but hold +8.4 ps at FF into depth bank 0 behind its BUFx6f clock buffer misses the +10 ps floor; 11.06 mW final; runs/rop_slice_power.rst
+slice-power-4,2026-12-23,uncommitted,rop_slice,gds,16.7,0.0,10.8,0,0,16695.3,memory clock buffers BUFx12f; 43085 cells; sign-off --only slack electrical clocks pass; insertion 225.4 ps mean at SS and 136.0 ps at FF (246.5 and 145.6); u_slice0 11.12 mW (16.82); own-power with release 1.0's top 84.93 mW over the cluster (119.84) and idle 4.78% at TT and 8.26% at SS; runs/rop_slice_power.rst

@@ -1,8 +1,9 @@
 # rop_slice clock tree
 #
-# The root gate stands at the clock entry. The memories' clock pins come off
-# their nets while the tree is built, since the builder would give them a tree
-# of their own that arrives far from the registers', and are then hung on the
+# The root gate moves from the clock entry to the centre of the registers, so
+# that the gated tree starts there. The memories' clock pins come off their
+# nets while the tree is built, since the builder would give them a tree of
+# their own that arrives far from the registers', and are then hung on the
 # register tree that they came from.
 
 set block [ord::get_db_block]
@@ -21,8 +22,44 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $memory_clocks] memory clock pins set aside"
 
+# Root gate at the centre of the registers. From the clock entry on the top
+# edge its tree spent its first levels on reaching the registers 45 um below,
+# all of them switching whenever the slice works; the entry now has one wire
+# to the gate. The gate is the one on the clock port that drives the most pins.
+set clock_net [[$block findBTerm $block_clock_port] getNet]
+set root_gate ""
+set root_fanout 0
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set fanout [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+  if {$fanout > $root_fanout} {
+    set root_gate $inst
+    set root_fanout $fanout
+  }
+}
+if {$root_gate eq ""} { error "clock: no clock gate on $block_clock_port" }
+
+set sum_x 0.0
+set sum_y 0.0
+set registers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set sum_x [expr {$sum_x + [$box xCenter]}]
+  set sum_y [expr {$sum_y + [$box yCenter]}]
+  incr registers
+}
+$root_gate setPlacementStatus PLACED
+$root_gate setLocation [expr {round($sum_x / $registers)}] [expr {round($sum_y / $registers)}]
+detailed_placement
+puts [format "clock: root gate %s at %.1f %.1f um, the centre of %d registers and clock gates" [$root_gate getName] \
+  [expr {$sum_x / $registers / $units}] [expr {$sum_y / $registers / $units}] $registers]
+
+# leaf clusters of up to 32 registers within 40 um, buffers from BUFx8 up
 clock_tree_synthesis -buf_list $block_clock_buffers -root_buf $block_clock_root_buffer \
-  -sink_clustering_enable -balance_levels {*}$::env(PNR_CTS_OPTIONS)
+  -sink_clustering_enable -balance_levels -sink_clustering_size $block_clock_cluster_size \
+  -sink_clustering_max_diameter $block_clock_cluster_diameter {*}$::env(PNR_CTS_OPTIONS)
 
 # Leaf nets of the tree below a net: nets that reach register clock pins,
 # followed through the tree's buffers and inverters.

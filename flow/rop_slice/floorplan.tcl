@@ -41,7 +41,15 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $macro_area) / $block_utilization}]
 set core_width [snap_up [expr {sqrt($core_area / $block_aspect)}] $x_grid]
 set core_height [snap_up [expr {$core_width * $block_aspect}] $y_grid]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um from the netlist" $cell_area $macro_area $core_width $core_height]
+
+# The top is built around the outline of the frozen netlist, so a later
+# netlist keeps that core. The floorplan check holds its utilization.
+if {[info exists block_core_size]} {
+  lassign $block_core_size core_width core_height
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+  puts [format "floorplan: frozen core %.3f x %.3f um, %.1f%% utilization" $core_width $core_height $utilization]
+}
 
 set margin $block_core_space
 set die_width [expr {$core_width + 2 * $margin}]

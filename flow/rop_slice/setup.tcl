@@ -10,6 +10,8 @@ set block_clock_gate ICGx2_ASAP7_75t_R
 # floorplan
 set block_utilization  0.63
 set block_aspect       1.4
+# core of the frozen netlist (the Chickweed-ROP plan, section Outline at RTL freeze)
+set block_core_size    {108.864 153.360}
 set block_core_space   2.16
 set block_macro_halo   1.08
 set block_min_channel  14.0
@@ -40,9 +42,11 @@ set block_port_buffer   BUFx2_ASAP7_75t_R
 
 # clock tree
 set block_macro_clock_pins   {clk rclk wclk}
-set block_clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set block_clock_buffers      {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set block_clock_cluster_size     32
+set block_clock_cluster_diameter 40
 set block_clock_root_buffer  BUFx16f_ASAP7_75t_L
-set block_macro_clock_buffer BUFx6f_ASAP7_75t_L
+set block_macro_clock_buffer BUFx12f_ASAP7_75t_L
 
 # routing: the top crosses the slice on M7 only
 set block_signal_layers    M2-M6
