@@ -9,7 +9,8 @@ design's own hazards. Only faults shown by a failing case were kept. Findings
 refinement loop. The plan and the Chickweed-ROP interface carry every fix.
 Findings 16 to 22 come from the closure work on the layouts after RTL
 freeze, each shown by a run or a check that failed, and their fixes are in
-the flow, the constraints, the benches and the own checks.
+the flow, the constraints, the benches and the own checks. Findings 23 to
+27 come from the review of release 1.0.
 Cluster bench runs are named by their ``+test`` value, and model runs as in
 the Chickweed-ROP protocol models, section Counterexamples.
 
@@ -271,6 +272,63 @@ the Chickweed-ROP protocol models, section Counterexamples.
        table names.
      - ``own-scan-slice``, ``own-scan-cluster``; ``own-fault-scan``, whose
        damaged slice shows each item failing
+   * - 23
+     - Shift-mode hold was met by chance. The flow timed the functional mode
+       alone, and the reset inputs' shift-mode hold missed by 5.7 ps in
+       cluster-route-36 and met on the final layout without repair.
+     - serious
+     - The flow's repair, ECO and final stages time the functional and
+       shift modes side by side at the slow and fast corners, and its
+       report and check show both modes' worst setup and hold at each
+       stage. Raising the resets' least delay cannot fail the check, so its
+       fault lowers it.
+     - flow-modes-1 to -4; ``check-flow`` at both levels; ``check-faults``,
+       where a copy of the shift constraints with the resets' least delay at
+       -80 ps fails on shift hold at FF
+   * - 24
+     - The fragment inputs took about 1,400 hold delay cells (1,511 in
+       cluster-route-32), blamed on entry registers clocked late behind
+       deep clock gates.
+     - moderate
+     - Measured on release 1.0 the entry registers sat within 5 ps of the
+       port-register mean. The padding comes from the budget: the least
+       input delay of 0 counts from the reference register's early arrival
+       while the entry register is checked at its late one. The entry gates
+       are split beside their registers and sized so that the registers
+       lead the mean inside sign-off's window, and hold repair pads only
+       ends that miss. The cell target stays open.
+     - cluster-route-40 to -43; the release 1.1 run's cell kinds and
+       sign-off slack at SS and FF in both modes; ``own-scan-cluster``
+   * - 25
+     - Flat timing judged only register-to-register paths. With the mean of
+       both levels as reference, ``res_data`` read -42 ps on
+       cluster-route-29 while the top's own reference passed it at +8.0 ps.
+     - serious
+     - The flat check judges every port path against its budget from the
+       reference register that the hand-off SDC names for each mode and
+       corner, and fails when the levels' mean register arrivals are more
+       than 5 ps apart at SS or FF.
+     - flat-ports-1; ``own-flat-timing`` and ``own-fault-flat-timing``
+       (a moved reference fails the port paths, a damaged slice the gap)
+   * - 26
+     - The hand-off SDC was exact at the slow corner only, since the
+       reference register's arrival differs at the fast one. Read at FF,
+       the top's shift file was up to 5.4 ps off the project's constraints.
+     - moderate
+     - One SDC a mode and corner, each written in a session of that corner
+       alone, and ``sdc_check.txt`` compares every one with the project's
+       constraints.
+     - handoff-corners-1; ``handoff-check`` and ``handoff-check-fault``
+   * - 27
+     - DRC was read on a sample: 129 of 192 slice windows and 410 of 1,443
+       top windows in release 1.0, and windows without standard cells are
+       drawn about once in a hundred draws.
+     - moderate
+     - Further seeds are drawn on the release layouts, chosen from the
+       windows that each seed picks, and a coverage report over the run
+       folders lists every window not yet read.
+     - drc-coverage-1 and -2; ``drc-coverage`` and ``drc-coverage-fault``;
+       coverage short of complete is listed as open
 
 The protocol models found further rules that the loop needs: core reset
 spacing, the source's handling of the new-epoch message, the allocation
