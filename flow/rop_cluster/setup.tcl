@@ -83,7 +83,12 @@ set block_sync_first_stage *first_stage*
 # clock tree: a buffer at the clock pin drives the trunk to the root mux in the
 # middle of the spine, and the tree spreads from there
 set block_clock_entry_buffer BUFx16f_ASAP7_75t_L
-set block_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The same buffers as the slice's tree. With BUFx4 here the spine's tree
+# scaled from SS to FF unlike the slices' larger buffers, and flat timing put
+# the levels -1.1 ps apart at SS and -9.7 ps at FF; with these, +6.5 and
+# -3.9 ps, and 69 fewer clock buffers (release 1.1 work, run record
+# Chickweed-ROP release 1.1).
+set block_clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set block_clock_root_buffer BUFx16f_ASAP7_75t_L
 
 # Slice trunk and balance. The slices' insertion delay, by slew at their
