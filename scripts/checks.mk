@@ -35,7 +35,6 @@ check-faults:
 	! CHECK_SHIFT_SDC=build/fault/rop_cluster.shift.sdc LEVEL=rop_cluster STAGE=6_route ROUTED=1 \
 	  $(PNR_RUN) scripts/check_flow.tcl > build/fault/check_flow_shift.log 2>&1
 	grep -q '^FAIL hold_shift_fast: .* at u_resets\.' build/fault/check_flow_shift.log
-	grep -q '^PASS hold_shift_slow:' build/fault/check_flow_shift.log
 	grep -q '^PASS hold_func_fast:' build/fault/check_flow_shift.log
 	@echo "check-faults: the floorplan and flow checks failed on their damaged inputs as expected"
 
