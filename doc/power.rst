@@ -64,10 +64,12 @@ each.
 Results
 -------
 
-The figures below come from ``make own-power`` on the final databases of
-slice-signoff-7 and cluster-route-39, with the benches of commit b23c3db.
-Both bench runs passed on the netlists, and every pin of both levels took its
-activity from the dump.
+The figures below come from ``make own-power`` on the final databases of the
+release 1.1 candidate (commit 26abedc; the slice of slice-power-4 with its
+chains ordered by clock leaf, and the top with the slice's clock buffers),
+with the benches of commit b23c3db. Both bench runs passed on the netlists,
+and every pin of both levels took its activity from the dump. Release 1.0's
+figures (slice-signoff-7 and cluster-route-39) stand beside them.
 
 .. list-table:: Standard cells, idle and full load (mW)
    :header-rows: 1
@@ -78,29 +80,45 @@ activity from the dump.
      - idle, slow
      - full load, slow
    * - top, own cells
-     - 2.722
-     - 17.581
-     - 2.623
-     - 14.514
+     - 3.031
+     - 17.464
+     - 2.788
+     - 14.306
    * - each slice
-     - 0.205 to 0.206
-     - 16.671 to 17.369
-     - 0.497 to 0.510
-     - 13.557 to 14.114
+     - 0.217 to 0.220
+     - 10.937 to 11.412
+     - 0.495 to 0.516
+     - 9.063 to 9.444
    * - cluster
+     - 4.344
+     - 84.582
+     - 5.832
+     - 69.891
+   * - idle share (at most 15%)
+     - 5.14%
+     -
+     - 8.34%
+     -
+   * - cluster, release 1.0
      - 3.955
      - 119.839
      - 5.650
      - 97.639
-   * - idle share (at most 15%)
+   * - idle share, release 1.0
      - 3.30%
      -
      - 5.79%
      -
 
-Most of the idle power at the typical corner (2.72 of 3.96 mW) is the top's
+The slices' full load fell by a third from release 1.0, mostly in their
+registers and clock network: the written bits of the depth lanes and the
+broadcast unit, 2,048 registers that had taken every clock edge, now sit
+behind a gate per pixel row (run record rop_slice written bits behind row
+gates). The idle figures barely moved, so the idle share rose.
+
+Most of the idle power at the typical corner (3.03 of 4.34 mW) is the top's
 own, in its clock tree and in the flops that stay clocked. A slice in idle
-draws about 1.2% of its full-load power there. At the slow corner the clocks
+draws about 2.0% of its full-load power there. At the slow corner the clocks
 cost less at the lower supply, but leakage dominates a gated slice's 0.5 mW,
 so the share nearly doubles. With their root gates held open, as in the fault
 run below, the six slices draw about 83 mW in idle, so nearly all of the

@@ -84,3 +84,39 @@ flat, the slices' registers     465.9                        279.7
 In flat timing the top's registers are 3.1 ps later than the slices' at SS
 and 4.0 ps earlier at FF. The mean at the top's port registers, which the
 port budgets count from, was 473.2 ps at SS in cluster-record-1.
+
+What changed
+------------
+
+============================== =============================================
+area                           change (run records)
+============================== =============================================
+slice power                    the written bits of the depth lanes and the
+                               broadcast unit take a clock gate per pixel
+                               row, the root gate moves to the centre of
+                               the registers, and the tree takes BUFx8 to
+                               BUFx16f (rop_slice written bits behind row
+                               gates, slice-power-1 to -4)
+slice cells                    scan chains ordered by clock leaf after the
+                               tree, and a second ECO round
+                               (slice-restitch-1 and -2)
+top cells and hold             no crosstalk buffering, entry gates split and
+                               sized to lead the mean, hold repair of missed
+                               ends only, the slice trunk balanced at both
+                               corners, the slice's clock buffers
+                               (cluster-route-40 to -43)
+flow                           repair, ECO and reports in both modes
+                               (flow-modes-1 to -4)
+flat timing, hand-off          port paths and the level gap judged; one
+                               hand-off SDC a mode and corner (flat-ports-1,
+                               handoff-corners-1)
+DRC                            coverage report over draws (drc-coverage-1)
+============================== =============================================
+
+The slice's RTL changed after the freeze for the row gates. The reason is
+written in ``rop_depth`` and ``rop_broadcast``: each written bit is set by
+its own decode and cleared with the tile, so synthesis finds no enable that
+bits share, and without a gate each bit takes every clock edge (14.5 million
+of the slice's 34.1 million register clock edges at the workload). The
+function is the same in every cycle, and the slice bench, equivalence and
+sign-off's rtl check pass on it.
