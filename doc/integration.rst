@@ -588,9 +588,11 @@ removes them:
   clock-gate enable (``u_clocks.res_active``) stuck at 1. Its gated clock is
   seen only inside the top, which the benches may not reach, so it only
   costs idle power (the Chickweed-ROP interface, section Idle clocks).
-- The DRC deck reads a sample of windows in each run. Over nine draws of the
-  slice 129 of its 192 windows were read, and over two draws of the top 410
-  of 1,443, all clean. The run record Chickweed-ROP release 1.0 lists the draws. LVS is
+- The DRC deck reads a sample of windows in each run, and a draw picks
+  windows without standard cells about once in a hundred (run record
+  drc-coverage-1). On release 1.0 nine slice draws read 129 of its 192
+  windows and two top draws 410 of 1,443, all clean. The release 1.1 record
+  gives the candidate's coverage. LVS is
   traced metal, since ASAP7 has no LVS deck, and the antenna check did not
   apply.
 - Flat timing runs in the layout tool's timer, which handles port delays
@@ -604,10 +606,33 @@ removes them:
   without parasitics in the flat design.
 - The scan shift simulation has no cell delays, and capture has no timed
   mode of its own.
-- The hold delay cells that remain sit mostly on port paths (1,412 of 2,055
-  in cluster-route-39, most of them on ``frag0_data`` and ``frag1_data``),
-  whose entry registers stand behind clock gates later than the reference
-  register.
+- Release 1.1 is not made, and four of its targets stay open on the
+  candidate's layouts (commit 26abedc), each after three or more attempts
+  (run records rop_cluster clock insertion, entry registers and repair
+  buffers, and Chickweed-ROP release 1.1):
+
+  - The levels' mean register arrivals lie +6.5 ps apart at SS and -3.9 ps
+    at FF in flat timing, against at most 5 ps. The slices' trunk is long
+    wire and their trees large buffers, which slow less from FF to SS than
+    the spine's gates and mux, so the two levels' corners differ by about
+    10 ps and delay cells, which always add more at SS, cannot centre both.
+    A trunk of more repeaters on the slice side would narrow it.
+  - The top has 30,229 cells against 30,000, with 4,848 repair buffers from
+    timing-driven placement on the spine's long nets and 908 port hold
+    cells.
+  - The top has 1,055 hold delay cells against 500. The fragment inputs'
+    padding comes from the budget, not from late registers: the least input
+    delay of 0 counts from the reference register's early arrival while the
+    entry register is checked at its late arrival, so a register at the
+    mean still needs about 45 ps at FF. The entry registers lead the mean by
+    about 8 ps at SS; more lead moves the mean itself.
+  - Sign-off reads the top's worst hold at +8.4 ps at FF, positive but under
+    the release's +10 ps floor, on ends that repair brought 2 ps past the
+    flow's 10 ps margin on its own extraction.
+
+- The row clock gates of the slice's written bits add a mutant that
+  survives: the clock pin of one row gate inverted, which moves that row's
+  writes by half a cycle and shows at no port.
 - The flow's own IR estimate on the slice scales every cell alike to the
   workload's power, which reads lower than sign-off (0.196% against 0.289%
   at the workload's power), since the clock tree keeps more of its current.

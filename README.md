@@ -20,13 +20,33 @@ passed, and every own check and fault run passed. To rebuild it, run
 5dbe113. The outlines follow from the frozen netlist (the Chickweed-ROP
 plan, section Outline at RTL freeze) and are goals in the locked limits.
 
-Release 1.1 is in progress (run record Chickweed-ROP release 1.1): power and
-area recovery, shift-mode repair in the flow, flat port-path timing,
-per-corner hand-off constraints and full DRC window coverage. Its layouts
-are in flux, so every figure below is still release 1.0's, from the layouts
-of commit 09c89f0. `make ci` passes on each landing.
+Release 1.1 is not made. Its candidate (commit 26abedc, run record
+Chickweed-ROP release 1.1) cuts the cluster's standard-cell power by 29%
+and the top's cells by 14%, and the flow now repairs the shift mode too, but
+the flat check puts the two levels' mean register arrivals 6.5 ps apart at
+SS against at most 5 ps, so `make signoff` fails on it. The table below
+gives both releases' figures for the release 1.1 targets, from the
+candidate's layouts.
 
-## Targets and results
+| figure | target | release 1.0 | release 1.1 candidate | run |
+|---|---|---|---|---|
+| top standard cells, final | at most 30,000 | 35,119 | 30,229 (open) | `own-cell-kinds` |
+| hold delay cells at the top | at most 500 | 2,055 (1,412 on ports) | 1,055 (908 on ports) (open) | `own-cell-kinds` |
+| standard-cell power, workload, TT | at least 5% below 119.8 mW | 119.8 mW | 84.6 mW (-29.4%) | `own-power` |
+| idle share, TT and SS 100 C | at most 15% | 3.30%, 5.79% | 5.14%, 8.34% | `own-power` |
+| mean clock insertion of the top's registers, SS and FF | aim at 400 ps at SS | 469.0, 275.7 ps | 436.5, 259.1 ps (open) | `own-clock` |
+| the same, slice alone from its pin | | 246.5, 145.6 ps | 225.3, 136.0 ps | `own-clock` |
+| gap between the levels' mean register arrivals, flat, SS and FF | at most 5 ps | +3.1, -3.9 ps | +6.5, -3.9 ps (open) | `own-flat-timing` |
+| worst setup, SS, both modes | slice +12, top +5, flat +10 ps | +16.0, +5.4, +12.6 ps | +21.1, +15.4, +15.1 ps | sign-off slack, `own-flat-timing` |
+| worst hold, every corner and mode | +10 ps at each level and flat | +12.0, +10.2, +10.5 ps | +12.3, +8.4 (open), +10.2 ps | sign-off slack, `own-flat-timing` |
+| static IR drop at 1.25 times, sum of the levels | 3% per rail | 1.77% VDD, 1.66% VSS | 1.48% VDD, 1.44% VSS | sign-off ir, `own-ir` |
+
+The open rows had three or more attempts each (run records rop_cluster
+clock insertion, entry registers and repair buffers, and Chickweed-ROP
+release 1.1), and the integration notes say what limits each. The DRC
+windows read on the candidate's layouts are in the release record.
+
+## Targets and results of release 1.0
 
 The slice's figures come from slice-signoff-7 (its layout unchanged since
 commit 7708a54) and slice-record-1 (the benches of commit b23c3db), the top's
