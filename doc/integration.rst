@@ -606,29 +606,27 @@ removes them:
   without parasitics in the flat design.
 - The scan shift simulation has no cell delays, and capture has no timed
   mode of its own.
-- Release 1.1 is not made, and four of its targets stay open on the
-  candidate's layouts (commit 26abedc), each after three or more attempts
-  (run records rop_cluster clock insertion, entry registers and repair
-  buffers, and Chickweed-ROP release 1.1):
+- Release 1.1 is not made yet, and three of its targets stay open on the
+  candidate's layouts (cluster-route-44 and slice-power-4), each after three
+  or more attempts (run records rop_cluster clock insertion, entry
+  registers and repair buffers, and Chickweed-ROP release 1.1):
 
-  - The levels' mean register arrivals lie +6.5 ps apart at SS and -3.9 ps
-    at FF in flat timing, against at most 5 ps. The slices' trunk is long
-    wire and their trees large buffers, which slow less from FF to SS than
-    the spine's gates and mux, so the two levels' corners differ by about
-    10 ps and delay cells, which always add more at SS, cannot centre both.
-    A trunk of more repeaters on the slice side would narrow it.
-  - The top has 30,229 cells against 30,000, with 4,848 repair buffers from
-    timing-driven placement on the spine's long nets and 908 port hold
+  - The top has 30,032 cells against 30,000, with 4,617 repair buffers from
+    timing-driven placement on the spine's long nets and 928 port hold
     cells.
-  - The top has 1,055 hold delay cells against 500. The fragment inputs'
+  - The top has 1,090 hold delay cells against 500. The fragment inputs'
     padding comes from the budget, not from late registers: the least input
     delay of 0 counts from the reference register's early arrival while the
     entry register is checked at its late arrival, so a register at the
     mean still needs about 45 ps at FF. The entry registers lead the mean by
     about 8 ps at SS; more lead moves the mean itself.
-  - Sign-off reads the top's worst hold at +8.4 ps at FF, positive but under
-    the release's +10 ps floor, on ends that repair brought 2 ps past the
-    flow's 10 ps margin on its own extraction.
+  - Sign-off reads the top's worst hold at +6.0 ps at FF in shift mode,
+    positive but under the release's +10 ps floor, on ends that repair
+    brought 2 ps past the flow's 10 ps margin on its own extraction.
+
+  The levels' gap met its 5 ps only once the slice trunk's buffers were
+  made RVT (cluster-route-44), since the slices' trunk of long wire into
+  LVT buffers slowed less from FF to SS than the spine's gates and mux.
 
 - The row clock gates of the slice's written bits add a mutant that
   survives: the clock pin of one row gate inverted, which moves that row's

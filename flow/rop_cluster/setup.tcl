@@ -99,7 +99,11 @@ set block_clock_root_buffer BUFx16f_ASAP7_75t_L
 # its estimate, against the spine's tree (run cluster-route-29), so the
 # figure is 5 ps.
 set block_slice_clock_table  build/rop_cluster/slice_clock.txt
-set block_slice_trunk_buffer BUFx16f_ASAP7_75t_L
+# The slices' trunk is long wire into large buffers, which slows less from FF
+# to SS than the spine's gates and mux, and flat timing put the levels +6.5 ps
+# apart at SS and -3.9 ps at FF with LVT buffers here. The trunk's buffers are
+# RVT, which slow more at SS, so that the delay cells can centre both corners.
+set block_slice_trunk_buffer BUFx16f_ASAP7_75t_R
 set block_clock_delay_buffer BUFx4_ASAP7_75t_R
 set block_clock_balance      5
 set block_clock_trim         2
@@ -112,8 +116,10 @@ set block_clock_delay_limit  12
 # than the clock stage's estimate did, by 1.5 ps at the slow corner and by 2.1
 # and 2.5 ps at the fast one (runs cluster-route-40 and -41). The balance
 # aims at the routed gaps, slow then fast (ps), and the trim takes the cells
-# whose worse corner comes closest.
-set block_clock_balance_offset {1.5 2.3}
+# whose worse corner comes closest. With the slice's clock buffers at both
+# levels the routed gaps read 3.4 ps (SS) and 3.0 ps (FF) later than the
+# estimate (release 1.1 candidate, commit 26abedc).
+set block_clock_balance_offset {3.4 3.0}
 
 # The gates of the two resolved-port entries clock about 535 registers each.
 # Each is split into copies of about this many registers, so that the tree

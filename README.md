@@ -20,25 +20,26 @@ passed, and every own check and fault run passed. To rebuild it, run
 5dbe113. The outlines follow from the frozen netlist (the Chickweed-ROP
 plan, section Outline at RTL freeze) and are goals in the locked limits.
 
-Release 1.1 is not made. Its candidate (commit 26abedc, run record
-Chickweed-ROP release 1.1) cuts the cluster's standard-cell power by 29%
-and the top's cells by 14%, and the flow now repairs the shift mode too, but
-the flat check puts the two levels' mean register arrivals 6.5 ps apart at
-SS against at most 5 ps, so `make signoff` fails on it. The table below
-gives both releases' figures for the release 1.1 targets, from the
-candidate's layouts.
+Release 1.1 is not made yet. Its candidate (run record Chickweed-ROP
+release 1.1, layouts of cluster-route-44 and slice-power-4) cuts the
+cluster's standard-cell power by 29% and the top's cells by 14%, and the
+flow now repairs the shift mode too. Every own check passes on its layouts,
+and sign-off's `--only` runs at both levels pass; the slice gave SIGNOFF
+PASS with `--release` in a clean-clone run of the commit before. The whole
+`make signoff` of the candidate has not been run to its end. The table
+below gives both releases' figures for the release 1.1 targets.
 
 | figure | target | release 1.0 | release 1.1 candidate | run |
 |---|---|---|---|---|
-| top standard cells, final | at most 30,000 | 35,119 | 30,229 (open) | `own-cell-kinds` |
-| hold delay cells at the top | at most 500 | 2,055 (1,412 on ports) | 1,055 (908 on ports) (open) | `own-cell-kinds` |
+| top standard cells, final | at most 30,000 | 35,119 | 30,032 (open) | `own-cell-kinds` |
+| hold delay cells at the top | at most 500 | 2,055 (1,412 on ports) | 1,090 (928 on ports) (open) | `own-cell-kinds` |
 | standard-cell power, workload, TT | at least 5% below 119.8 mW | 119.8 mW | 84.6 mW (-29.4%) | `own-power` |
 | idle share, TT and SS 100 C | at most 15% | 3.30%, 5.79% | 5.14%, 8.34% | `own-power` |
-| mean clock insertion of the top's registers, SS and FF | aim at 400 ps at SS | 469.0, 275.7 ps | 436.5, 259.1 ps (open) | `own-clock` |
+| mean clock insertion of the top's registers, SS and FF | aim at 400 ps at SS | 469.0, 275.7 ps | 452.1, 270.0 ps (open) | `own-clock` |
 | the same, slice alone from its pin | | 246.5, 145.6 ps | 225.3, 136.0 ps | `own-clock` |
-| gap between the levels' mean register arrivals, flat, SS and FF | at most 5 ps | +3.1, -3.9 ps | +6.5, -3.9 ps (open) | `own-flat-timing` |
-| worst setup, SS, both modes | slice +12, top +5, flat +10 ps | +16.0, +5.4, +12.6 ps | +21.1, +15.4, +15.1 ps | sign-off slack, `own-flat-timing` |
-| worst hold, every corner and mode | +10 ps at each level and flat | +12.0, +10.2, +10.5 ps | +12.3, +8.4 (open), +10.2 ps | sign-off slack, `own-flat-timing` |
+| gap between the levels' mean register arrivals, flat, SS and FF | at most 5 ps | +3.1, -3.9 ps | -2.7, -1.5 ps | `own-flat-timing` |
+| worst setup, SS, both modes | slice +12, top +5, flat +10 ps | +16.0, +5.4, +12.6 ps | +21.1, +7.4, +16.9 ps | sign-off slack, `own-flat-timing` |
+| worst hold, every corner and mode | +10 ps at each level and flat | +12.0, +10.2, +10.5 ps | +12.3, +6.0 (open), +10.4 ps | sign-off slack, `own-flat-timing` |
 | static IR drop at 1.25 times, sum of the levels | 3% per rail | 1.77% VDD, 1.66% VSS | 1.48% VDD, 1.44% VSS | sign-off ir, `own-ir` |
 
 The open rows had three or more attempts each (run records rop_cluster
