@@ -26,7 +26,8 @@ cluster's standard-cell power by 29% and the top's cells by 14%, and the
 flow now repairs the shift mode too. Every own check passes on its layouts,
 and sign-off's `--only` runs at both levels pass; the slice gave SIGNOFF
 PASS with `--release` in a clean-clone run of the commit before. The whole
-`make signoff` of the candidate has not been run to its end. The table
+`make signoff` of the candidate has not been run to its end. `make ci`
+passed from a clean clone of commit 41f09ce (16 passed). The table
 below gives both releases' figures for the release 1.1 targets.
 
 | figure | target | release 1.0 | release 1.1 candidate | run |
