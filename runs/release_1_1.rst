@@ -176,3 +176,23 @@ SS, hold +6.0 ps at FF in shift mode, power 249.9 mW, IR 0.978% VDD and
 passed. Hold is positive but below the release's +10 ps floor, lower than
 26abedc's +8.4 ps, and setup lower than its +15.4 ps: the later slice trunk
 moved the top's mean arrival up by about 16 ps, and the port paths with it.
+
+Release run of the candidate
+----------------------------
+
+``make signoff`` from a clean clone of commit 41f09ce on an empty build
+folder, started 2026-12-23T20:35:55Z. Its final DEFs equal those of
+cluster-route-44 and of the slice that the DRC draws read.
+
+.. code-block:: text
+
+   SIGNOFF PASS rop_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The top's ``--release`` run had passed lock, size, structure, placement,
+design, equiv, crossings, grid, parasitics, electrical, slack, corners,
+lvs, coverage, macros, bench, power, exceptions, clocks, constrained, sdc,
+rtl, ir, routing, gatesim and mutants by 22:18Z, with drc, faults, levels,
+goals and record still running, when this record was written. Its verdict
+and the own checks that follow it in ``make signoff`` were not read here, so
+release 1.1 is not recorded as made. ``make ci`` passed from a clean clone of
+41f09ce.
