@@ -188,11 +188,12 @@ cluster-route-44 and of the slice that the DRC draws read.
 
    SIGNOFF PASS rop_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-The top's ``--release`` run had passed lock, size, structure, placement,
-design, equiv, crossings, grid, parasitics, electrical, slack, corners,
-lvs, coverage, macros, bench, power, exceptions, clocks, constrained, sdc,
-rtl, ir, routing, gatesim and mutants by 22:18Z, with drc, faults, levels,
-goals and record still running, when this record was written. Its verdict
-and the own checks that follow it in ``make signoff`` were not read here, so
-release 1.1 is not recorded as made. ``make ci`` passed from a clean clone of
-41f09ce.
+.. code-block:: text
+
+   SIGNOFF PASS rop_cluster: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Both levels passed with ``--release``, records compared. The own checks
+that follow in ``make signoff`` had passed the floorplan checks of both
+levels and the four-state reset check by 22:34Z, with the rest still
+running when this record was written, so release 1.1 is not recorded as
+made. ``make ci`` passed from a clean clone of 41f09ce.

@@ -25,9 +25,9 @@ release 1.1, layouts of cluster-route-44 and slice-power-4) cuts the
 cluster's standard-cell power by 29% and the top's cells by 14%, and the
 flow now repairs the shift mode too. Every own check passes on its layouts,
 and in `make signoff` from a clean clone of commit 41f09ce the slice gave
-SIGNOFF PASS with `--release` (30 passed) and the top had passed 26 of its
-checks when the run record was written; the top's verdict and the own
-checks after it were not read. `make ci`
+SIGNOFF PASS with `--release` (30 passed) and the top SIGNOFF PASS with
+`--release` (31 passed); the own checks after them were still running when
+the run record was written. `make ci`
 passed from a clean clone of commit 41f09ce (16 passed). The table
 below gives both releases' figures for the release 1.1 targets.
 
