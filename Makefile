@@ -17,6 +17,7 @@ LEVEL ?= rop_slice
 -include scripts/equiv.mk
 -include scripts/flat.mk
 -include scripts/clock.mk
+-include scripts/net_lengths.mk
 -include scripts/ports.mk
 -include scripts/drc.mk
 

@@ -758,7 +758,8 @@ every stage runs. The hand-off folders land in ``build/handoff/``, the
 sign-off runs in ``build/signoff/<level>/`` and the logs in
 ``build/signoff/logs/``. A failed step does not stop the next. The run fails
 if any step fails or if either level gives less than SIGNOFF PASS, since an
-open verdict also exits with 0. ``own-cell-kinds`` is not among its steps.
+open verdict also exits with 0. ``own-cell-kinds`` and ``own-net-lengths``
+are not among its steps.
 
 Own checks
 ~~~~~~~~~~
@@ -864,6 +865,15 @@ time-out) fails.
        a kind
      - ``own-fault-cell-kinds``, a repair buffer under a name that no step
        gives, and a cut-off database
+   * - ``own-net-lengths``
+     - the routed length of every signal and clock net of the top's final
+       database by layer, in the spine and over the slices, with the longest
+       signal nets, their drivers and loads, and a count by length
+       (``own-net-lengths-slice`` for the slice); every net with two or more
+       pins must have a wire whose path decodes to the length that the
+       database gives
+     - ``own-fault-net-lengths``, the placed database, which has no routes, a
+       missing database, and a net whose route ends in a virtual wire
    * - ``drc-coverage``
      - the DRC windows that sign-off's draws read, over the run folders of
        ``make drc-draws``, and those not read at each level; every clip must

@@ -577,6 +577,198 @@ Figures that rest on it, and every power and IR figure, are estimates. The
 power figures also come from a simulation without cell delays, so glitch
 power is not counted.
 
+Crosstalk exposure
+------------------
+
+Crosstalk is not analysed for this block. Sign-off times every path without
+coupling between neighbouring wires, and none of the project's own checks
+looks at it. The layout tool has a crosstalk repair of its own, which
+buffers nets into or over hardened blocks against switching neighbours. It
+is off at the top from the clock tree stage on, because no limit asks for
+it and it put about 4,100 buffers on the global routes of cluster-route-39
+(the project's Tools notes, section Options of the tools' own). In the top's
+placement stage it is still on, and in the build of commit f43c3b3 it found
+38 nets into or over the slices to treat there. The slice flow sets nothing, so at the slice the repair stays
+at the tool's default, which is on. The slice's layout logs of the same
+build name no net that it treated.
+
+So that the chip team can judge the exposure, we give the lengths of the
+top's routed nets. The figures come from the routed top of commit 41f09ce's
+layouts (cluster-route-44), read by ``make own-net-lengths``. That target
+writes a report and a table of every net into ``build/own/net_lengths/``
+from the final database of whichever build it is pointed at. The database
+read here was made by the build of commit f43c3b3, whose flow is that of
+41f09ce, and it has the same 30,032 cells and 1,090 hold cells as
+cluster-route-44. A clock net is one that feeds a clock pin, is typed as a
+clock, or is buffered from one. The spine is the band between the two rows
+of slices, 58.86 um high, and a net counts as in the spine when more than
+half of its length lies there.
+
+.. list-table:: Routed nets of the top by length
+   :header-rows: 1
+
+   * - length (um)
+     - signal nets
+     - of them in the spine
+     - clock nets
+   * - under 50
+     - 30,238
+     - 29,921
+     - 557
+   * - 50 to 100
+     - 2,845
+     - 2,626
+     - 133
+   * - 100 to 200
+     - 286
+     - 245
+     - 15
+   * - 200 to 400
+     - 0
+     - 0
+     - 3
+   * - 400 and over
+     - 0
+     - 0
+     - 0
+   * - all
+     - 33,369
+     - 32,792
+     - 708
+
+No signal net is longer than 200 um, and the longest is 141.4 um. The top's
+cells all stand in the spine and the south port block, and repair buffering
+cuts the spine's long nets into pieces. The three clock nets over 200 um are
+the slices' clock trunk (242.9 um, 238.9 um of it on M6) and two nets of the
+top's own tree (221.4 and 202.3 um, on M6 and M7).
+
+The signal wire comes to 615.6 mm, of which 589.5 mm lies in the spine, and
+by layer to 84.8 mm on M2, 104.9 mm on M3, 176.7 mm on M4, 107.8 mm on M5,
+127.9 mm on M6 and 13.5 mm on M7. No signal wire runs over a slice. The
+deepest that a wire reaches into a slice is 0.075 um, at its pins, so the
+top's M7 serves the spine and the channels alone. The slice's final
+database of the same build (``make own-net-lengths-slice``) has no signal
+net over 200 um either. Its longest, up to 199.9 um, are the address and
+write-data nets of the color banks, which stand on both long edges.
+
+The 20 longest signal nets are below. Each lies wholly in the spine, except
+``net6091``, which runs down the channel between ``u_slice0`` and
+``u_slice1`` to the south pins. Layers with less than 1 um are left out. Most
+of them are parallel runs of one bus: the request lane between the stops,
+the configuration bus from ``u_stop0`` to the slices, and the router's beat
+lanes into ``u_stop0``.
+
+.. list-table:: The 20 longest signal nets of the top
+   :header-rows: 1
+
+   * - net
+     - um
+     - layers (um)
+     - driver
+     - loads
+   * - ``net5288``
+     - 141.4
+     - M6 80.3, M3 20.0, M7 13.0, M4 11.9, M5 9.8, M2 6.3
+     - BUFx16f, seven buffers after the port ``scan_en``
+     - 42 scan enables in ``u_frag_port0``, ``u_router`` and ``u_stop0``
+   * - ``_15496_``
+     - 140.1
+     - M4 67.1, M2 25.6, M6 22.0, M5 17.6, M3 7.6
+     - INVx11, one buffer after ``u_router.stage_beat[87]``
+     - three AO32 pins and a buffer, toward the ``beat[87]`` registers of
+       ``u_stop0``
+   * - ``net3840``
+     - 137.6
+     - M5 48.2, M6 40.9, M4 22.4, M3 17.6, M2 4.3, M7 4.2
+     - BUFx10 after an OR2
+     - 33 clock gate enables
+   * - ``_15634_``
+     - 137.4
+     - M6 59.4, M4 41.7, M5 13.5, M3 12.4, M2 10.2
+     - INVx8, one buffer after ``u_router.stage_beat[133]``
+     - three AO32 pins and a flop of ``u_stop0``
+   * - ``net3856``
+     - 134.9
+     - M5 48.6, M4 33.1, M6 27.4, M3 18.8, M2 5.9, M7 1.1
+     - BUFx6f after an AO32
+     - 20 clock gate enables
+   * - ``net5100``
+     - 133.0
+     - M6 128.9, M4 2.3, M5 1.0
+     - BUFx3 after a NAND2
+     - two flops of ``u_res_merge`` (``stored[524]``)
+   * - ``_15502_``
+     - 132.9
+     - M6 106.9, M5 20.4, M4 4.1
+     - INVx8, one buffer after ``u_router.stage_beat[89]``
+     - three AO32 pins and a flop of ``u_stop0``
+   * - ``_18596_``
+     - 129.7
+     - M6 100.3, M5 9.0, M2 8.9, M4 8.6, M3 2.2
+     - INVx8, two buffers after ``u_stop1.gen_request.out_slot[23]``
+     - one AO332 (two pins), toward ``u_req_merge``
+   * - ``net6091``
+     - 127.3
+     - M5 69.2, M3 40.2, M7 11.6, M6 3.4, M4 2.7
+     - BUFx10, two buffers after ``u_axi.axi_bvalid``
+     - the output buffer of ``axi_bvalid``
+   * - ``net6297``
+     - 126.7
+     - M6 98.2, M5 21.1, M7 5.8
+     - BUFx10 after the pin ``u_slice2/req_slot[18]``
+     - a buffer toward the request slot registers of ``u_stop2``
+   * - ``_18542_``
+     - 126.6
+     - M4 54.0, M6 48.4, M2 14.8, M5 8.1, M3 1.3
+     - INVx8, two buffers after ``u_stop1.gen_request.out_slot[14]``
+     - one AO332 (two pins)
+   * - ``net4093``
+     - 126.6
+     - M6 74.4, M4 33.1, M2 10.6, M5 4.8, M3 3.5
+     - BUFx10, two buffers after ``u_stop1.gen_request.out_slot[33]``
+     - one AO332 (two pins)
+   * - ``_12475_``
+     - 125.7
+     - M6 112.7, M5 10.9, M2 1.3
+     - INVx4, one buffer after ``u_stop0.cfg_out_data[23]``
+     - three AO32 pins and a buffer, toward the ``cfg_data[23]`` pins of
+       ``u_slice0`` and ``u_slice3`` and the next stop
+   * - ``_18871_``
+     - 124.6
+     - M6 52.3, M4 45.0, M2 17.4, M5 5.6, M3 4.3
+     - INVx5, one buffer after ``u_stop1.gen_request.out_slot[65]``
+     - one AO332 (two pins)
+   * - ``net6571``
+     - 124.3
+     - M6 86.8, M4 21.4, M2 7.9, M5 5.8, M3 1.5
+     - BUFx10, three buffers after ``u_stop1.gen_request.out_slot[40]``
+     - one AO332 (two pins)
+   * - ``_12468_``
+     - 123.9
+     - M6 105.2, M4 8.1, M5 4.7, M2 3.2, M3 2.0
+     - INVx4, one buffer after ``u_stop0.cfg_out_data[16]``
+     - three AO32 pins and a buffer
+   * - ``_12466_``
+     - 123.7
+     - M6 99.7, M4 14.6, M5 3.8, M3 2.8, M2 2.6
+     - INVx4, one buffer after ``u_stop0.cfg_out_data[14]``
+     - three AO32 pins and a buffer
+   * - ``_18494_``
+     - 123.6
+     - M6 92.0, M4 13.2, M2 8.9, M5 4.2, M7 3.8, M3 1.5
+     - INVx8, two buffers after ``u_stop1.gen_request.out_slot[6]``
+     - one AO332 (two pins)
+   * - ``_12456_``
+     - 123.4
+     - M4 67.6, M6 41.4, M5 6.4, M2 6.4, M3 1.6
+     - INVx3, one buffer after ``u_stop0.cfg_out_data[4]``
+     - three AO32 pins and a buffer
+   * - ``net6294``
+     - 123.1
+     - M6 90.2, M5 30.0, M4 1.9
+     - BUFx10 after the pin ``u_slice2/req_slot[15]``
+     - a buffer toward the request slot registers of ``u_stop2``
+
 Open items and weaknesses
 -------------------------
 
@@ -584,6 +776,12 @@ The signoff pending list is empty, and the project's README gives the state
 of the last release run. These weaknesses stay listed until a test or run
 removes them:
 
+- Crosstalk is not analysed. Sign-off times without coupling, and the layout
+  tool's crosstalk repair is off at the top (from the clock tree stage on)
+  and on at the slice, where the flow leaves it at the tool's default. The
+  longest signal net of the top is 141.4 um and none is over 200 um, and the
+  three clock nets over 200 um run in the spine on M6 and M7 (section
+  Crosstalk exposure).
 - One mutant survives the cluster's benches: the resolved-beat group's root
   clock-gate enable (``u_clocks.res_active``) stuck at 1. Its gated clock is
   seen only inside the top, which the benches may not reach, so it only

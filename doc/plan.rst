@@ -437,13 +437,18 @@ insertion comes after the floorplan. The slice flow's floorplan stage gives
    * - die
      - 2.16 um on each side: 113.184 x 157.680 um, 17,846.9 um2
 
-Taps take the flow's figure at the floorplan to 62.4%. The top follows from
-the slice's die. Columns step by the slice's width and an 8 um channel,
-rounded up to 0.144 um, the common multiple of the M3 and M5 pitches, so that
-the slices' pins meet the top's tracks in both orientations. That gives
-121.248 um and channels of 8.064 um. The spine takes 1,070 wires on half of
-the 36.5 tracks per um of M4 and M6, 58.69 um, rounded up to whole rows:
-58.860 um.
+Taps took the flow's figure at the floorplan to 62.4% on the frozen netlist.
+The slice has kept this core since, while the row clock gates of the written
+bits brought its standard cells down to 6,379.4 um2. In the build of commit
+f43c3b3 the floorplan stage reads 61.8% from the netlist and 62.0% with taps,
+and the final database 64.7% (the slice's floorplan log and stage summary).
+
+The top follows from the slice's die. Columns step by the slice's width and
+an 8 um channel, rounded up to 0.144 um, the common multiple of the M3 and M5
+pitches, so that the slices' pins meet the top's tracks in both orientations.
+That gives 121.248 um and channels of 8.064 um. The spine takes 1,070 wires
+on half of the 36.5 tracks per um of M4 and M6, 58.69 um, rounded up to whole
+rows: 58.860 um.
 
 .. list-table::
    :header-rows: 1

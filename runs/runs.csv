@@ -41,22 +41,22 @@ cluster-route-25,2026-12-22,9f1238c,rop_cluster,gds,16.9,0.0,10.4,0,0,133109.3,i
 cluster-signoff-1,2026-12-22,a5df814,rop_cluster,gds,-2.3,-6.0,10.5,0,0,133109.3,SIGNOFF FAIL on the layout of cluster-route-24: structure (lockup latches and OKAY responses not listed); equiv and rtl (slices' scan inputs behind the lockup latches); electrical (2 slew pins); record (no row); slack open; 68 minutes; runs/rop_cluster_signoff_1.rst
 cluster-route-27,2026-12-22,2e14a7d,rop_cluster,gds,16.9,0.0,10.4,0,0,133109.3,the layout of cluster-route-25 rebuilt with the slice's views among the top's inputs; same DEF
 cluster-signoff-2,2026-12-22,2e14a7d,rop_cluster,gds,14.6,0.0,11.1,0,0,133109.3,with --record on the layout of cluster-route-27; stopped after 27 minutes once clocks had failed: port_skew 0.0371 ns against 0.037035 ns at scan_lockup_13_6 (5 of 2615 port registers over); the 23 checks that had run passed; runs/rop_cluster_signoff_1.rst
-cluster-route-28,2026-12-22,uncommitted,rop_cluster,gds,16.9,0.0,10.4,0,0,133109.3,clock drivers of the port lockup latches made BUFx16f in the ECO round: the latches came 1.8 ps later, not earlier; dropped
-cluster-route-29,2026-12-22,e67ef5e,rop_cluster,gds,16.9,0.0,10.4,0,0,133109.3,port lockup latches fed from their leaf's input net in the ECO round, about 16 ps earlier; sign-off --only clocks slack electrical parasitics routing: all pass; setup +8.0 ps; hold +11.1 ps
-cluster-signoff-3,2026-12-22,e67ef5e,rop_cluster,gds,8.0,0.0,11.1,0,0,133109.3,SIGNOFF PASS with --record on the layout of cluster-route-29 (29 passed; frozen, antenna, rebuilt, faults and record not applicable; record wrote its 17 figures); power 283.4 mW; DRC on 289 of 1443 windows; 55 minutes; runs/rop_cluster_signoff_1.rst
+cluster-route-28,2026-12-22,uncommitted,rop_cluster,gds,16.9,0.0,10.4,0,0,133109.3,"clock drivers of the port lockup latches made BUFx16f in the ECO round: the latches came 1.8 ps later, not earlier; dropped"
+cluster-route-29,2026-12-22,e67ef5e,rop_cluster,gds,16.9,0.0,10.4,0,0,133109.3,"port lockup latches fed from their leaf's input net in the ECO round, about 16 ps earlier; sign-off --only clocks slack electrical parasitics routing: all pass; setup +8.0 ps; hold +11.1 ps"
+cluster-signoff-3,2026-12-22,e67ef5e,rop_cluster,gds,8.0,0.0,11.1,0,0,133109.3,"SIGNOFF PASS with --record on the layout of cluster-route-29 (29 passed; frozen, antenna, rebuilt, faults and record not applicable; record wrote its 17 figures); power 283.4 mW; DRC on 289 of 1443 windows; 55 minutes; runs/rop_cluster_signoff_1.rst"
 release-signoff-1,2026-12-22,2dd8178,both,gds,8.0,0.0,11.1,0,0,133109.3,make signoff from a clean clone: both levels rebuilt to GDS; SIGNOFF PASS rop_slice (28 passed) and SIGNOFF PASS rop_cluster (30 passed; record compared within 2%); every own check and fault run passed; the run failed on its first step alone: make rop_slice-ir reads VDD 0.442% against 0.4% (slice_flow_ir in signoff/pending); 84 minutes
-cluster-route-30,2026-12-22,ef2e46c,rop_cluster,gds,0.0,0.0,10.3,0,0,133109.3,port buffer rows at the mouth of the u_slice0-u_slice1 channel for the 156 buffered south pins (47 rows fenced; M5 pairs shifted to cross them); input reach 168 um to 9.9 um mean, slew 284 ps to 27 ps max; sign-off --only slack clocks electrical routing all pass; setup 0.0 ps is a lockup latch borrowing 6.7 ps; 43657 cells (40514 before); global route left 1 gcell edge one track over at the resolved port, detailed route clean; runs/rop_cluster_south_ports.rst
+cluster-route-30,2026-12-22,ef2e46c,rop_cluster,gds,0.0,0.0,10.3,0,0,133109.3,"port buffer rows at the mouth of the u_slice0-u_slice1 channel for the 156 buffered south pins (47 rows fenced; M5 pairs shifted to cross them); input reach 168 um to 9.9 um mean, slew 284 ps to 27 ps max; sign-off --only slack clocks electrical routing all pass; setup 0.0 ps is a lockup latch borrowing 6.7 ps; 43657 cells (40514 before); global route left 1 gcell edge one track over at the resolved port, detailed route clean; runs/rop_cluster_south_ports.rst"
 cluster-route-31,2026-12-22,uncommitted,rop_cluster,gds,15.9,0.0,12.9,0,0,133109.3,clock balance on the slice's routed register insertion with arrivals midway between early and late and the last delay cell sized; top chains stitched again by clock leaf after the tree; flat spine later than slices by 4.6 ps at SS (41.6 before); 34641 cells with 2115 hold cells (40514 and 7953 before); layout netlist NOT equivalent at req_data[99] because the stitch moved a buffer that repair had given functional loads; dropped; runs/rop_cluster_clock_balance.rst
 cluster-route-32,2026-12-22,uncommitted,rop_cluster,gds,17.8,0.0,12.9,0,0,133109.3,cluster-route-31 with the stitch moving only the scan output's own buffers; equivalent; flat spine later than slices by 4.3 ps at SS and -3.7 ps at FF; flat setup +12.64 ps and hold +12.12 ps between registers; 34599 cells with 2149 hold cells (555 scan and 1511 port); sign-off --only parasitics slack clocks electrical: all pass; setup +8.8 ps; hold +12.3 ps; port skew 23.9 ps at SS; runs/rop_cluster_clock_balance.rst
 cluster-route-33,2026-12-22,uncommitted,rop_cluster,route,,,,1,57,133109.3,port rows and clock balance together with AND gates on slice_scan_out; the shifted M5 pairs put one over u_slice2's resolved-beat pins beside about 200 slew buffers; detailed routing left 57 M2 violations (4 shorts) and the ECO round's extraction refused the shorts; stopped; runs/rop_cluster_integration.rst
 cluster-route-34,2026-12-22,uncommitted,rop_cluster,gds,0.0,0.0,12.1,1,0,133109.3,stock M5 straps with one more pair across the port rows: routed clean; the scan output gates stood in the spine without a fence; sign-off --only timing electrical routing failed on slew at 8 pins (0.389 ns against 0.32 ns) and on shift output setup at slice_scan_out[15] (-30.2 ps); runs/rop_cluster_integration.rst
-cluster-route-35,2026-12-22,uncommitted,rop_cluster,gds,-1.9,-1.9,13.1,4,0,133109.3,the port fence takes the cell on each south port, so the gates stand at the channel's mouth; final report -1.9 ps on u_slice2/res_data[503] into u_res_merge after one ECO round; runs/rop_cluster_integration.rst
-cluster-route-36,2026-12-22,uncommitted,rop_cluster,gds,0.0,0.0,13.1,4,0,133109.3,two ECO rounds: 0.0 ps (latch borrow) and hold +13.1 ps in the final report; 35357 cells; sign-off --only timing electrical routing structure failed port_buffers (16 slice_scan_out ports driven by their gates) and shift hold at rst_n into its synchronizer (-5.7 ps); own flat timing, ports, equivalence, scan and floorplan checks passed; runs/rop_cluster_integration.rst
-cluster-route-37,2026-12-22,uncommitted,rop_cluster,gds,0.0,0.0,-356.1,1,0,133109.3,each scan output gate with its own port buffer in the fence; the resets named for hold repair in the flow against the least delay at the mean clock arrival: the new least input delay did not replace the constraints' own, hold read -356.1 ps at SS from rst_n and repair could not close it; dropped; runs/rop_cluster_integration.rst
-cluster-route-38,2026-12-22,uncommitted,rop_cluster,gds,0.0,0.0,11.1,1,0,133109.3,cluster-route-37 without the reset hold repair; 36338 cells with 2793 hold delay cells; flat: spine later than slices by 1.8 ps at SS, setup 0.0 ps (latch borrow) and hold +11.1 ps between registers; own ports, equivalence, scan and floorplan checks pass; runs/rop_cluster_integration.rst
-cluster-route-39,2026-12-22,uncommitted,rop_cluster,gds,8.2,0.0,10.5,0,0,133109.3,rows up the whole south channel to the spine under a soft blockage above the port fence (sign-off placement check stopped on run 38 in the row grid); lockup latches on spine rows only; 35119 cells with 2055 hold delay cells (474 on shift paths, 1412 on port paths); flat: spine later than slices by 3.1 ps at SS, setup +12.64 ps and hold +10.54 ps between registers; south inputs reach 10.1 um mean, 31.5 ps slew; runs/rop_cluster_integration.rst
-slice-record-1,2026-12-23,b23c3db,rop_slice,gds,16.0,0.0,12.0,0,0,12903.6,signoff --only bench power --record on the slice layout of slice-signoff-7 with the benches of commit b23c3db: bench 10 of 10 runs, 4336 bench cycles, power 44.877 mW (45.015 before); figures written to runs/signoff.csv
-cluster-record-1,2026-12-23,9c1c1bb,rop_cluster,gds,5.4,0.0,10.2,0,0,76255.0,signoff --only on the layout of cluster-route-39 with --record: bench size placement routing slack power ir exceptions constrained clocks electrical grid structure pass (sdc failed on a shift-mode max delay on the resets, taken out again); then exceptions sdc constrained slack pass on the committed shift constraints; power 287.2 mW; IR VDD 1.131% and VSS 1.058%; setup +5.4 ps; hold +10.2 ps; port skew 24.7 ps; wire 634970 um; figures written to runs/signoff.csv
+cluster-route-35,2026-12-22,uncommitted,rop_cluster,gds,-1.9,-1.9,13.1,4,0,133109.3,"the port fence takes the cell on each south port, so the gates stand at the channel's mouth; final report -1.9 ps on u_slice2/res_data[503] into u_res_merge after one ECO round; runs/rop_cluster_integration.rst"
+cluster-route-36,2026-12-22,uncommitted,rop_cluster,gds,0.0,0.0,13.1,4,0,133109.3,"two ECO rounds: 0.0 ps (latch borrow) and hold +13.1 ps in the final report; 35357 cells; sign-off --only timing electrical routing structure failed port_buffers (16 slice_scan_out ports driven by their gates) and shift hold at rst_n into its synchronizer (-5.7 ps); own flat timing, ports, equivalence, scan and floorplan checks passed; runs/rop_cluster_integration.rst"
+cluster-route-37,2026-12-22,uncommitted,rop_cluster,gds,0.0,0.0,-356.1,1,0,133109.3,"each scan output gate with its own port buffer in the fence; the resets named for hold repair in the flow against the least delay at the mean clock arrival: the new least input delay did not replace the constraints' own, hold read -356.1 ps at SS from rst_n and repair could not close it; dropped; runs/rop_cluster_integration.rst"
+cluster-route-38,2026-12-22,uncommitted,rop_cluster,gds,0.0,0.0,11.1,1,0,133109.3,"cluster-route-37 without the reset hold repair; 36338 cells with 2793 hold delay cells; flat: spine later than slices by 1.8 ps at SS, setup 0.0 ps (latch borrow) and hold +11.1 ps between registers; own ports, equivalence, scan and floorplan checks pass; runs/rop_cluster_integration.rst"
+cluster-route-39,2026-12-22,uncommitted,rop_cluster,gds,8.2,0.0,10.5,0,0,133109.3,"rows up the whole south channel to the spine under a soft blockage above the port fence (sign-off placement check stopped on run 38 in the row grid); lockup latches on spine rows only; 35119 cells with 2055 hold delay cells (474 on shift paths, 1412 on port paths); flat: spine later than slices by 3.1 ps at SS, setup +12.64 ps and hold +10.54 ps between registers; south inputs reach 10.1 um mean, 31.5 ps slew; runs/rop_cluster_integration.rst"
+slice-record-1,2026-12-23,b23c3db,rop_slice,gds,16.0,0.0,12.0,0,0,12903.6,"signoff --only bench power --record on the slice layout of slice-signoff-7 with the benches of commit b23c3db: bench 10 of 10 runs, 4336 bench cycles, power 44.877 mW (45.015 before); figures written to runs/signoff.csv"
+cluster-record-1,2026-12-23,9c1c1bb,rop_cluster,gds,5.4,0.0,10.2,0,0,76255.0,"signoff --only on the layout of cluster-route-39 with --record: bench size placement routing slack power ir exceptions constrained clocks electrical grid structure pass (sdc failed on a shift-mode max delay on the resets, taken out again); then exceptions sdc constrained slack pass on the committed shift constraints; power 287.2 mW; IR VDD 1.131% and VSS 1.058%; setup +5.4 ps; hold +10.2 ps; port skew 24.7 ps; wire 634970 um; figures written to runs/signoff.csv"
 release-1.0,2026-12-23,09c89f0,both,gds,5.4,0.0,10.2,0,0,76255.0,make signoff from a clean clone with --release at both levels: SIGNOFF PASS rop_slice (30 passed) and SIGNOFF PASS rop_cluster (31 passed; record compared); power 286.4 mW; IR 1.127% VDD at the top and 0.287% in the slice; every own check and fault run passed; 109 minutes; runs/release_1_0.rst
 slice-restitch-1,2026-12-23,uncommitted,rop_slice,final,18.4,0.0,8.6,0,,16695.3,sign-off --only slack electrical; scan chains ordered by clock leaf: 599 scan hold cells (3566 in 1.0) and 41967 cells; hold FF 8.6 ps at a memory write-data pin; runs/rop_slice_scan_order.rst
 slice-restitch-2,2026-12-23,uncommitted,rop_slice,final,17.2,0.0,12.4,0,,16695.3,sign-off --only slack electrical; second ECO round timed on the first one's wires; 42003 cells; runs/rop_slice_scan_order.rst
@@ -66,7 +66,7 @@ flow-modes-3,2026-12-23,uncommitted,rop_cluster,gds,0.0,0.0,12.3,0,0,133109.3,th
 flow-modes-4,2026-12-23,uncommitted,rop_cluster,gds,4.5,0.0,12.4,0,0,133109.3,signoff --only slack on the layout of flow-modes-2: 36 of 36 items pass; setup/func/SS +4.47 ps at res_ready to u_res_merge.res_valid (the flow reads +8.96 ps); hold/shift/FF +12.4 ps and hold/shift/SS +25.1 ps; no slack given to the latch borrow; runs/flow_modes.rst
 handoff-corners-1,2026-12-23,uncommitted,both,gds,,,,,,,make handoff-folder on the layouts of release 1.0 (slice-signoff-7 and cluster-route-39) with one hand-off SDC for each mode and corner: sdc_check 0 of 204 rows differ at the slice and 0 of 261 at the top; the slow files of release 1.0 timed at FF differed by up to 0.65 ps (func) and 5.38 ps (shift) at the top; handoff-check and handoff-check-fault pass; runs/handoff_corners_1.rst
 flat-ports-1,2026-12-23,uncommitted,rop_cluster,gds,12.6,0.0,10.5,,,,own-flat-timing on the layouts of release 1.0 with port paths judged from the reference registers of the hand-off SDC: func port setup +2.08 ps at SS (frag0_data[36]) and port hold +23.93 ps at FF; shift port hold +10.99 ps at FF; levels 3.1 ps apart at SS and 3.9 ps at FF (at most 5); the fault run fails on a reference at the clock root and on the gap; runs/flat_ports_1.rst
-cluster-route-40,2026-12-23,uncommitted,rop_cluster,gds,3.3,0.0,7.6,2,0,76255.0,crosstalk repair of the layout tool off from the clock tree on; fragment entry gates split into 36 copies driving their registers directly (leads 4.4 to 26.7 ps at SS after the tree); the port net's root buffer out and BUFx16f trunk; balance -0.8 ps with a third delay cell; 31133 cells (35119 before) with 4736 repair buffers (8629) and 1655 hold delay cells (2055: 873 port and 559 shift); clk mean 445.8 ps SS and 262.4 ps FF (469.0 and 275.7); flat top later by 0.7 ps SS and -6.0 ps FF; sign-off --only slack electrical clocks: slack and electrical pass, setup +3.3 ps at a lockup latch, hold +7.6 ps in shift mode at FF (res_ready); own scan shift passes; runs/rop_cluster_clock_repairs.rst
+cluster-route-40,2026-12-23,uncommitted,rop_cluster,gds,3.3,0.0,7.6,2,0,76255.0,"crosstalk repair of the layout tool off from the clock tree on; fragment entry gates split into 36 copies driving their registers directly (leads 4.4 to 26.7 ps at SS after the tree); the port net's root buffer out and BUFx16f trunk; balance -0.8 ps with a third delay cell; 31133 cells (35119 before) with 4736 repair buffers (8629) and 1655 hold delay cells (2055: 873 port and 559 shift); clk mean 445.8 ps SS and 262.4 ps FF (469.0 and 275.7); flat top later by 0.7 ps SS and -6.0 ps FF; sign-off --only slack electrical clocks: slack and electrical pass, setup +3.3 ps at a lockup latch, hold +7.6 ps in shift mode at FF (res_ready); own scan shift passes; runs/rop_cluster_clock_repairs.rst"
 cluster-route-41,2026-12-23,uncommitted,rop_cluster,gds,13.4,0.0,4.7,4,0,76255.0,hold repair with -hold_missed_only at the top (no padding of ends that meet the 10 ps margin); slice insertion table at both corners; 30075 cells with 4712 repair buffers and 696 hold delay cells (550 port and 130 shift; 6 into lockup latches); clk mean 450.6 ps SS and 265.4 ps FF; flat top later by 6.1 ps SS and -2.4 ps FF; sign-off --only slack electrical clocks passes: setup +13.4 ps; hold +9.1 ps func FF and +4.7 ps shift FF; port window 21.9 ps SS; runs/rop_cluster_clock_repairs.rst
 cluster-route-42,2026-12-23,uncommitted,rop_cluster,gds,13.5,0.0,-3.9,0,0,76255.0,as cluster-route-41 with repaired hold ends aimed 2 ps past the margin; entry copies on other tree nets and gate cells (13 moved; 20 to 29 ps ahead at SS); balance at both corners with the routed offset; no global route capacity held back; 30364 cells with 821 hold delay cells (652 port); flat top later by 2.8 ps SS and -4.2 ps FF; sign-off slack fails: shift hold -3.9 ps SS at u_frag_port0.count[0]; port window 30.9 ps SS; runs/rop_cluster_clock_repairs.rst
 cluster-route-43,2026-12-23,uncommitted,rop_cluster,gds,24.0,0.0,-2.4,0,0,76255.0,as cluster-route-42 with no entry copy moved to another net (gate cells only; 9.3 ps ahead at SS); 30284 cells with 4868 repair buffers and 723 hold delay cells (583 port and 129 shift; 3 into lockup latches); clk mean 446.4 ps SS and 263.2 ps FF; flat top later by 3.1 ps SS and -4.0 ps FF; sign-off slack fails: shift hold -2.4 ps FF at req_ready into u_req_merge.entry_valid[0]; func hold +6.5 ps FF; runs/rop_cluster_clock_repairs.rst

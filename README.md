@@ -69,7 +69,7 @@ power and IR figures, are estimates.
 | port budgets | fragments 335 ps, requests 370 ps, resolved pixels 400 ps, AXI4-Lite 600 ps | met; port registers within 24.7 ps of their mean clock arrival (at most 37.0 ps) | cluster-record-1 |
 | south ports | (a known, small load) | first cell at most 17.3 um from its pin, at most 3.5 fF and 31.5 ps of slew | `own-ports` on cluster-route-39 |
 | Vt mix | SLVT at most 28% of cells | 3.77% in the slice, 8.82% at the top, 4.35% over the cluster | `own-cells` |
-| slice floorplan | 1.4:1, 63% at start, ports on the spine edge | 108.864 x 153.360 um core (1.409), 62.4% at the floorplan, 66.6% final | `check-floorplan`, slice flow |
+| slice floorplan | 1.4:1, 63% at start, ports on the spine edge | 108.864 x 153.360 um core (1.409), 62.4% at the floorplan, 66.6% final; on the same core the build of commit f43c3b3 reads 62.0% and 64.7% (the slice's floorplan and final stage reports) | `check-floorplan`, slice flow |
 | top floorplan | two rows of three, upper row mirrored, channels at most 10 um | channels 8.064 um, spine 58.86 um | `check-floorplan` |
 | routing layers | slices M1 to M6, top M1 to M7, M8 and M9 power | as required; signals from M2 up | flow settings |
 | scan | slices 16 chains, top 8, each set within 2% | slice 644 to 645 flops (0.16%), top 1,051 to 1,052 (0.10%), slice chains through six slices with 7 lockup latches; every chain shifts in simulation, every flop is on a chain or listed | `check-floorplan`, `own-scan-slice`, `own-scan-cluster` |
