@@ -20,6 +20,7 @@ LEVEL ?= rop_slice
 -include scripts/net_lengths.mk
 -include scripts/ports.mk
 -include scripts/drc.mk
+-include scripts/correlation.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -ec

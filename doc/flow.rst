@@ -758,8 +758,8 @@ every stage runs. The hand-off folders land in ``build/handoff/``, the
 sign-off runs in ``build/signoff/<level>/`` and the logs in
 ``build/signoff/logs/``. A failed step does not stop the next. The run fails
 if any step fails or if either level gives less than SIGNOFF PASS, since an
-open verdict also exits with 0. ``own-cell-kinds`` and ``own-net-lengths``
-are not among its steps.
+open verdict also exits with 0. ``own-cell-kinds``, ``own-net-lengths`` and
+``own-hold-correlation`` are not among its steps.
 
 Own checks
 ~~~~~~~~~~
@@ -874,6 +874,14 @@ time-out) fails.
        database gives
      - ``own-fault-net-lengths``, the placed database, which has no routes, a
        missing database, and a net whose route ends in a virtual wire
+   * - ``own-hold-correlation``
+     - the top's 20 worst hold ends of a sign-off run (``HOLD_SIGNOFF``) in
+       each mode at FF and in the functional mode at SS, timed by the flow as
+       its final stage does, with sign-off's parasitics, and one corner a
+       session on constraints that the sign-off timer resolved; the last must
+       agree with sign-off within 2 ps on every end
+     - ``own-fault-hold-correlation``, a fixed run 105 ps off sign-off on one
+       end
    * - ``drc-coverage``
      - the DRC windows that sign-off's draws read, over the run folders of
        ``make drc-draws``, and those not read at each level; every clip must
