@@ -9,7 +9,7 @@ DRC_JOBS ?= 4
 # release run's own draw is seed 0.
 DRC_SEEDS ?=
 
-.PHONY: drc-draws drc-coverage drc-coverage-fault
+.PHONY: drc-draws drc-coverage drc-coverage-fault drc-kinds drc-kinds-fault
 
 # one level's draws, one after another; a draw with a marker is named at the end
 drc-draws:
@@ -35,3 +35,19 @@ drc-coverage-fault:
 	! python3 scripts/drc_windows.py $(DRC_OUT)/fault/no_clips > $(DRC_OUT)/fault/no_clips.log 2>&1; \
 	grep -q "FAIL no window clips" $(DRC_OUT)/fault/no_clips.log; \
 	echo "drc-coverage-fault: the coverage report failed on a cut clip and on a run with no clip, as expected"
+
+# The top's windows by kind (top cells, over a memory, over a slice, margin
+# or channel) and how many of each its draws read
+drc-kinds:
+	python3 scripts/drc_window_kinds.py build/rop_cluster/6_final.def build/rop_slice/6_final.def \
+	  $(wildcard $(DRC_OUT)/rop_cluster-seed*)
+
+# The slice's DEF given as the top's has no slices and must fail.
+drc-kinds-fault:
+	@run="$(firstword $(wildcard $(DRC_OUT)/rop_cluster-seed*))"; \
+	if [ -z "$$run" ]; then echo "drc-kinds-fault: no draw of rop_cluster in $(DRC_OUT)"; exit 1; fi; \
+	mkdir -p $(DRC_OUT)/fault; \
+	! python3 scripts/drc_window_kinds.py build/rop_slice/6_final.def build/rop_slice/6_final.def $$run \
+	  > $(DRC_OUT)/fault/kinds.log 2>&1; \
+	grep -q "FAIL build/rop_slice/6_final.def: 0 slices, not 6" $(DRC_OUT)/fault/kinds.log; \
+	echo "drc-kinds-fault: the window kinds failed on a top without slices, as expected"

@@ -99,15 +99,27 @@ def run_report(run):
         with open(path) as handle:
             report = json.load(handle)
         check = report["checks"]["drc"]
-        gds = [digest for name, digest in report["inputs"].items() if name.endswith(".gds")]
+        gds = {name: digest for name, digest in report["inputs"].items() if name.endswith(".gds")}
         markers = check["figures"]["drc_violations"]["value"]
     except (OSError, ValueError, KeyError, TypeError) as error:
         fail(f"{path} can't be read for the drc check: {error!r}")
     if check.get("status") not in ("pass", "fail"):
         fail(f"{path}: the drc check did not run to a verdict ({check.get('status')})")
-    if len(gds) != 1:
-        fail(f"{path} names {len(gds)} GDS files")
-    return check["status"], markers, gds[0]
+    if not gds:
+        fail(f"{path} names no GDS file")
+    return check["status"], markers, gds
+
+
+def level_gds(run, gds, level):
+    """The digest of the level's own GDS among those that a run read (a top also reads its partitions')."""
+    if gds is None:
+        return None
+    own = [digest for name, digest in gds.items() if name == f"build/{level}/6_final.gds"]
+    if len(gds) == 1:
+        return next(iter(gds.values()))
+    if len(own) != 1:
+        fail(f"{run}/report.json names {len(gds)} GDS files and none is build/{level}/6_final.gds")
+    return own[0]
 
 
 def main(arguments):
@@ -124,7 +136,7 @@ def main(arguments):
                        key=lambda name: int(re.findall(r"window(\d+)\.gds$", name)[0]))
         if not clips:
             fail(f"no window clips in {run}/drc")
-        status, markers, digest = ("drawn", None, None) if drawn_only else run_report(run)
+        status, markers, inputs = ("drawn", None, None) if drawn_only else run_report(run)
         places = []
         for clip in clips:
             if not drawn_only and not deck_finished(clip):
@@ -132,6 +144,7 @@ def main(arguments):
             layout, top = read_clip(clip)
             die = die_box(layout, top, clip)
             name = top.name
+            digest = level_gds(run, inputs, name)
             columns = math.ceil(round(die.width() / 10.0, 6))
             rows = math.ceil(round(die.height() / 10.0, 6))
             grid = (die.left, die.bottom, columns, rows, die.width() / columns, die.height() / rows)
