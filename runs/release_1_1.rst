@@ -177,23 +177,42 @@ passed. Hold is positive but below the release's +10 ps floor, lower than
 26abedc's +8.4 ps, and setup lower than its +15.4 ps: the later slice trunk
 moved the top's mean arrival up by about 16 ps, and the port paths with it.
 
-Release run of the candidate
-----------------------------
+Release run of the candidate (first)
+------------------------------------
 
 ``make signoff`` from a clean clone of commit 41f09ce on an empty build
-folder, started 2026-12-23T20:35:55Z. Its final DEFs equal those of
-cluster-route-44 and of the slice that the DRC draws read.
+folder, started 2026-12-23T20:35:55Z. Both levels gave SIGNOFF PASS with
+``--release`` (the slice 30 passed, the top 31 passed, records compared),
+and the floorplan checks of both levels and the four-state reset check
+passed by 22:34Z. The own checks and fault runs after them were still
+running when the working time ended and were not read, so that run does not
+make the release.
 
-.. code-block:: text
+Release run
+-----------
 
-   SIGNOFF PASS rop_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+``make signoff`` from a clean clone of commit f43c3b3 on an empty build
+folder, started 2026-12-23T23:28:15Z with ``env -i`` and an empty home. The
+flow and its inputs are those of 41f09ce (f43c3b3 adds documents and the
+routed picture only). Its final DEFs are those of cluster-route-44
+(``8bc40f06...``) and of the slice that the DRC draws read
+(``6412cec2...``). Steps so far:
 
-.. code-block:: text
+========================== ==================================================
+step                       result
+========================== ==================================================
+slice build                passed (23:37Z)
+slice sign-off             SIGNOFF PASS rop_slice: 30 passed; not applicable:
+                           frozen, antenna, rebuilt, levels (00:02Z)
+top build                  passed (00:12Z)
+top sign-off               SIGNOFF PASS rop_cluster: 31 passed; not
+                           applicable: frozen, antenna, rebuilt (about 01:10Z)
+floorplan checks, reset    passed
+own checks and fault runs  running when this was written
+========================== ==================================================
 
-   SIGNOFF PASS rop_cluster: 31 passed; not applicable: frozen, antenna, rebuilt
-
-Both levels passed with ``--release``, records compared. The own checks
-that follow in ``make signoff`` had passed the floorplan checks of both
-levels and the four-state reset check by 22:34Z, with the rest still
-running when this record was written, so release 1.1 is not recorded as
-made. ``make ci`` passed from a clean clone of 41f09ce.
+Sign-off's figures with ``--release``: the slice setup +21.1 ps, hold
++12.3 ps, 38.84 mW, IR 0.232%, clock latency 0.225 ns, mutants 96.7%; the
+top setup +7.4 ps, hold +6.0 ps, 249.94 mW, IR 0.978%, clock latency
+0.606 ns, port registers within 24.6 ps of their mean, mutants 96.7%; no DRC
+marker in the windows drawn at either level.
