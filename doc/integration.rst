@@ -5,8 +5,7 @@ Chickweed-ROP integration notes
 GPU's render backend, and the GPU die carries six of them. Each copy goes to
 the die as one hard block of 366.066 x 384.480 um in ASAP7, clocked at
 1.35 GHz. It holds six hardened ``rop_slice`` partitions, 48 SRAMs and about
-304,900 cells (6 x 44,969 in slice-signoff-7 and 35,119 in
-cluster-route-39). Shader export sends it coarse fragments on two 256-bit
+276,500 standard cells (6 x 41,084 and 30,032 in release 1.1). Shader export sends it coarse fragments on two 256-bit
 ports, and it retires 1.5 of them a cycle (1.50 in the bench run of
 cluster-record-1). It asks the shader for fine fragments where a quad
 straddles a depth edge, and it sends every finished 16x16 tile to the memory
@@ -14,9 +13,10 @@ crossbar as averaged pixels. The Chickweed-ROP plan describes the design,
 and the Chickweed-ROP interface specifies what is seen at its ports and
 registers.
 
-Release 1.0 (``make signoff`` from a clean clone with ``--release`` at both
-levels) gave SIGNOFF PASS at both levels and passed every own check. Section Open items and
-weaknesses below lists what stays open.
+Release 1.1 (``make signoff`` from a clean clone of commit f43c3b3 with
+``--release`` at both levels) gave SIGNOFF PASS at both levels and passed
+every own check and fault run, as release 1.0 did before it. Section Open
+items and weaknesses below lists what stays open.
 
 The block on the die
 --------------------
@@ -804,10 +804,10 @@ removes them:
   without parasitics in the flat design.
 - The scan shift simulation has no cell delays, and capture has no timed
   mode of its own.
-- Release 1.1 is not made yet, and three of its targets stay open on the
-  candidate's layouts (cluster-route-44 and slice-power-4), each after three
-  or more attempts (run records rop_cluster clock insertion, entry
-  registers and repair buffers, and Chickweed-ROP release 1.1):
+- Release 1.1 misses three targets of its own, which are not limits of the
+  requirements, on its layouts (cluster-route-44 and slice-power-4), each
+  after three or more attempts (run records rop_cluster clock insertion,
+  entry registers and repair buffers, and Chickweed-ROP release 1.1):
 
   - The top has 30,032 cells against 30,000, with 4,617 repair buffers from
     timing-driven placement on the spine's long nets and 928 port hold
@@ -820,7 +820,15 @@ removes them:
     about 8 ps at SS; more lead moves the mean itself.
   - Sign-off reads the top's worst hold at +6.0 ps at FF in shift mode,
     positive but under the release's +10 ps floor, on ends that repair
-    brought 2 ps past the flow's 10 ps margin on its own extraction.
+    brought 2 ps past the flow's 10 ps margin on its own extraction. The
+    flow reads that end 5.3 ps better than sign-off: 1.9 ps from its
+    extraction and 2.85 ps from the port budgets' reference register, which
+    the layout tool's helper chooses over both corners before the
+    parasitics are read (run record hold-correlation-1). Timed one corner
+    a session on sign-off's extraction and on constraints that the sign-off
+    timer resolved, 39 of the 40 FF ends agree within 0.71 ps. Three port
+    ends at SS still read 2.7 ps better than sign-off, from the two timers'
+    output slew at the test clock mux.
 
   The levels' gap met its 5 ps only once the slice trunk's buffers were
   made RVT (cluster-route-44), since the slices' trunk of long wire into

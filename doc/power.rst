@@ -64,12 +64,12 @@ each.
 Results
 -------
 
-The figures below come from ``make own-power`` on the final databases of the
-release 1.1 candidate (commit 26abedc; the slice of slice-power-4 with its
-chains ordered by clock leaf, and the top with the slice's clock buffers),
-with the benches of commit b23c3db. Both bench runs passed on the netlists,
-and every pin of both levels took its activity from the dump. Release 1.0's
-figures (slice-signoff-7 and cluster-route-39) stand beside them.
+The figures below come from ``make own-power`` in the release run of
+release 1.1 (commit f43c3b3, on the layouts of cluster-route-44 and
+slice-power-4), with the benches of commit b23c3db. Both bench runs passed on
+the netlists, and every pin of both levels took its activity from the dump.
+Release 1.0's figures (slice-signoff-7 and cluster-route-39) stand beside
+them.
 
 .. list-table:: Standard cells, idle and full load (mW)
    :header-rows: 1
@@ -80,24 +80,24 @@ figures (slice-signoff-7 and cluster-route-39) stand beside them.
      - idle, slow
      - full load, slow
    * - top, own cells
-     - 3.031
-     - 17.464
-     - 2.788
-     - 14.306
+     - 3.024
+     - 17.405
+     - 2.734
+     - 14.207
    * - each slice
      - 0.217 to 0.220
      - 10.937 to 11.412
      - 0.495 to 0.516
      - 9.063 to 9.444
    * - cluster
-     - 4.344
-     - 84.582
-     - 5.832
-     - 69.891
+     - 4.337
+     - 84.522
+     - 5.778
+     - 69.792
    * - idle share (at most 15%)
-     - 5.14%
+     - 5.13%
      -
-     - 8.34%
+     - 8.28%
      -
    * - cluster, release 1.0
      - 3.955
@@ -116,13 +116,14 @@ broadcast unit, 2,048 registers that had taken every clock edge, now sit
 behind a gate per pixel row (run record rop_slice written bits behind row
 gates). The idle figures barely moved, so the idle share rose.
 
-Most of the idle power at the typical corner (3.03 of 4.34 mW) is the top's
+Most of the idle power at the typical corner (3.02 of 4.34 mW) is the top's
 own, in its clock tree and in the flops that stay clocked. A slice in idle
 draws about 2.0% of its full-load power there. At the slow corner the clocks
 cost less at the lower supply, but leakage dominates a gated slice's 0.5 mW,
 so the share nearly doubles. With their root gates held open, as in the fault
-run below, the six slices draw about 83 mW in idle, so nearly all of the
-saving comes from the root gates. The full load is higher than in earlier
+run below, the six slices draw 44.3 mW in idle at the typical corner (the
+release run's fault run) against 1.3 mW with them working, so nearly all of
+the saving comes from the root gates. The full load is higher than in earlier
 versions of this document (102.3 mW at the typical corner), because the
 workload was made the peak bench run (section Full load among the bench
 runs).
@@ -280,7 +281,8 @@ Fault runs
 ``make own-fault-power`` holds the enable of every slice's root clock gate
 high in the slices' netlist, runs the idle bench on it and judges it against
 the real full load. The check must then fail with ``FAIL idle_power`` at both
-corners (84.2% at the typical corner and 84.7% at the slow one).
+corners (55.95% at the typical corner and 57.60% at the slow one in the
+release run of release 1.1).
 
 ``make own-fault-power-runs`` gives the top's own cells 40 mW in the rules run
 and drops the axi run's figures. The runs check must then fail on the top and

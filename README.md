@@ -12,42 +12,50 @@ block itself.
 
 <img src="doc/images/rop_cluster_routed.png" alt="rop_cluster routed" width="360">
 
-**Status: release 1.0 is the last release signed off.** `make signoff` from
-a clean clone of commit 09c89f0 (run record Chickweed-ROP release 1.0) gave
-SIGNOFF PASS at both levels with `--release`: the slice 30 passed, the top 31
-passed, and every own check and fault run passed. To rebuild it, run
-`git checkout 09c89f0`, then `make signoff`. The RTL is frozen at commit
-5dbe113. The outlines follow from the frozen netlist (the Chickweed-ROP
-plan, section Outline at RTL freeze) and are goals in the locked limits.
+**Status: release 1.1 is the last release signed off.** `make signoff` from
+a clean clone of commit f43c3b3 (run record Chickweed-ROP release 1.1, from
+2026-12-23T23:28Z to 2026-12-24T01:39Z) gave SIGNOFF PASS at both levels
+with `--release`: the slice 30 passed, the top 31 passed, every own check and
+fault run passed, and `signoff lock` passed. Release 1.1 meets every target
+of the requirements. It misses three targets of its own, which are not
+limits of the requirements: the top's standard cells, its hold delay cells
+and the top's worst hold at sign-off (rows marked missed below). To rebuild
+it, run `git checkout f43c3b3`, then `make signoff`. `make ci` passed from a
+clean clone of commit 42184e9 (16 passed).
 
-Release 1.1 is not made yet. Its candidate (run record Chickweed-ROP
-release 1.1, layouts of cluster-route-44 and slice-power-4) cuts the
-cluster's standard-cell power by 29% and the top's cells by 14%, and the
-flow now repairs the shift mode too. Every own check passes on its layouts,
-and in `make signoff` from a clean clone of commit 41f09ce the slice gave
-SIGNOFF PASS with `--release` (30 passed) and the top SIGNOFF PASS with
-`--release` (31 passed); the own checks after them were still running when
-the run record was written. `make ci`
-passed from a clean clone of commit 41f09ce (16 passed). The table
-below gives both releases' figures for the release 1.1 targets.
+Release 1.0 stays buildable: `make signoff` from a clean clone of commit
+09c89f0 (run record Chickweed-ROP release 1.0) gave SIGNOFF PASS at both
+levels with `--release` (the slice 30 passed, the top 31 passed). To rebuild
+it, run `git checkout 09c89f0`, then `make signoff`. The RTL is frozen at
+commit 5dbe113, apart from the slice's row clock gates of release 1.1. The
+outlines follow from the frozen netlist (the Chickweed-ROP plan, section
+Outline at RTL freeze) and are goals in the locked limits.
 
-| figure | target | release 1.0 | release 1.1 candidate | run |
+Release 1.1 cuts the cluster's standard-cell power by 29% and the top's
+cells by 14%, and the flow repairs the shift mode too. The table gives both
+releases' figures for the release 1.1 targets. Release 1.1's figures come
+from its release run, and its cell counts from `make own-cell-kinds` in the
+same clone.
+
+| figure | target | release 1.0 | release 1.1 | run |
 |---|---|---|---|---|
-| top standard cells, final | at most 30,000 | 35,119 | 30,032 (open) | `own-cell-kinds` |
-| hold delay cells at the top | at most 500 | 2,055 (1,412 on ports) | 1,090 (928 on ports) (open) | `own-cell-kinds` |
-| standard-cell power, workload, TT | at least 5% below 119.8 mW | 119.8 mW | 84.6 mW (-29.4%) | `own-power` |
-| idle share, TT and SS 100 C | at most 15% | 3.30%, 5.79% | 5.14%, 8.34% | `own-power` |
-| mean clock insertion of the top's registers, SS and FF | aim at 400 ps at SS | 469.0, 275.7 ps | 452.1, 270.0 ps (open) | `own-clock` |
+| top standard cells, final | at most 30,000 | 35,119 | 30,032 (missed) | `own-cell-kinds` |
+| hold delay cells at the top | at most 500 | 2,055 (1,412 on ports) | 1,090 (928 on ports) (missed) | `own-cell-kinds` |
+| standard-cell power, workload, TT | at least 5% below 119.8 mW | 119.8 mW | 84.5 mW (-29.5%) | `own-power` |
+| idle share, TT and SS 100 C | at most 15% | 3.30%, 5.79% | 5.13%, 8.28% | `own-power` |
+| mean clock insertion of the top's registers, SS and FF | aim at 400 ps at SS | 469.0, 275.7 ps | 452.1, 270.0 ps (missed) | `own-clock` |
 | the same, slice alone from its pin | | 246.5, 145.6 ps | 225.3, 136.0 ps | `own-clock` |
 | gap between the levels' mean register arrivals, flat, SS and FF | at most 5 ps | +3.1, -3.9 ps | -2.7, -1.5 ps | `own-flat-timing` |
 | worst setup, SS, both modes | slice +12, top +5, flat +10 ps | +16.0, +5.4, +12.6 ps | +21.1, +7.4, +16.9 ps | sign-off slack, `own-flat-timing` |
-| worst hold, every corner and mode | +10 ps at each level and flat | +12.0, +10.2, +10.5 ps | +12.3, +6.0 (open), +10.4 ps | sign-off slack, `own-flat-timing` |
+| worst hold, every corner and mode | +10 ps at each level and flat | +12.0, +10.2, +10.5 ps | +12.3, +6.0 (missed), +10.4 ps | sign-off slack, `own-flat-timing` |
 | static IR drop at 1.25 times, sum of the levels | 3% per rail | 1.77% VDD, 1.66% VSS | 1.48% VDD, 1.44% VSS | sign-off ir, `own-ir` |
 
-The open rows had three or more attempts each (run records rop_cluster
+The missed rows had three or more attempts each (run records rop_cluster
 clock insertion, entry registers and repair buffers, and Chickweed-ROP
-release 1.1), and the integration notes say what limits each. The DRC
-windows read on the candidate's layouts are in the release record.
+release 1.1), and the integration notes say what limits each. Run record
+hold-correlation-1 measures why the flow reads the top's hold better than
+sign-off. The DRC windows read on the release's layouts are in run records
+drc-coverage-2 (slice) and drc-coverage-3 (top).
 
 ## Targets and results of release 1.0
 
