@@ -326,18 +326,19 @@ corner, each memory at its specified power:
      - power
      - run
    * - each slice
-     - 45.0 mW: 26.1 mW of memories, 19.0 mW of standard cells
-     - slice-signoff-7, the slice bench's ``+test=workload``
+     - 38.84 mW: 26.06 mW of memories, 12.78 mW of standard cells
+     - release 1.1's run, the slice bench's ``+test=workload``
    * - top cells
-     - 13.3 mW
-     - cluster-signoff-3, the cluster bench's ``+test=workload``
+     - 16.9 mW
+     - release 1.1's run, the cluster bench's ``+test=workload``
    * - cluster
-     - 283.4 mW, 0.40 A a rail at 0.70 V, 12.7 mA a bump
-     - cluster-signoff-3, each slice at its own 45.0 mW
+     - 249.9 mW, 0.36 A a rail at 0.70 V, 11.2 mA a bump
+     - release 1.1's run, each slice at its own 38.84 mW
 
-The cluster bench's throughput run draws more in the slices than its
-workload run (the Chickweed-ROP idle power, section Full load among the bench
-runs), but less than the 45.0 mW that sign-off counts for each slice.
+Release 1.0 drew 45.0 mW a slice and 283.4 mW over the cluster
+(slice-signoff-7 and cluster-signoff-3). The workload run draws the most of
+the cluster bench's runs at every level (the Chickweed-ROP idle power,
+section Full load among the bench runs).
 
 IR runs
 -------
@@ -345,6 +346,7 @@ IR runs
 Three runs measure the drop on the final layouts at the workload's power,
 and the IR run on the floorplan (below) estimated it before placement. All
 are static, at the typical corner, with ideal supplies at the feed points.
+The figures are those of the release run of release 1.1 (commit f43c3b3).
 
 .. list-table:: Worst static drop at the workload's power
    :header-rows: 1
@@ -354,26 +356,30 @@ are static, at the typical corner, with ideal supplies at the feed points.
      - VDD
      - VSS
      - limit
-   * - slice-signoff-7, sign-off's ir check
-     - the final slice at 45.0 mW, fed over its 36 M6 pins a net
-     - 2.02 mV, 0.289% (``clkbuf_memory_0``)
-     - 1.90 mV, 0.272% (``clkbuf_memory_6``)
+   * - sign-off's ir check of the slice
+     - the final slice at 38.84 mW, fed over its 36 M6 pins a net
+     - 1.44 mV, 0.205% (``clkbuf_memory_3``)
+     - 1.62 mV, 0.232% (``clkbuf_memory_3``)
      - 0.4%
    * - ``make rop_slice-ir``, on the clock-tree database of the same layout
-     - the slice at 45.0 mW, cells scaled from the activity-0.2 run
-     - 1.37 mV, 0.196%
-     - 1.19 mV, 0.170%
+     - the slice at 38.84 mW, cells scaled from the activity-0.2 run
+     - 1.21 mV, 0.173%
+     - 1.16 mV, 0.166%
      - 0.4%
-   * - cluster-signoff-3, sign-off's ir check, at a slice
-     - the final top at 283.4 mW, fed at the 288 feed points a net
-     - 7.90 mV, 1.128% (``u_slice4``)
-     - 7.40 mV, 1.057% (``u_slice1``)
+   * - sign-off's ir check of the top, at a slice
+     - the final top at 249.94 mW, fed at the 288 feed points a net
+     - 6.85 mV, 0.978% (``u_slice4``)
+     - 6.42 mV, 0.917% (``u_slice1``)
      - 2.0%
-   * - cluster-signoff-3, at a cell of the spine
+   * - the same, at a cell of the spine
      - as above
-     - 5.06 mV, 0.722% (``slice_clock_root``)
-     - 5.05 mV, 0.722% (``slice_clock_root``)
+     - 5.31 mV, 0.758% (``rebuffer1909``)
+     - 5.36 mV, 0.766% (``slice_clock_root``)
      - 2.0%
+
+Release 1.0's runs (slice-signoff-7 and cluster-signoff-3) read 0.289% and
+0.272% in the slice at 45.0 mW, and 1.128% and 1.057% at the top at
+283.4 mW.
 
 Slice IR run in the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -381,26 +387,26 @@ Slice IR run in the flow
 ``make rop_slice-ir`` (``flow/lib/stage_ir.tcl``) solves the slice's grid on
 its clock-tree database with placement parasitics, fed at the M6 straps. It
 takes the workload's power from the run record (``power_mw`` of
-``rop_slice`` in ``runs/signoff.csv``, 45.015 mW), which sign-off measured on
+``rop_slice`` in ``runs/signoff.csv``, 38.840 mW), which sign-off measured on
 ``+test=workload`` at the typical corner, the corner of this run. The
 memories keep their specified 26.0 mW, and every standard cell's power at an
-activity of 0.2 with the clocks ungated is scaled by 0.4438, so that the cells
-add up to the other 19.0 mW. The report (``reports/ir_drop.txt``) states the
+activity of 0.2 with the clocks ungated is scaled by 0.3094, so that the cells
+add up to the other 12.84 mW. The report (``reports/ir_drop.txt``) states the
 figure and its source, judges 1.25 times the drop against 1.25 times the
-slice's 0.4%, and fails where a rail misses. At 1.25 times the drop is 0.245%
-(VDD) and 0.212% (VSS) against 0.5%.
+slice's 0.4%, and fails where a rail misses. At 1.25 times the drop is 0.216%
+(VDD) and 0.208% (VSS) against 0.5%.
 
-The run at activity 0.2 itself, with 68.8 mW in all, reads 3.09 mV (0.442%)
-on VDD and 2.68 mV (0.383%) on VSS. That is no workload of the design, so the
+The run at activity 0.2 itself, with 67.5 mW in all, reads 2.93 mV (0.419%)
+on VDD and 2.61 mV (0.373%) on VSS. That is no workload of the design, so the
 report prints it as a margin figure and judges it against nothing.
 
-The scaled run reads lower than sign-off's 0.289%, because scaling spreads the
-cells' current as the fixed activity does, while in the workload the clock
-tree draws a larger share (6.9 of 19.0 mW against 11.7 of 42.9 mW at activity
-0.2), and the worst point of the slice is at a memory's clock buffer. Kept at
-its ungated 11.7 mW with only the other cells scaled, the same run reads
-0.412% on VDD, above sign-off's figure. Sign-off's figure on the final
-layout, with the workload's own activity, is the one that counts.
+The scaled run reads lower than sign-off, because scaling spreads the cells'
+current as the fixed activity does, while in the workload the clock tree
+draws a larger share, and the worst point of the slice is at a memory's
+clock buffer. On release 1.0's layout, the clock tree kept at its ungated
+power with only the other cells scaled read 0.412% on VDD, above sign-off's
+figure there. Sign-off's figure on the final layout, with the workload's own
+activity, is the one that counts.
 
 Drop over both levels
 ~~~~~~~~~~~~~~~~~~~~~
@@ -425,28 +431,28 @@ a line can't be read or a part has no figure.
      - times 1.25 (at most 3%)
    * - VDD
      - in a slice
-     - 0.289%
-     - 1.128%
-     - 1.418%
-     - 1.772%
+     - 0.205%
+     - 0.978%
+     - 1.183%
+     - 1.479%
    * - VDD
      - in the spine
      -
-     - 0.722%
-     - 0.722%
-     - 0.903%
+     - 0.758%
+     - 0.758%
+     - 0.947%
    * - VSS
      - in a slice
-     - 0.272%
-     - 1.057%
-     - 1.328%
-     - 1.660%
+     - 0.232%
+     - 0.917%
+     - 1.149%
+     - 1.436%
    * - VSS
      - in the spine
      -
-     - 0.722%
-     - 0.722%
-     - 0.902%
+     - 0.766%
+     - 0.766%
+     - 0.957%
 
 ``make own-fault-ir`` runs the check on a slice table in which the first
 memory's clock buffer sits 14 mV (2%) low and a top table of the ground rail
