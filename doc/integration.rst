@@ -786,11 +786,13 @@ removes them:
   clock-gate enable (``u_clocks.res_active``) stuck at 1. Its gated clock is
   seen only inside the top, which the benches may not reach, so it only
   costs idle power (the Chickweed-ROP interface, section Idle clocks).
-- The DRC deck reads a sample of windows in each run, and a draw picks
-  windows without standard cells about once in a hundred (run record
-  drc-coverage-1). On release 1.0 nine slice draws read 129 of its 192
-  windows and two top draws 410 of 1,443, all clean. The release 1.1 record
-  gives the candidate's coverage. LVS is
+- The DRC deck reads a sample of windows in each run, and a draw picks a
+  window without the level's own cells about once in twelve draws at the
+  top and once in seventy at the slice. On release 1.1, draws chosen
+  greedily read 1,192 of the top's 1,443 windows (run record
+  drc-coverage-3), 272 of the 273 with top cells, and 141 of the
+  slice's 192, every one with cells (drc-coverage-2). No draw found a
+  marker. LVS is
   traced metal, since ASAP7 has no LVS deck, and the antenna check did not
   apply.
 - Flat timing runs in the layout tool's timer, which handles port delays

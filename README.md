@@ -95,7 +95,11 @@ to GDS with their hand-off folders (`make handoff`, read back by
 `make handoff-check`), the own checks and their fault runs, and the design
 review's hazards as sign-off faults (11 entries, each caught by a bench).
 
-Open: nothing in `signoff/pending`; the weaknesses below stay listed.
+Open: nothing in `signoff/pending`. Release 1.1 misses three targets of its
+own (above). The flow still reads three of the top's hold ends at SS about
+2.7 ps better than sign-off after the correlation fix (run record
+hold-correlation-1). The top's DRC draws have read 1,192 of its 1,443 windows
+(run record drc-coverage-3). The weaknesses below stay listed.
 
 The known weaknesses are listed, with their runs, in the Chickweed-ROP
 integration notes, section Open items and weaknesses, and the design
