@@ -154,3 +154,14 @@ rebuilds both levels to GDS with their hand-off folders, runs
 checks and their fault runs. It fails unless both levels give SIGNOFF PASS
 and every own check passes. The Chickweed-ROP implementation flow describes
 both.
+
+Some measurements stand outside `make signoff`, each with a fault run, and
+the release records name the runs that made their figures:
+
+    make own-cell-kinds own-cell-kinds-slice   # cells by kind, hold cells by class
+    make own-net-lengths                       # routed net lengths of the top, for crosstalk
+    make own-hold-correlation HOLD_SIGNOFF=DIR # the flow's hold against a sign-off run's
+    make drc-draws LEVEL=rop_cluster DRC_SEEDS="1 3"  # more DRC windows, then drc-coverage, drc-kinds
+
+The sign-off command `signoff` and the tools in `tools/README.rst` are
+needed for all of them.
