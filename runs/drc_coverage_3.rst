@@ -22,8 +22,8 @@ greedily, each adding the most windows not yet read, over the stopped draws
 made by then. Every full draw with a stopped draw of its own read the same
 windows as that stopped draw.
 
-``make drc-kinds`` sorts the windows by what they hold (``scripts/drc_window_kinds.py``,
-on the final DEFs): a window holds top cells when a standard cell of the top
+``make drc-kinds`` sorts the windows by what they hold
+(``scripts/drc_window_kinds.py``, on the final DEFs): a window holds top cells when a standard cell of the top
 (not a tap, fill or decap) has its origin in it, lies over a memory when it
 lies wholly inside one of the 48 memories, over a slice when its centre lies
 in a slice, and otherwise in the die margin or a channel. Over 70
@@ -38,8 +38,8 @@ Draws run in full
 
 Each ran ``signoff run signoff/rop_cluster.toml --only drc --seed N -j 4``
 with its own ``--out``, one or two at a time beside the release run until it
-ended at 01:39Z and three at a time from 02:00Z, the last three with ``-j 5``. Every draw passed with no
-marker beyond the stock classes (``drc_violations`` 0). The new windows of a
+ended at 01:39Z and three at a time from 02:00Z, the last three with
+``-j 5``. Every draw passed with no marker beyond the stock classes (``drc_violations`` 0). The new windows of a
 draw are those that no earlier draw, the release run's seed 0 included, had
 read.
 
@@ -181,6 +181,33 @@ read.
      - 0, 2, 27, 3
      - 834,553
      - yes
+   * - 7
+     - 04:53
+     - 32 min 03 s
+     - 4.44 GB
+     - pass
+     - 25
+     - 0, 2, 18, 5
+     - 824,237
+     - yes
+   * - 26
+     - 04:53
+     - 32 min 40 s
+     - 4.44 GB
+     - pass
+     - 24
+     - 1, 1, 19, 3
+     - 823,765
+     - yes
+   * - 44
+     - 04:54
+     - 32 min 55 s
+     - 4.47 GB
+     - pass
+     - 22
+     - 0, 1, 16, 5
+     - 823,535
+     - yes
 
 At 02:37Z the disk filled with the clips of the stopped draws, which had
 been kept (about 2.6 GB a draw). The full draws of that hour had ended and
@@ -203,53 +230,50 @@ and ``make drc-kinds`` over the same draws and the release run's folder:
      - not read
    * - with top cells
      - 273
-     - 272
-     - 1
+     - 273
+     - 0
    * - wholly over a memory
      - 36
-     - 25
-     - 11
+     - 29
+     - 7
    * - over a slice
      - 955
-     - 756
-     - 199
+     - 809
+     - 146
    * - margin or channel, no top cell
      - 179
-     - 139
-     - 40
+     - 152
+     - 27
    * - all
      - 1,443
-     - 1,192
-     - 251
+     - 1,263
+     - 180
 
-Release 1.0's top was read on 410 windows. The windows not read are (column,
-row, from the south-west corner):
+``make drc-coverage`` over the 17 draws of this record alone reads 1,238
+windows, and the release run's draw adds 25 more. Release 1.0's top was read
+on 410 windows. The windows not read are (column, row, from the south-west
+corner):
 
-- with top cells: 26,21
-- over a memory: 1,3 1,6 13,6 35,6 35,7 1,8 35,30 35,32 1,35 1,37 13,37
+- with top cells: none
+- over a memory: 13,6 35,7 35,30 35,32 1,35 1,37 13,37
 - over a slice:
 
-   3,1 19,1 21,1 25,1 28,1 34,1 4,2 7,2 9,2 22,2 28,2 32,2 34,2 2,3 5,3 9,3
-   10,3 28,3 30,3 33,3 2,4 3,4 7,4 10,4 17,4 23,4 26,4 28,4 33,4 10,5 14,5
-   28,5 31,5 4,6 5,6 11,6 17,6 23,6 3,7 4,7 9,7 15,7 18,7 19,7 22,7 33,7 34,7
-   5,8 10,8 15,8 17,8 22,8 25,8 5,9 6,9 11,9 15,9 21,9 4,10 15,10 18,10 21,10
-   30,10 7,11 9,11 11,11 14,11 22,11 29,11 30,11 3,12 6,12 8,12 9,12 11,12
-   17,12 18,12 22,12 34,12 3,13 4,13 6,13 16,13 25,13 27,13 1,14 2,14 7,14
-   9,14 18,14 27,14 28,14 31,14 13,15 21,15 22,15 23,15 2,23 4,23 6,23 7,23
-   10,23 11,23 14,23 16,23 18,23 22,23 23,23 28,23 8,24 10,24 13,24 25,24
-   29,24 6,25 7,25 26,25 33,25 4,26 5,26 7,26 10,26 13,26 20,26 22,26 25,26
-   28,26 34,26 35,26 6,27 9,27 15,27 27,27 3,28 9,28 14,28 16,28 19,28 23,28
-   26,28 30,28 32,28 34,28 35,28 1,29 13,29 21,29 30,29 34,29 35,29 4,30 5,30
-   16,30 22,30 28,30 30,30 23,31 28,31 31,31 18,32 23,32 34,32 1,33 4,33
-   10,33 14,33 19,33 21,33 25,33 27,33 30,33 4,34 5,34 10,34 13,34 14,34
-   16,34 18,34 30,34 31,34 6,35 7,35 15,35 23,35 25,35 27,35 33,35 34,35 4,36
-   21,36 31,36 32,36 2,37 7,37 8,37 9,37 11,37 22,37 33,37
+   3,1 21,1 25,1 34,1 4,2 9,2 22,2 28,2 32,2 34,2 2,3 5,3 9,3 28,3 33,3 2,4
+   7,4 17,4 23,4 33,4 14,5 28,5 31,5 5,6 17,6 23,6 4,7 9,7 15,7 18,7 19,7
+   33,7 34,7 5,8 22,8 5,9 6,9 21,9 4,10 15,10 18,10 21,10 7,11 9,11 14,11
+   22,11 29,11 30,11 3,12 6,12 8,12 9,12 11,12 17,12 18,12 22,12 34,12 3,13
+   4,13 16,13 25,13 27,13 2,14 7,14 9,14 18,14 27,14 28,14 31,14 13,15 21,15
+   22,15 23,15 2,23 6,23 7,23 10,23 11,23 22,23 28,23 8,24 25,24 29,24 6,25
+   7,25 26,25 33,25 4,26 10,26 13,26 22,26 25,26 28,26 34,26 35,26 6,27 9,27
+   15,27 9,28 16,28 19,28 23,28 26,28 30,28 32,28 34,28 35,28 13,29 21,29
+   30,29 34,29 35,29 22,30 28,30 30,30 28,31 18,32 23,32 34,32 4,33 14,33
+   25,33 27,33 4,34 5,34 13,34 14,34 16,34 18,34 30,34 31,34 6,35 7,35 15,35
+   23,35 25,35 27,35 34,35 4,36 31,36 32,36 2,37 7,37 8,37 9,37 11,37
 
 - margin or channel:
 
-   0,0 3,0 6,0 8,0 13,0 15,0 16,0 28,0 31,0 33,0 35,0 36,0 0,5 24,5 24,6 24,8
-   24,10 36,10 36,11 24,12 0,13 36,15 0,16 0,25 24,26 36,26 0,28 24,29 0,33
-   12,34 24,36 0,37 1,38 4,38 6,38 11,38 13,38 26,38 33,38 34,38
+   6,0 13,0 15,0 31,0 33,0 36,0 24,5 24,6 24,8 36,10 36,11 24,12 0,13 0,16
+   0,25 0,28 24,29 0,33 12,34 24,36 0,37 1,38 4,38 6,38 11,38 26,38 34,38
 
 Why the rest is not read
 ------------------------
@@ -261,9 +285,10 @@ stopped draws only slows that. Every unread window is one without top
 cells: over a slice it holds the slice's own layout, which the slice's
 draws check on its own GDS (drc-coverage-2, every slice window with cells),
 and the top's M7 to M9 grid over it; over a memory it holds the grid over a
-black box; in the margin and the channels it holds the grid, taps and
-fill. The top's own cells and signal wiring lie in the windows with top
-cells, which the draws read first.
+black box; in the margin and the channels it holds the grid, taps, fill
+and, in the channels, a few signal wires to the south pins (the integration
+notes, section Crosstalk exposure). The top's own cells, and nearly all of
+its signal wiring, lie in the windows with top cells, which are all read.
 
 What was not done
 -----------------
@@ -271,5 +296,5 @@ What was not done
 The top was not read in full. Each wave of draws was chosen over the
 stopped draws made by then, and the last seeds drawn in full could not be
 chosen against the windows of draws still running. The slice was not drawn
-again: drc-coverage-2 stands for its GDS, which this
-release did not change.
+again: drc-coverage-2 stands for its GDS, which this release did not
+change.

@@ -328,7 +328,7 @@ DRC coverage
 Each level's release draw (seed 0) found no marker. On these layouts the
 slice's draws read 141 of its 192 windows, every one with standard cells
 (drc-coverage-2), and the top's draws, the release run's among them, read
-1,192 of its 1,443 windows, 272 of the 273 with top cells (drc-coverage-3),
+1,263 of its 1,443 windows, all 273 with top cells (drc-coverage-3),
 all without a marker.
 
 Hand-off folders

@@ -98,7 +98,8 @@ review's hazards as sign-off faults (11 entries, each caught by a bench).
 Open: nothing in `signoff/pending`. Release 1.1 misses three targets of its
 own (above). The flow still reads three of the top's hold ends at SS about
 2.7 ps better than sign-off after the correlation fix (run record
-hold-correlation-1). The top's DRC draws have read 1,192 of its 1,443 windows
+hold-correlation-1). The top's DRC draws have read 1,263 of its 1,443 windows, every one with
+top cells
 (run record drc-coverage-3). The weaknesses below stay listed.
 
 The known weaknesses are listed, with their runs, in the Chickweed-ROP
