@@ -44,7 +44,7 @@ export LEVEL FLOW_THREADS RTL_FILELIST
 .DEFAULT_GOAL := all
 STAGES := synth floorplan pdn place cts route
 
-.PHONY: all $(STAGES) eco final gds abstract views-liberty handoff ir image image-routed views clean-level FORCE
+.PHONY: all $(STAGES) eco final final-report gds abstract views-liberty handoff ir image image-routed views clean-level FORCE
 all: route
 
 # level-stage aliases: make rop_slice-place, rop_cluster-synth
@@ -106,12 +106,70 @@ $(eval $(call stage,pdn,3_pdn,$(BUILD)/2_floorplan.odb))
 $(eval $(call stage,place,4_place,$(BUILD)/3_pdn.odb))
 $(eval $(call stage,cts,5_cts,$(BUILD)/4_place.odb))
 $(eval $(call stage,route,6_route,$(BUILD)/5_cts.odb))
-$(eval $(call stage,eco,7_eco,$(BUILD)/6_route.odb))
 
-# final database: fill on the level's ECO round if it has one, else on the
-# routed database; also the netlist, parasitics and the stream's file list
+# Parasitics and constraints of a routed stage as sign-off's timer reads
+# them: the stage's DEF extracted once, then each mode resolved at each
+# corner on that extraction. The open tool that draws the pictures is that
+# timer.
+TIMER_RUN = $(VIEWER_RUN)
+TIMING_RESOLVE = LEVEL=$(LEVEL) DEF=$(BUILD)/$(1).def SPEF=$(BUILD)/timing_$(1)/extracted.spef \
+  MODE=$(2) CORNER=$(3) OUT=$(BUILD)/timing_$(1)/$(2)_$(3).sdc $(4) \
+  $(TIMER_RUN) flow/lib/resolve.tcl > $(LOGS)/timing_$(1)_$(2)_$(3).log 2>&1 || \
+  { tail -n 20 $(LOGS)/timing_$(1)_$(2)_$(3).log; exit 1; }
+.PRECIOUS: $(BUILD)/timing_%.sum $(BUILD)/timing_%/done
+$(BUILD)/timing_%.sum: $(BUILD)/%.odb FORCE
+	$(call checksum,$(BUILD)/$*.def flow/lib/resolve.tcl $(PNR_COMMON),$(VIEWER))
+$(BUILD)/timing_%/done: $(BUILD)/timing_%.sum
+	rm -rf $(dir $@)
+	@mkdir -p $(dir $@) $(LOGS)
+	$(call TIMING_RESOLVE,$*,func,fast,EXTRACT=1)
+	pids=""; for scene in func:slow shift:fast shift:slow; do \
+	  ( $(call TIMING_RESOLVE,$*,$${scene%:*},$${scene#*:}) ) & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid; done
+	touch $@
+
+STAGE_INPUTS_eco          += flow/lib/timing.tcl
+STAGE_INPUTS_final_report += flow/lib/timing.tcl
+
+# ECO rounds on the routed database, one session a round, each timed on the
+# wires of the round before it; the level's setup names how many
+ECO_ROUNDS := $(or $(shell sed -n 's/^set block_eco_rounds[[:space:]]*\([0-9]*\).*/\1/p' $(SETUP)),1)
+eco_from = $(if $(filter 1,$(1)),6_route,7_eco_$(shell expr $(1) - 1))
+define eco_round
+$(BUILD)/7_eco_$(1).sum: $(BUILD)/$(call eco_from,$(1)).odb $(BUILD)/timing_$(call eco_from,$(1))/done FORCE
+	$$(call checksum,$(BUILD)/$(call eco_from,$(1)).odb $(BUILD)/timing_$(call eco_from,$(1))/*.s* \
+	  $$(call pnr_inputs,eco),$$(PNR) $$(FLOW_THREADS) $$(PNR_HOLD_OPTIONS))
+$(BUILD)/7_eco_$(1).odb: $(BUILD)/7_eco_$(1).sum
+	@mkdir -p $(REPORTS) $(LOGS)
+	ECO_FROM=$(call eco_from,$(1)) ECO_TO=7_eco_$(1) ECO_TIMING=$(BUILD)/timing_$(call eco_from,$(1)) \
+	  STAGE=eco $$(PNR_RUN) flow/lib/run.tcl 2>&1 | tee $(LOGS)/7_eco_$(1).log
+endef
+$(foreach round,$(shell seq $(ECO_ROUNDS)),$(eval $(call eco_round,$(round))))
+eco: $(BUILD)/7_eco.odb
+$(BUILD)/7_eco.odb: $(BUILD)/7_eco_$(ECO_ROUNDS).odb
+	cp $(BUILD)/7_eco_$(ECO_ROUNDS).def $(BUILD)/7_eco.def
+	cp $< $@
+
+# final database: fill on the level's last ECO round if it has one, else on
+# the routed database; also the netlist and the stream's file list
 export FINAL_FROM := $(if $(wildcard flow/$(LEVEL)/eco.tcl),7_eco,6_route)
 $(eval $(call stage,final,6_final,$(BUILD)/$(FINAL_FROM).odb))
+
+# The final parasitics are sign-off's extraction. The kit has one set of
+# extraction rules, so every corner reads the same file under its own name
+# for the level above.
+$(BUILD)/6_final.spef: $(BUILD)/timing_6_final/done
+	cp $(BUILD)/timing_6_final/extracted.spef $@.tmp
+	mv $@.tmp $@
+	for corner in slow fast typical; do ln -f $@ $(BUILD)/6_final_$$corner.spef; done
+
+# the final database timed as sign-off times it
+final-report: $(REPORTS)/6_final_hold_ends.rpt
+$(BUILD)/final_report.sum: $(BUILD)/6_final.spef FORCE
+	$(call checksum,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/timing_6_final/*.sdc \
+	  $(call pnr_inputs,final_report),$(PNR) $(FLOW_THREADS))
+$(REPORTS)/6_final_hold_ends.rpt: $(BUILD)/final_report.sum
+	STAGE=final_report $(PNR_RUN) flow/lib/run.tcl 2>&1 | tee $(LOGS)/final_report.log
 
 # GDS streamed from the final DEF with the kit's cell layouts
 STREAM_INPUTS = $$(awk '$$1 == "layers" || $$1 == "lef" || $$1 == "gds" { print $$2 }' $(BUILD)/6_final.stream)
@@ -132,7 +190,7 @@ $(BUILD)/$(LEVEL).lef: $(BUILD)/abstract.sum
 
 views-liberty: $(VIEW_CORNERS:%=$(BUILD)/$(LEVEL)_%.lib)
 .PRECIOUS: $(BUILD)/liberty_%.sum
-$(BUILD)/liberty_%.sum: $(BUILD)/6_final.odb FORCE
+$(BUILD)/liberty_%.sum: $(BUILD)/6_final.odb $(BUILD)/6_final.spef FORCE
 	$(call checksum,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(call pnr_inputs,liberty),$(PNR) $*)
 $(BUILD)/$(LEVEL)_%.lib: $(BUILD)/liberty_%.sum
 	STAGE=liberty CORNER=$* $(PNR_RUN) flow/lib/run.tcl 2>&1 | tee $(LOGS)/liberty_$*.log
@@ -140,7 +198,7 @@ $(BUILD)/$(LEVEL)_%.lib: $(BUILD)/liberty_%.sum
 # A level's views for the level above and its hand-off folder; with no level
 # named, make handoff builds both levels.
 ifneq ($(origin LEVEL),file)
-handoff: gds abstract views-liberty handoff-folder
+handoff: gds abstract views-liberty final-report handoff-folder
 endif
 -include scripts/handoff.mk
 

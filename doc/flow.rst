@@ -36,8 +36,8 @@ row a stage with cells, cell area, utilization, SLVT share, and WNS, TNS,
 worst hold slack and hold TNS at the slow and fast corners, first in the
 functional mode (``wns_slow``, ``hold_fast``) and then in shift mode
 (``wns_shift_slow``, ``hold_shift_fast``). Its rows
-``6_1_grt`` (on the global routes) and ``7_eco_before`` (on the extracted
-routed wires, before the ECO round) fall between the stages.
+``6_1_grt`` (on the global routes) and ``7_eco_<round>_before`` (on the
+extracted routed wires, before each ECO round) fall between the stages.
 
 Reruns
 ~~~~~~
@@ -102,13 +102,23 @@ Stages
    * - ``route``
      - ``6_route``
      - global routes, the level's repairs on their wires, detailed routes
+   * - ``timing_<stage>``
+     - ``timing_<stage>/``
+     - sign-off's extraction of a routed stage's DEF, and each mode's
+       constraints resolved on it at each corner, in the open timer
    * - ``eco``
-     - ``7_eco``
-     - the level's own repairs timed on the extracted routed wires, touched
-       nets routed again
+     - ``7_eco_<round>``, ``7_eco``
+     - the level's own repairs, one session a round, each timed on the
+       ``timing_`` folder of the database before it; touched nets routed
+       again
    * - ``final``
      - ``6_final``
-     - fill, then the netlist, parasitics and the stream's file list
+     - fill, then the netlist and the stream's file list; its parasitics
+       are ``timing_6_final/extracted.spef``
+   * - ``final-report``
+     - ``reports/6_final.rpt``
+     - the final database timed as sign-off times it, the ``6_final`` row
+       of the summary and the 20 worst hold ends of every scene
    * - ``gds``
      - ``6_final.gds``
      - GDS streamed from the final DEF with the cells' layouts
@@ -189,14 +199,20 @@ times shift mode for its report alone, since with ideal clocks it asks
 nothing of placement's repairs. The kit has one set of extraction rules, so
 the routed stages read their parasitics once for every scene.
 
-Two things differ from sign-off, which times one mode and corner a session.
-The flow picks the reference register of the port delays at both corners
-together, where sign-off picks one a corner, so the flow's port slacks can
-differ from sign-off's by a few picoseconds. And in a session with several
-corners a divided clock can take the slow corner's latency up to its divider
-at the fast corner too, which would make the flow pad hold that sign-off
-does not ask for. That is a known trap of the timer, not measured on
-``ctl_clk`` here. Shift mode has no divided clock.
+Up to routing, the flow picks the reference register of the port delays at
+both corners together, with the router's own extraction, where sign-off
+picks one a corner on its own extraction. On the release 1.1 top that read
+the worst hold end 5.3 ps better than sign-off (run record
+hold-correlation-1). The ECO rounds and the final report therefore time the
+routed database as sign-off does. For each routed stage, the ``timing_``
+step runs the open timer that sign-off runs: it extracts the stage's DEF with
+the kit's rules and via resistances, then reads each mode's constraints at
+each corner on that extraction and writes them back with the reference
+registers resolved (``flow/lib/resolve.tcl``). The router's session then
+gives every mode and corner a mode of its own with those constraints, and
+reads the same extraction. On release 1.1's top this session gave exactly
+the slacks of one session a corner. ``make own-hold-correlation`` compares
+the final report's hold with sign-off's, end by end, at each level.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -509,12 +525,26 @@ buffers on long wires and nets over the slices. The top repairs the design
 rules first and setup again after hold, which then only pads what setup
 leaves (``block_route_repairs``).
 
-An ECO round on the extracted wires. The flow's figure after detailed routing
-rests on the global routes' estimate. The ECO stage extracts the routed
-wires, repairs setup and then hold on them, and routes the touched nets
-again. Sign-off's extraction
-read five paths from ``frag0_data`` 2.3 ps slower than the flow's in run
-cluster-route-24, so the round keeps 5 ps in hand.
+ECO rounds on the extracted wires. The flow's figure after detailed routing
+rests on the global routes' estimate. Each ECO round is timed on sign-off's
+extraction of the routed wires and constraints resolved on it, repairs
+setup and then hold, and routes the touched nets again. The round keeps
+5 ps of setup in hand, through hold repair too, since the ends from
+``res_ready`` need hold at the fast corner in shift mode and setup at the
+slow corner, and hold repair alone took their setup from 22.8 to 5.2 ps
+(run record hold-margin-1).
+
+Buffers at the test clock mux's inputs. Every input of the mux came over a
+long wire, with slews at the slow corner of 45 ps (``clk``, A1), 73 ps
+(``scan_clk``, B1), 49 ps (A2) and 274 ps (``test_mode``, B2). Sign-off's
+timer gives the mux's output the worst slew of all its inputs, the constant
+selects too, where the router's takes the timed input's own. The functional
+clock's late path thus came 2.7 ps slower in sign-off, and the slow corner's
+setup and hold read that much worse there (run record hold-correlation-1).
+With only the clock inputs buffered the selects kept it at 3.4 ps (run
+record hold-margin-1). The clock tree stage puts a buffer beside the mux on
+each input (``block_test_mux_buffered_pins``). It delays every register
+of a mode alike, so no balance moves.
 
 Input buffers held at their ports. The south edge's pins face a slice, and
 the nearest rows are at the spine, about 160 um up the channel. The placer
@@ -630,11 +660,12 @@ Final stage, GDS and hand-off views
 The final stage fills every gap in the rows with fill cells of all three
 flavors, since a gap takes the implant of its neighbours, and uses no decap
 cells, whose M1 can break spacing to routed wires. It saves the database and
-DEF before extraction, writes the netlist without taps and fill
-(``6_final.v``), and extracts the parasitics into ``6_final.spef``. The kit
-has one set of extraction rules, so ``6_final_<corner>.spef`` for the slow,
-fast and typical corners are links to the same file. Last it writes
-``6_final.stream``, the list of files that the GDS stream reads.
+DEF, writes the netlist without taps and fill (``6_final.v``), and last
+``6_final.stream``, the list of files that the GDS stream reads. The final
+parasitics ``6_final.spef`` are the ``timing_6_final`` step's extraction,
+which equals sign-off's. The kit has one set of extraction rules, so
+``6_final_<corner>.spef`` for the slow, fast and typical corners are links to
+the same file.
 
 The GDS is streamed from the final DEF with every cell as an instance of its
 layout, never of its LEF geometry. The kit's memories have no layout and stay

@@ -81,3 +81,8 @@ cluster-route-44,2026-12-23,uncommitted,rop_cluster,gds,7.4,0.0,6.0,0,,76255.0,s
 hold-correlation-1,2026-12-24,f43c3b3,rop_cluster,gds,,,5.99,,,,"hold correlation on cluster-route-44's final database against sign-off --only slack: flow 11.27 ps vs sign-off 5.99 ps at the worst end (shift FF); causes extraction (-1.9 ps) and the port budgets' reference register (-2.85 ps); fixed run within 0.71 ps on 39 of 40 FF ends, 3 SS port ends off by 2.7 to 2.8 ps (test clock mux output slew); runs/hold_correlation_1.rst"
 release-1-1,2026-12-24,f43c3b3,both,gds,7.4,0.0,6.0,0,0,76255.0,"make signoff from a clean clone of f43c3b3 (23:28Z to 01:39Z): SIGNOFF PASS rop_slice 30 passed and rop_cluster 31 passed with --release; every own check and fault run passed; signoff lock LOCK PASS; slice setup +21.1 ps hold +12.3 ps; top 30032 cells, 1090 hold cells, hold +6.0 ps at FF in shift; power 84.52 mW at TT; runs/release_1_1.rst"
 drc-coverage-3-top,2026-12-24,f43c3b3,rop_cluster,gds,,,,,0,,--only drc on the release 1.1 top (cluster-route-44 layout) with 17 seeds chosen greedily from 70 stopped draws; every draw passes with no marker; 1263 of 1443 windows read with the release run seed 0 (all 273 with top cells); runs/drc_coverage_3.rst
+hold-margin-1-slice,2026-12-24,uncommitted,rop_slice,gds,21.07,0.0,12.29,,,,ECO rounds and final report on sign-off's extraction and resolved constraints; --only slack; flow +20.9/+12.3; 60 ends within 0.03 ps; runs/hold_margin_1.rst
+hold-margin-1-a,2026-12-24,uncommitted,rop_cluster,gds,3.04,0.0,10.12,,,,the same at the top; setup under 5 ps at res_ready to u_res_merge.grant[1] after hold repair; --only slack; runs/hold_margin_1.rst
+hold-margin-1-b,2026-12-24,uncommitted,rop_cluster,gds,12.19,0.0,10.27,,,,hold repair keeps 5 ps of setup; buffers at the test mux A1 and B1; SS 3.4 ps off at the mux selects; --only slack; runs/hold_margin_1.rst
+hold-margin-1-c,2026-12-24,uncommitted,rop_cluster,gds,6.72,0.0,10.63,,,,buffers at all four mux inputs; repair removed the A2 buffer; --only slack; runs/hold_margin_1.rst
+hold-margin-1-d,2026-12-24,uncommitted,rop_cluster,gds,7.10,0.0,10.22,,,,mux input buffers and nets held; flow +7.1/+10.2; every correlation end within 0.14 ps; --only slack; runs/hold_margin_1.rst

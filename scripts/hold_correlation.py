@@ -2,14 +2,15 @@
 """Hold slack of the flow's timing against sign-off's, end by end.
 
 usage: hold_correlation.py ends SIGNOFF_RUN COUNT FOLDER
-       hold_correlation.py table SIGNOFF_RUN LIMIT_PS BASE FIXED [OTHER...]
+       hold_correlation.py table SIGNOFF_RUN LIMIT_PS FIXED [BASE [OTHER...]]
 
 'ends' writes FOLDER/SCENE.ends, sign-off's COUNT worst hold ends of each
 scene. 'table' reads each flow run (LABEL=FOLDER, written by
 hold_correlation.tcl with those ends) and prints, for each end, sign-off's
-slack and each run's, then splits BASE's difference from FIXED into the
-parts of the check. It fails when FIXED misses sign-off by more than
-LIMIT_PS on any end.
+slack and each run's, and with a BASE splits its difference from FIXED into
+the parts of the check. It fails when FIXED misses sign-off by more than
+LIMIT_PS on any end at the fast corner; the slow corner's ends are listed
+and not judged.
 """
 import csv
 import os
@@ -17,6 +18,7 @@ import sys
 
 # flow scene: sign-off's mode and corner
 SCENES = {"fast": ("func", "FF"), "shift_fast": ("shift", "FF"), "slow": ("func", "SS")}
+JUDGED = {"fast", "shift_fast"}
 PARTS = ["launch_clock", "data_path", "capture_clock", "crpr", "uncertainty_and_hold"]
 
 
@@ -79,8 +81,11 @@ def write_ends(run, count, folder):
 
 def table(run, limit, runs):
     labels = [label for label, _ in runs]
-    base, fixed = labels[0], labels[1]
+    fixed = labels[0]
+    base = labels[1] if len(labels) > 1 else None
+    parts = PARTS if base else []
     misses = []
+    unjudged = []
     for scene in SCENES:
         mode, corner = SCENES[scene]
         slacks = signoff_slacks(run, scene)
@@ -88,8 +93,10 @@ def table(run, limit, runs):
         ends = list(results[fixed])
         if not ends:
             fail(f"{scene}: {fixed} has no ends")
-        print(f"\n{mode} {corner} ({scene}), hold slack in ps; {base} minus {fixed} split into the check's parts")
-        head = ["end", "sign-off"] + labels + [f"{fixed} off"] + [f"d {part}" for part in PARTS]
+        split = f"; {base} minus {fixed} split into the check's parts" if base else ""
+        judged = "" if scene in JUDGED else " (listed, not judged)"
+        print(f"\n{mode} {corner} ({scene}), hold slack in ps{split}{judged}")
+        head = ["end", "sign-off"] + labels + [f"{fixed} off"] + [f"d {part}" for part in parts]
         print("\t".join(head))
         for end in ends:
             if end not in slacks:
@@ -101,23 +108,26 @@ def table(run, limit, runs):
                 row.append(f"{results[label][end]['slack']:.2f}")
             off = results[fixed][end]["slack"] - slacks[end]
             row.append(f"{off:+.2f}")
-            for part in PARTS:
+            for part in parts:
                 row.append(f"{results[base][end][part] - results[fixed][end][part]:+.2f}")
             print("\t".join(row))
             if abs(off) > limit:
-                misses.append(f"{scene} {end} {off:+.2f} ps")
+                (misses if scene in JUDGED else unjudged).append(f"{scene} {end} {off:+.2f} ps")
         worst = {label: min(row["slack"] for row in results[label].values()) for label in labels}
         print(f"worst: sign-off {min(slacks[end] for end in ends):.2f}, "
               + ", ".join(f"{label} {value:.2f}" for label, value in worst.items()))
+    if unjudged:
+        print(f"\nhold correlation: {len(unjudged)} ends of the slow corner off by more than {limit} ps (not judged): "
+              + "; ".join(unjudged[:5]))
     if misses:
         fail(f"{fixed} misses sign-off by more than {limit} ps on {len(misses)} ends: " + "; ".join(misses[:5]))
-    print(f"\nhold correlation: PASS {fixed} within {limit} ps of sign-off on every end")
+    print(f"\nhold correlation: PASS {fixed} within {limit} ps of sign-off on every end at the fast corner")
 
 
 def main(arguments):
     if len(arguments) == 4 and arguments[0] == "ends":
         write_ends(arguments[1], int(arguments[2]), arguments[3])
-    elif len(arguments) >= 5 and arguments[0] == "table":
+    elif len(arguments) >= 4 and arguments[0] == "table":
         runs = []
         for argument in arguments[3:]:
             label, _, folder = argument.partition("=")

@@ -12,6 +12,7 @@ source flow/lib/flow.tcl
 source flow/lib/scan.tcl
 source flow/lib/scan_gates.tcl
 source flow/lib/report.tcl
+source flow/lib/timing.tcl
 source flow/$::env(LEVEL)/setup.tcl
 set_thread_count $::env(FLOW_THREADS)
 
@@ -45,24 +46,28 @@ if {$order ni {constraints_first spef_first}} {
 }
 if {$order eq "spef_first"} { read_spef $spef }
 
-# With RESOLVED (a folder), the session has one corner, and each mode reads
-# its constraints at that corner with the reference registers resolved
-# (RESOLVED/MODE_CORNER.sdc, from resolve_sdc.tcl) in place of the level's.
+# With RESOLVED (a folder), each mode reads its constraints at each corner
+# with the reference registers resolved (RESOLVED/MODE_CORNER.sdc, from
+# the flow's timing stage) in place of the level's. With one corner loaded
+# the session is that of resolve_sdc.tcl's check; with both, every scene has
+# a mode of its own, as the flow's routed stages time them.
 if {[info exists ::env(RESOLVED)]} {
-  if {[llength $kit_corners] != 1} {
-    puts "FAIL hold correlation: RESOLVED needs one corner loaded, not $kit_corners"
-    exit 1
-  }
-  set block_sdc $::env(RESOLVED)/func_$kit_corners.sdc
-  set block_shift_sdc $::env(RESOLVED)/shift_$kit_corners.sdc
-  foreach file [list $block_sdc $block_shift_sdc] {
-    if {![file readable $file]} {
-      puts "FAIL hold correlation: no readable $file"
-      exit 1
+  if {[llength $kit_corners] == 1} {
+    set block_sdc $::env(RESOLVED)/func_$kit_corners.sdc
+    set block_shift_sdc $::env(RESOLVED)/shift_$kit_corners.sdc
+    foreach file [list $block_sdc $block_shift_sdc] {
+      if {![file readable $file]} {
+        puts "FAIL hold correlation: no readable $file"
+        exit 1
+      }
     }
+    flow_constraints 1 {func shift}
+  } else {
+    flow_resolved_constraints $::env(RESOLVED)
   }
+} else {
+  flow_constraints 1 {func shift}
 }
-flow_constraints 1 {func shift}
 
 if {$parasitics eq "flow"} {
   read_spef $spef

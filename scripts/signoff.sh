@@ -48,7 +48,11 @@ step own_checks make own-checks
 step flat_timing make own-flat-timing
 step clock_report make own-clock
 step handoff_check make handoff-check
+step slice_hold_correlation make own-hold-correlation HOLD_LEVEL=rop_slice
+step cluster_hold_correlation make own-hold-correlation HOLD_LEVEL=rop_cluster
 step own_faults make own-faults own-fault-flat-timing own-fault-clock check-faults xcheck-fault handoff-check-fault equiv-fault-scan
+step slice_hold_correlation_fault make own-fault-hold-correlation HOLD_LEVEL=rop_slice
+step cluster_hold_correlation_fault make own-fault-hold-correlation HOLD_LEVEL=rop_cluster
 
 if [ -n "$failed" ]; then
   echo "signoff: failed:$failed"

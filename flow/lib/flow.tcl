@@ -155,12 +155,13 @@ proc flow_hold_cells_hold_only {} {
   return [expr {[info exists block_hold_cells_hold_only] && $block_hold_cells_hold_only}]
 }
 
-# A level may give hold repair options of the router's own (tools/README.rst).
-proc flow_repair_hold {} {
+# A level may give hold repair options of the router's own (tools/README.rst),
+# and a stage more options of its own.
+proc flow_repair_hold {args} {
   global kit_hold_cells block_hold_margin
   if {[flow_hold_cells_hold_only]} { unset_dont_use $kit_hold_cells }
   set options [expr {[info exists ::env(PNR_HOLD_OPTIONS)] ? $::env(PNR_HOLD_OPTIONS) : ""}]
-  repair_timing -hold -hold_margin $block_hold_margin {*}$options
+  repair_timing -hold -hold_margin $block_hold_margin {*}$options {*}$args
   if {[flow_hold_cells_hold_only]} { set_dont_use $kit_hold_cells }
 }
 

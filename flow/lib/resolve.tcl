@@ -1,10 +1,11 @@
 # A mode's constraints at one corner with the port budgets' reference
 # registers resolved, as an SDC that names them, and the parasitics that go
-# with it. The session has that corner alone, with the parasitics read before
-# the constraints, so that the reference is the register nearest the mean of
-# that corner on extracted wires.
-# Environment: LEVEL, MODE, CORNER, SPEF (read, or written by extraction when
-# EXTRACT is 1), OUT (the resolved SDC).
+# with it, in the timer that sign-off runs. The session has that corner
+# alone, with the parasitics read before the constraints, so that the
+# reference is the register nearest the mean of that corner on extracted
+# wires, as sign-off picks it.
+# Environment: LEVEL, DEF (a stage's DEF), MODE, CORNER, SPEF (read, or
+# written by extraction when EXTRACT is 1), OUT (the resolved SDC).
 
 source flow/lib/kit.tcl
 source flow/lib/flow.tcl
@@ -13,7 +14,7 @@ source flow/$::env(LEVEL)/setup.tcl
 set corner $::env(CORNER)
 set out $::env(OUT)
 set spef $::env(SPEF)
-set def $flow_build/6_final.def
+set def $::env(DEF)
 if {![file readable $def]} {
   puts "FAIL resolve: no readable $def"
   exit 1
@@ -39,10 +40,12 @@ foreach lib [kit_cell_libs $corner] {
       puts "FAIL resolve: $lib has no clock gate arc with an enable condition"
       exit 1
     }
+    # sessions of the same corner run side by side
     set lib $copies/[file tail $lib]
-    set channel [open $lib w]
+    set channel [open $lib.[pid] w]
     puts -nonewline $channel $text
     close $channel
+    file rename -force $lib.[pid] $lib
   }
   read_liberty -corner $corner $lib
 }

@@ -1,8 +1,8 @@
-# Final database: fill on the routed layout, then the netlist, parasitics and
-# the file list that the GDS stream reads
+# Final database: fill on the routed layout, then the netlist and the file
+# list that the GDS stream reads. Its parasitics, resolved constraints and
+# timing report follow in stages of their own (timing, final_report).
 
 flow_load $flow_build/$::env(FINAL_FROM).odb
-flow_constraints 1 {func shift}
 flow_layers
 
 # fill every gap in the rows; the taps stay where they are
@@ -10,25 +10,11 @@ filler_placement -prefix FILL_ $kit_fill_cells
 global_connect
 check_placement
 
-# The database and DEF are written before extraction, which drops the
-# router's patches.
 flow_save 6_final
 
 # netlist without the cells that have no timing view
 write_verilog -remove_cells [concat $kit_tap $kit_fill_cells] $flow_build/6_final.v.tmp
 file rename -force $flow_build/6_final.v.tmp $flow_build/6_final.v
-
-# The kit has one set of extraction rules, so every corner reads the same
-# parasitics; each gets a file of its own name for the level above.
-extract_parasitics -ext_model_file $kit_rcx
-write_spef $flow_build/6_final.spef.tmp
-file rename -force $flow_build/6_final.spef.tmp $flow_build/6_final.spef
-foreach corner [concat $kit_corners typical] {
-  file delete -force $flow_build/6_final_$corner.spef
-  file link -hard $flow_build/6_final_$corner.spef $flow_build/6_final.spef
-}
-read_spef $flow_build/6_final.spef
-report_stage 6_final
 
 # files of the GDS stream: layer map, LEFs and cell layouts, black boxes
 set channel [open $flow_build/6_final.stream w]

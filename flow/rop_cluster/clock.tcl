@@ -182,6 +182,32 @@ if {[llength [$port_net getITerms]] == 1} {
   }
 }
 
+# Every input of the test clock mux came over a long wire: at the slow
+# corner 45 and 73 ps of slew at the clocks' A1 and B1, 49 and 274 ps at
+# the selects A2 and B2. Sign-off's timer gives the mux's output the worst
+# slew of all its inputs, the constant selects too, where the flow's takes
+# the timed input's own, so the functional clock came 2.7 ps later in
+# sign-off (run record hold-correlation-1), and 3.4 ps with only the clocks
+# buffered (run record hold-margin-1). A buffer beside the mux on each input
+# makes every slew small and alike, and both are held.
+foreach pin $block_test_mux_buffered_pins {
+  set iterm [$root_driver findITerm $pin]
+  if {$iterm eq "NULL"} { error "clock: the root driver [$root_driver getName] has no pin $pin" }
+  set name [string tolower $pin]
+  set held [$root_driver isDoNotTouch]
+  $root_driver setDoNotTouch 0
+  set far_net [$iterm getNet]
+  $iterm disconnect
+  set near_net [odb::dbNet_create $block test_mux_$name]
+  $near_net setSigType [$far_net getSigType]
+  set buffer [add_buffer test_mux_buffer_$name $block_test_mux_input_buffer $far_net $near_net $root_x $root_y]
+  $iterm connect $near_net
+  $root_driver setDoNotTouch $held
+  # Repair took the selects' buffers out or moved the pin to its own buffer.
+  $buffer setDoNotTouch 1
+  $near_net setDoNotTouch 1
+}
+
 # The cell that the builder put at the root, between the mux and the tree.
 set tree_root ""
 foreach iterm [$root_net getITerms] {

@@ -91,6 +91,10 @@ set block_clock_entry_buffer BUFx16f_ASAP7_75t_L
 set block_clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set block_clock_root_buffer BUFx16f_ASAP7_75t_L
 
+# every input of the test clock mux, each with a buffer beside the mux
+set block_test_mux_buffered_pins {A1 A2 B1 B2}
+set block_test_mux_input_buffer BUFx12f_ASAP7_75t_L
+
 # Slice trunk and balance. The slices' insertion delay, by slew at their
 # clock pin, is timed on the slice's routed tree (slice_clock.tcl); delay
 # cells go on the early side until the slices' registers and the spine's are
