@@ -101,6 +101,8 @@ $(BUILD)/$(2).odb: $(BUILD)/$(2).sum
 	STAGE=$(1) $$(PNR_RUN) flow/lib/run.tcl 2>&1 | tee $(LOGS)/$(2).log
 endef
 
+STAGE_INPUTS_place := flow/lib/spares.tcl
+
 $(eval $(call stage,floorplan,2_floorplan,$(BUILD)/1_synth.v))
 $(eval $(call stage,pdn,3_pdn,$(BUILD)/2_floorplan.odb))
 $(eval $(call stage,place,4_place,$(BUILD)/3_pdn.odb))

@@ -90,7 +90,7 @@ Stages
    * - ``place``
      - ``4_place``
      - first spread, scan chains, port buffers, timing-driven placement,
-       design and setup repair
+       spare-cell islands, design and setup repair
    * - ``cts``
      - ``5_cts``
      - clock tree, the constraints of both modes against its latencies,
@@ -145,7 +145,8 @@ views and layout are found), ``flow.tcl`` (loading, constraints, repairs,
 saving, port and input buffers), ``scan.tcl`` and ``scan_gates.tcl`` (scan as
 database edits), ``report.tcl`` and the level's ``setup.tcl``, then the
 stage's ``stage_<name>.tcl``. Beside them are ``filelist.tcl``,
-``strip_power.tcl``, ``image.tcl`` and ``stream_gds.py``. ``flow/<level>/``
+``strip_power.tcl``, ``image.tcl`` and ``stream_gds.py``, and the place
+stage also sources ``spares.tcl`` (section Spare cells). ``flow/<level>/``
 holds the level's ``setup.tcl`` (its settings, by stage) and its own
 ``floorplan.tcl``, ``pdn.tcl``, ``clock.tcl`` and ``eco.tcl``. The top adds
 ``bumps.tcl``, ``ir_floorplan.tcl`` and ``floorplan_image.tcl``, with their
@@ -465,6 +466,11 @@ Settings
      - 0.70
      - 0.55
    * - placement
+     - spare islands
+     - 28: one at each memory's pin edge, 20 over the units by their cells
+     - 19: 4 at the status counters, 1 beside ``u_regs``, 2 beside
+       ``u_axi``, 12 along the spine
+   * - placement
      - input buffers
      - placed freely
      - held at their ports (in the port buffer rows on the south edge), port
@@ -532,7 +538,12 @@ setup and then hold, and routes the touched nets again. The round keeps
 5 ps of setup in hand, through hold repair too, since the ends from
 ``res_ready`` need hold at the fast corner in shift mode and setup at the
 slow corner, and hold repair alone took their setup from 22.8 to 5.2 ps
-(run record hold-margin-1).
+(run record hold-margin-1). Hold repair then leaves ends whose cell would sit
+on a net shared with an end short of setup, such as
+``u_req_merge.read_select`` from ``req_ready`` beside ``req_valid``. Each
+such end gets a buffer of its own beside its pin, the fastest of a short
+list that brings it to the margin while its own setup keeps 5 ps
+(``flow_mend_hold`` in ``flow/lib/timing.tcl``).
 
 Buffers at the test clock mux's inputs. Every input of the mux came over a
 long wire, with slews at the slow corner of 45 ps (``clk``, A1), 73 ps
@@ -653,6 +664,110 @@ cluster-route-40, and no limit asks for it. The options are the router's own
 and stand in ``tools/`` (``PNR_HOLD_OPTIONS``). Without the padding, the
 port paths of the shift mode, which the flow does not time yet, read down to
 -2.4 ps at sign-off in cluster-route-43.
+
+Spare cells
+-----------
+
+Both levels carry islands of spare gates, so that a later logic change can
+be made in metal alone. The place stage builds them (``flow/lib/spares.tcl``)
+right after timing-driven global placement, when the cells already show where
+each part of the logic lives, and before legalization and repair. The
+settings are in each level's ``setup.tcl`` under "spares".
+
+An island is a compact block of two rows with its own TIEHI and TIELO. The
+standard kind holds 13 gates and the counter kind 18, all RVT and none of the
+kit's xp sizes, which the layout steps bar:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - standard
+     - counter
+   * - NAND2x1, NOR2x1
+     - 2, 2
+     - 2, 1
+   * - AO21x1, AO22x1
+     - 1, 2
+     - 4, 4
+   * - OA21x2, XOR2x1
+     - 1, 1
+     - 1, 2
+   * - INVx1, INVx2, BUFx2, BUFx4
+     - 1 each
+     - 1 each
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - 1 each
+
+The kit has no 2:1 mux, so an AO22 with an inverter on its select serves as
+one. Every input is tied to the island's own tie cells, high on the NOR2 and
+OA21 and low elsewhere, so that each gate's series stack is off, and every
+output is left open. Cells are named ``spare_<island>_<index>`` and
+``spare_<island>_tie_hi`` or ``_tie_lo``, and the tie nets
+``spare_<island>_hi`` and ``_lo``. The cells are FIXED and dont_touch, and so
+are their nets, so no later step (repair, legalization, the tree, hold
+repair, the ECO rounds, fill) moves, resizes, buffers or removes them. There
+are no flops among them, so they stay off the scan chains and the clock
+tree.
+
+The islands go into a grid of slots that the script builds from the rows,
+clear of fixed cells, the macros and their halos, placement blockages and
+regions (at the top ``south_ports`` and ``resolved_port``), and 2 um inside
+the core's edge, where the port buffers crowd. Each island takes the free
+slot nearest its target:
+
+- Units (slice). A cell belongs to the unit that begins its name. Most logic
+  carries only a number from synthesis, so it takes the unit of the nearest
+  named cell over nets of up to 32 pins. The 20 islands are shared out by
+  these counts (``u_resolve`` 6, ``u_broadcast`` and ``u_requeue`` 3,
+  ``g_lane[0]`` and ``u_in`` 2, the other lanes and ``u_edge`` 1), and each
+  unit's islands go to the centres of its cells by k-means.
+- Memories (slice). One island at the middle of each memory's pin edge. The
+  depth banks' pins face channels without rows, so their islands stand at
+  the channel's mouth.
+- Spine (top). 12 islands spread along the whole spine by k-means over its
+  free slots, about 26 um apart.
+- ``u_regs`` and ``u_axi`` (top). Islands among each unit's own named cells.
+- Counters (top). The next release loads the low four bits of each status
+  counter (``u_regs.counter[16c]`` to ``[16c+3]``) with the events of a write
+  cycle instead of clearing them, which takes about 30 AND-OR and mux gates
+  there. The four counter islands carry 32 AO21 and AO22, 8 XOR2 and 12 NAND2
+  and NOR2 between them. One goes to each counter's low bits, and the two
+  nearest counters share one.
+
+Each counter's nearest counter island, measured as the Manhattan wire from
+its farthest low bit to the island's middle, must be within 20 um. The place
+stage prints the distances and writes every island's region, kind and box
+to ``reports/spares.txt``. After legalization the floorplan check reads
+these distances on the placed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - island
+     - distance (um)
+   * - 0
+     - 0
+     - 6.3
+   * - 1
+     - 1
+     - 2.8
+   * - 2
+     - 2
+     - 6.3
+   * - 3
+     - 3
+     - 2.7
+   * - 4
+     - 2
+     - 6.9
+
+A slice has 420 spare cells against 41,345 others in its final database, and
+the top 305 against 30,272, about 1% each. ``make own-cell-kinds`` and
+``own-cell-kinds-slice`` count them as a kind of their own, by master, and
+give the standard cells with and without them.
 
 Final stage, GDS and hand-off views
 -----------------------------------
@@ -808,9 +923,16 @@ time-out) fails.
    * - ``check-floorplan``
      - the placed level against the floorplan and scan targets: outline,
        starting utilization, pin sides and layers, macro orientation, halos,
-       channels, chains and their balance within 2%, routing layers
+       channels, chains and their balance within 2%, routing layers; and the
+       spare islands: their count, each island's cells together in its rows
+       and in its region, each counter's island within reach, FIXED and
+       dont_touch, no clock pin, off the chains, inputs on the island's ties
+       alone, outputs open, out of halos, blockages and regions, and the
+       same cells, places and nets in the final database (the last routed
+       one where the level has no final yet)
      - ``check-faults``, a placed slice with one memory turned outward, one
-       pin on the west edge and one chain cut
+       pin on the west edge and one chain cut; and a placed slice without
+       island 5, on which the spare checks must fail on that island alone
    * - ``check-flow``
      - constraints of both modes that match nothing, unconstrained
        endpoints, illegal macros, loose supply pins and, once routed,

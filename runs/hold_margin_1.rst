@@ -56,6 +56,12 @@ Runs
      - +7.1 / +10.2
      - +7.10 / +10.22
      - every end of the table within 0.14 ps
+   * - hold-margin-1-e
+     - both levels rebuilt with spare cells; ends that hold repair leaves get
+       a buffer at their pin
+     - +6.0 / +10.1
+     - +5.80 / +10.13
+     - the FF ends within 2 ps; one SS end 3.5 ps worse in the flow
 
 Causes
 ------
@@ -101,10 +107,21 @@ FF in both modes and 0.14 ps at SS. The first lines:
 
    hold correlation: PASS flow within 2.0 ps of sign-off on every end at the fast corner
 
+Ends that hold repair leaves. With spare cells in the placement (run e),
+``u_req_merge.read_select[0]`` to ``[3]`` from ``req_ready`` read 5.4 to
+7.6 ps of hold at FF in shift mode after the first round, with 32 to 52 ps
+of setup of their own. Hold repair left them (RSZ-0064) even without a
+setup margin, since the cell it would add sits on the net that also feeds
+``u_req_merge.req_valid``, whose setup it would take to 2.9 ps. The round now
+puts a buffer beside each such end's pin, the fastest of BUFx2 in SLVT, LVT
+and RVT and HB1 that brings it to 10 ps while its own setup keeps 5 ps: the
+four ends went to 17.9 to 21.8 ps of hold with 31 to 34 ps of setup, and
+``u_frag_port1.count[1]`` from 9.94 to 18.4 ps with 8.2 ps of setup.
+
 What was not run
 ----------------
 
-These runs had no spare cells, and only the slack check of sign-off was run
-on them; the release run of release 1.2 has the whole sign-off and the
+Runs a to d had no spare cells. Only the slack check of sign-off was run
+on any of them; the release run of release 1.2 has the whole sign-off and the
 table on its own layouts. Each top run rebuilt the top from its clock tree
 stage or earlier, so the placements differ a little between runs a to d.

@@ -86,3 +86,4 @@ hold-margin-1-a,2026-12-24,uncommitted,rop_cluster,gds,3.04,0.0,10.12,,,,the sam
 hold-margin-1-b,2026-12-24,uncommitted,rop_cluster,gds,12.19,0.0,10.27,,,,hold repair keeps 5 ps of setup; buffers at the test mux A1 and B1; SS 3.4 ps off at the mux selects; --only slack; runs/hold_margin_1.rst
 hold-margin-1-c,2026-12-24,uncommitted,rop_cluster,gds,6.72,0.0,10.63,,,,buffers at all four mux inputs; repair removed the A2 buffer; --only slack; runs/hold_margin_1.rst
 hold-margin-1-d,2026-12-24,uncommitted,rop_cluster,gds,7.10,0.0,10.22,,,,mux input buffers and nets held; flow +7.1/+10.2; every correlation end within 0.14 ps; --only slack; runs/hold_margin_1.rst
+hold-margin-1-e,2026-12-24,uncommitted,both,gds,5.80,0.0,10.13,,,,"both levels with spare islands (slice 420, top 305); hold ends that repair leaves get a buffer at their pin (5 at the top); slice sign-off not rerun here; --only slack at the top; runs/hold_margin_1.rst"

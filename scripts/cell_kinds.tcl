@@ -35,6 +35,7 @@ set kinds {
   port_buffers   "port buffers"
   repair_buffers "repair buffers"
   hold_cells     "hold delay cells"
+  spares         "spare cells"
 }
 set physical {
   tie   "tie cells"
@@ -45,6 +46,7 @@ set physical {
 }
 foreach {kind text} [concat $kinds $physical] { set count($kind) 0 }
 set hold_masters {}
+set spare_masters {}
 set unclassified {}
 
 proc synthesis_name {name} {
@@ -56,6 +58,8 @@ proc kind_of {inst} {
   set cell [$master getName]
   set type [$master getType]
   set name [$inst getName]
+  # spare islands, ties included, before the tie cells of the logic
+  if {[regexp {^spare_\d+_(\d+|tie_hi|tie_lo)$} $name] && ![$master isBlock]} { return spares }
   if {[$master isBlock]} {
     if {$cell eq $::env(SLICE)} { return slice }
     if {[regexp {^fake(ram|regfile)_} $cell]} { return memory }
@@ -66,9 +70,9 @@ proc kind_of {inst} {
   if {[string match CORE_TIE* $type]} { return tie }
   if {$type ne "CORE"} { return "" }
   set buffer [regexp {^(BUF|HB|INV|CKINV)} $cell]
-  if {[regexp {^hold\d+$} $name] && $buffer} { return hold_cells }
+  if {[regexp {^(hold|hold_mend_)\d+$} $name] && $buffer} { return hold_cells }
   if {[regexp {^clock_delay_\d+$} $name] && $buffer} { return clock_delay }
-  if {[regexp {^(clkbuf_|clkload|clock_entry_buffer\d*$|clock_spine_root$|slice_clock_)} $name] && $buffer} { return clock_buffers }
+  if {[regexp {^(clkbuf_|clkload|clock_entry_buffer\d*$|clock_spine_root$|slice_clock_|test_mux_buffer_)} $name] && $buffer} { return clock_buffers }
   if {[string match ICG* $cell]} { return clock_gates }
   if {[regexp {^(SDF|DFF)} $cell]} { return flops }
   if {[string match $::env(LATCH) $cell]} { return latches }
@@ -165,6 +169,7 @@ foreach inst [$block getInsts] {
     continue
   }
   incr count($kind)
+  if {$kind eq "spares"} { dict incr spare_masters [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {}] }
   if {$kind ne "hold_cells"} continue
   dict incr hold_masters [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {}]
   lassign [hold_class $inst] class detail
@@ -177,11 +182,14 @@ set cells 0
 foreach {kind text} $kinds { incr cells $count($kind) }
 set writer [open $out.kinds w]
 foreach {kind text} $kinds { puts $writer [format "kind\t%s\t%d" $text $count($kind)] }
-puts $writer [format "kind\t%s\t%d" "standard cells" $cells]
+set without [expr {$cells - $count(spares)}]
+puts $writer [format "kind\t%s\t%d" "standard cells without spares" $without]
+puts $writer [format "kind\t%s\t%d" "standard cells with spares" $cells]
 foreach {kind text} $physical { puts $writer [format "apart\t%s\t%d" $text $count($kind)] }
 foreach {class text} $classes { puts $writer [format "hold\t%s\t%d" $text $held($class)] }
 dict for {detail number} $scan_detail { puts $writer [format "scan\tinto %s\t%d" $detail $number] }
 dict for {master number} $hold_masters { puts $writer [format "master\t%s\t%d" $master $number] }
+dict for {master number} [lsort -stride 2 $spare_masters] { puts $writer [format "spare\t%s\t%d" $master $number] }
 close $writer
 
 if {[llength $unclassified]} {
@@ -194,4 +202,4 @@ if {!$cells || !$blocks} {
   puts "FAIL $tag cell kinds: $cells standard cells and $count(slice) partitions and $count(memory) memories in $::env(DB)"
   exit 1
 }
-puts "PASS $tag cell kinds: $cells standard cells, $count(hold_cells) of them hold delay cells, every cell of a kind"
+puts "PASS $tag cell kinds: $cells standard cells with spares, $without without, $count(spares) spare cells, $count(hold_cells) hold delay cells, every cell of a kind"

@@ -123,7 +123,7 @@ own-cell-kinds:
 	  awk -F'\t' 'FNR == 1 { stage++; split(FILENAME, part, "/"); head[stage] = part[length(part)]; sub(/\.kinds$$/, "", head[stage]) } \
 	    { key = $$1 FS $$2; if (!(key in seen)) { seen[key] = 1; order[++rows] = key } count[key, stage] = $$3 } \
 	    END { printf "%-8s %-34s", "", "$(CELL_KINDS_LEVEL) cells"; for (s = 1; s <= stage; s++) printf " %9s", head[s]; print ""; \
-	      groups = split("kind apart hold scan master", group, " "); \
+	      groups = split("kind apart hold scan master spare", group, " "); \
 	      for (g = 1; g <= groups; g++) for (r = 1; r <= rows; r++) { split(order[r], part, FS); if (part[1] != group[g]) continue; \
 	        printf "%-8s %-34s", part[1], part[2]; \
 	        for (s = 1; s <= stage; s++) printf " %9s", ((order[r], s) in count ? count[order[r], s] : "-"); print "" } }' \

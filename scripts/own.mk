@@ -307,3 +307,12 @@ own-fault-ir:
 	grep -q 'ir: over the share of 0.5% at 1.25 times the workload' $(OWN_FAULT)/ir_stage.log
 	grep -q '^workload power 150.000 mW' $(OWN_FAULT)/ir/stage/ir_drop.txt
 	@echo "own-fault-ir: the summed IR check and the slice's IR run failed on their damaged inputs as expected"
+
+# pictures of the spare-cell islands on each level's final DEF, with the
+# top's control registers in blue
+.PHONY: spares-image
+spares-image: doc/images/rop_slice_spares.png doc/images/rop_cluster_spares.png
+doc/images/rop_slice_spares.png: build/rop_slice/6_final.def scripts/spares_image.py
+	python3 scripts/spares_image.py $< $@ - $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+doc/images/rop_cluster_spares.png: build/rop_cluster/6_final.def build/rop_slice/rop_slice.lef scripts/spares_image.py
+	python3 scripts/spares_image.py $< $@ u_regs. build/rop_slice/rop_slice.lef

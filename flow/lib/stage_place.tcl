@@ -1,5 +1,5 @@
 # Placement: a first spread, scan chains by place, then timing-driven
-# placement and repair at both corners
+# placement, spare-cell islands and repair at both corners
 
 flow_load $flow_build/3_pdn.odb
 flow_constraints
@@ -25,6 +25,8 @@ flow_group_port_buffers
 global_connect
 
 global_placement -timing_driven -incremental -density $block_place_density
+# spare-cell islands, before legalization moves the cells around them
+source flow/lib/spares.tcl
 flow_hold_input_buffers $block_clock_port
 estimate_parasitics -placement
 repair_design

@@ -68,6 +68,23 @@ set block_hold_margin   10
 set block_setup_margin  0
 set block_port_buffer BUFx2_ASAP7_75t_R
 
+# spares: islands of two rows, each with one TIEHI and one TIELO, placed
+# after timing-driven global placement, spread along the spine and beside
+# the control registers and the AXI slave. The next release loads each
+# status counter's low four bits with the events of a write cycle, about 30
+# AND-OR gates, so the counters get islands rich in AO21, AO22 and XOR2,
+# each counter one within the reach (um) of its low bits. Counter c holds
+# flops u_regs.counter[16c] to [16c+15].
+set block_spare_flavor R
+set block_spare_rows   2
+set block_spare_kinds {
+  standard {NAND2x1 2 NOR2x1 2 AO21x1 1 OA21x2 1 AO22x1 2 XOR2x1 1 INVx1 1 INVx2 1 BUFx2 1 BUFx4 1}
+  counter  {NAND2x1 2 NOR2x1 1 AO21x1 4 OA21x2 1 AO22x1 4 XOR2x1 2 INVx1 1 INVx2 1 BUFx2 1 BUFx4 1}
+}
+set block_spare_islands {counters {4 counter} u_regs {1 standard} u_axi {2 standard} spine {12 standard}}
+set block_spare_counters      {u_regs.counter 5 16 4}
+set block_spare_counter_reach 20.0
+
 # Inputs on the south edge had their buffers in the spine, 160 um up, so the
 # outside driver's slew reached 417 ps against 320 ps (run cluster-route-21).
 # Each input's buffer is held at its port, in the rows at the channel's mouth

@@ -40,6 +40,18 @@ set block_setup_margin  0
 set block_hold_margin   10
 set block_port_buffer   BUFx2_ASAP7_75t_R
 
+# spares: islands of two rows, each with one TIEHI and one TIELO, placed
+# after timing-driven global placement. Every unit gets islands inside its
+# placed area in proportion to its cells, and every memory one at its pin
+# edge, within the reach (um) of that edge.
+set block_spare_flavor R
+set block_spare_rows   2
+set block_spare_kinds {
+  standard {NAND2x1 2 NOR2x1 2 AO21x1 1 OA21x2 1 AO22x1 2 XOR2x1 1 INVx1 1 INVx2 1 BUFx2 1 BUFx4 1}
+}
+set block_spare_islands    {memories {8 standard} units {20 standard}}
+set block_spare_edge_reach 5.0
+
 # clock tree
 set block_macro_clock_pins   {clk rclk wclk}
 set block_clock_buffers      {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
