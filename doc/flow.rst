@@ -852,13 +852,14 @@ log in ``build/ci/``:
 
 - in the background: sign-off's lock, design, bench, coverage and mutants
   checks at both levels, and the four-state reset check with its fault run
-- the slice through detailed routing, the ECO round, the final stage, its
+- the slice through detailed routing, the ECO rounds, the final stage, its
   abstract and timing views
 - the flow check on the slice's routed database, its floorplan check, early
   sign-off on its placed DEF, its equivalence and both equivalence fault
   runs (``equiv-fault``, ``equiv-fault-scan``)
-- the top through detailed routing
-- the same checks on the top, without the equivalence fault runs
+- the top through the ECO rounds, the final stage and its final report
+- the same checks on the top, the flow check on its final database,
+  without the equivalence fault runs
 - the fault runs of the floorplan and flow checks
 
 A failed step does not stop the next. The run fails at the end if any step
@@ -939,7 +940,9 @@ time-out) fails.
        unrouted nets and router violations; negative slack that
        ``signoff/pending`` doesn't list, in both modes at both corners, from
        the flow's report and timed again on the database (extracted wires
-       once routed), with every stage's figures printed
+       once routed; sign-off's extraction and the resolved constraints
+       where the stage has a ``timing_`` folder), with every stage's
+       figures printed
      - ``check-faults``, slice constraints with one output delay gone and one
        line naming no port; the top's routed database with shift
        constraints in which the resets' least input delay is -80 ps, which

@@ -565,6 +565,132 @@ leaves out. Every drop figure here is static, with ideal bumps and package.
 The package's own drop, current density and dynamic drop are not judged and
 are left to the chip.
 
+Spare cells
+-----------
+
+Both levels carry islands of spare gates, so that a later change of logic
+can be made in the metal layers alone. An island is two rows of 13 or 18
+gates with a TIEHI and a TIELO of its own. Every input is tied to the
+island's tie cells and every output is open. The cells are named
+``spare_<island>_<index>``, ``spare_<island>_tie_hi`` and
+``spare_<island>_tie_lo``, on the nets ``spare_<island>_hi`` and
+``spare_<island>_lo``, so that an ECO can name the ones it uses. They are
+fixed in place and dont_touch, and no flow step after placement moves,
+sizes or buffers them. There is no flop among them. A change that needs
+new state therefore needs every layer again.
+
+============  ======  =====  ============================================
+cell          slice   top    use
+============  ======  =====  ============================================
+NAND2x1       56      38     any two-input function with the inverters
+NOR2x1        56      34
+AO21x1        28      31     a bit loaded or kept (``a & b | c``)
+AO22x1        56      46     a 2:1 mux with an inverter on its select;
+                             the kit has no mux cell
+OA21x2        28      19
+XOR2x1        28      23     an adder bit, a compare
+INVx1, INVx2  56      38
+BUFx2, BUFx4  56      38     a buffer on a rerouted long net
+TIEHI, TIELO  56      38     one each an island
+all           420     305    about 1% of the level's standard cells
+============  ======  =====  ============================================
+
+All are RVT. The slice has 28 islands of the standard kind. The top has 19,
+four of them of the counter kind (4 AO21, 4 AO22 and 2 XOR2 in 18 gates)
+beside the status counters of ``u_regs``. The next planned change loads
+each counter's low four bits with the events of a write cycle instead of
+clearing them, which takes about 30 AND-OR and mux gates there, and the four
+counter islands hold 32 AO21 and AO22, 8 XOR2 and 12 NAND2 and NOR2. The
+low four bits of each counter are at most 3.6 um of wire from the nearest
+of them (``make check-floorplan``, which also holds each island's place
+and cells against the placement stage's record).
+
+.. image:: images/rop_cluster_spares.png
+   :width: 480
+
+The top's islands (red) lie along the spine about 26 um apart, and beside
+``u_regs`` (blue) and ``u_axi``:
+
+======  ===================  ========  =====  ================
+island  where                kind      cells  lower left (um)
+======  ===================  ========  =====  ================
+0       status counters 0    counter   20     116.856, 185.490
+1       status counters 1,4  counter   20     113.076, 183.060
+2       status counters 2    counter   20     105.516, 181.710
+3       status counters 3    counter   20     109.296, 171.720
+4       unit ``u_regs``      standard  15     120.636, 179.280
+5       unit ``u_axi``       standard  15     116.856, 164.970
+6       unit ``u_axi``       standard  15     120.636, 170.370
+7       spine                standard  15     14.796, 191.970
+8       spine                standard  15     41.256, 191.970
+9       spine                standard  15     67.716, 191.970
+10      spine                standard  15     94.176, 191.970
+11      spine                standard  15     120.636, 191.970
+12      spine                standard  15     150.876, 191.970
+13      spine                standard  15     184.896, 191.970
+14      spine                standard  15     211.356, 191.970
+15      spine                standard  15     237.816, 191.970
+16      spine                standard  15     264.276, 191.970
+17      spine                standard  15     290.736, 191.970
+18      spine                standard  15     317.196, 191.970
+======  ===================  ========  =====  ================
+
+.. image:: images/rop_slice_spares.png
+   :width: 320
+
+In the slice, one island stands at the middle of each memory's pin edge,
+and 20 are shared among the units by their cell counts and put at the
+centres of each unit's cells:
+
+======  ===========================================  ========  =====  ===============
+island  where                                        kind      cells  lower left (um)
+======  ===========================================  ========  =====  ===============
+0       memory ``g_bank[0].u_color_bank.u_ram``      standard  15     22.680, 36.990
+1       memory ``g_bank[0].u_depth_bank.u_regfile``  standard  15     30.780, 36.990
+2       memory ``g_bank[1].u_color_bank.u_ram``      standard  15     22.680, 65.880
+3       memory ``g_bank[1].u_depth_bank.u_regfile``  standard  15     49.680, 36.990
+4       memory ``g_bank[2].u_color_bank.u_ram``      standard  15     90.180, 65.880
+5       memory ``g_bank[2].u_depth_bank.u_regfile``  standard  15     63.180, 36.990
+6       memory ``g_bank[3].u_color_bank.u_ram``      standard  15     90.180, 36.990
+7       memory ``g_bank[3].u_depth_bank.u_regfile``  standard  15     79.380, 36.990
+8       unit ``g_lane[0]``                           standard  15     36.180, 50.220
+9       unit ``g_lane[0]``                           standard  15     39.312, 97.200
+10      unit ``g_lane[1]``                           standard  15     33.480, 67.770
+11      unit ``g_lane[2]``                           standard  15     33.480, 80.190
+12      unit ``g_lane[3]``                           standard  15     46.980, 71.280
+13      unit ``u_broadcast``                         standard  15     12.312, 94.230
+14      unit ``u_broadcast``                         standard  15     93.312, 123.120
+15      unit ``u_broadcast``                         standard  15     96.012, 102.870
+16      unit ``u_edge``                              standard  15     38.880, 57.240
+17      unit ``u_in``                                standard  15     23.112, 119.610
+18      unit ``u_in``                                standard  15     23.112, 144.450
+19      unit ``u_requeue``                           standard  15     47.412, 134.460
+20      unit ``u_requeue``                           standard  15     60.912, 108.810
+21      unit ``u_requeue``                           standard  15     69.012, 126.090
+22      unit ``u_resolve``                           standard  15     60.480, 61.560
+23      unit ``u_resolve``                           standard  15     82.080, 55.620
+24      unit ``u_resolve``                           standard  15     65.880, 77.760
+25      unit ``u_resolve``                           standard  15     82.080, 84.240
+26      unit ``u_resolve``                           standard  15     71.712, 149.040
+27      unit ``u_resolve``                           standard  15     93.312, 146.070
+======  ===========================================  ========  =====  ===============
+
+The placement stage writes the same list, with each island's box, to
+``build/<level>/reports/spares.txt``.
+
+A metal-only ECO on a level uses them as follows. It takes the islands
+nearest the logic that changes, disconnects the inputs of the gates it
+needs from the tie nets, connects them and their outputs to the logic's
+nets, and routes only those nets, so that the base layers, placement and
+clock tree stay as they are. The changed design's netlist is proved against
+the new RTL by the equivalence check. Unused spares stay tied.
+
+The spares cost the cluster 2,825 cells (420 in each slice and 305 at the
+top). Their leakage, with every input tied, is 0.04 uW a slice and 0.03 uW
+at the top at TT, 0.09% and 0.10% of each level's standard-cell leakage,
+and 0.16% and 0.18% at SS (``make own-spare-power`` on the layouts of
+commit 90323bf). They switch at no time, so they draw nothing else.
+
 Memories and estimates
 ----------------------
 

@@ -41,11 +41,21 @@ proc listed {pattern} {
 }
 
 # Constraints of both modes are read afresh, with every warning kept, so
-# that a name that matches nothing shows.
+# that a name that matches nothing shows. A routed stage with a timing
+# folder is timed as the flow times it from the ECO rounds on: sign-off's
+# extraction, and each mode's constraints as resolved at each corner.
 flow_load $flow_build/$stage.odb
 set log $flow_build/check_flow_sdc.log
 set tree_built [expr {$stage ne "4_place" && $stage ne "2_floorplan"}]
-tee -file $log -quiet "flow_constraints $tree_built {func shift}"
+set timing $flow_build/timing_$stage
+set resolved [expr {$routed && [file exists $timing/done] && ![info exists ::env(CHECK_SDC)]
+  && ![info exists ::env(CHECK_SHIFT_SDC)]}]
+if {$resolved} {
+  source flow/lib/timing.tcl
+  tee -file $log -quiet "flow_resolved_constraints $timing"
+} else {
+  tee -file $log -quiet "flow_constraints $tree_built {func shift}"
+}
 set channel [open $log r]
 set sdc_text [read $channel]
 close $channel
@@ -174,7 +184,10 @@ foreach mode {func shift} {
 
 # The database timed here with the constraints read above, both modes at each
 # corner: on extracted wires once routed, else on placement estimates.
-if {$routed} {
+if {$resolved} {
+  read_spef $timing/extracted.spef
+  set wires "sign-off's extraction"
+} elseif {$routed} {
   extract_parasitics -ext_model_file $kit_rcx
   write_spef $flow_build/check_flow.spef
   read_spef $flow_build/check_flow.spef
@@ -196,7 +209,7 @@ foreach mode {func shift} {
       set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack]
       if {[llength $paths]} { set end " at [get_full_name [get_property [lindex $paths 0] endpoint]]" }
       judge [expr {$value >= 0 || [listed "$level:slack:$kind/*"]}] ${kind}_${mode}_$corner \
-        [format "worst %s slack %.1f ps%s on %s, constraints %s" $kind $value $end $wires [flow_mode_sdc $mode]]
+        [format "worst %s slack %.1f ps%s on %s, constraints %s" $kind $value $end $wires [expr {$resolved ? "$timing/${mode}_$corner.sdc" : [flow_mode_sdc $mode]}]]
     }
   }
 }

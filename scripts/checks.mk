@@ -7,7 +7,7 @@ ROUTED      ?= 1
 
 # Floorplan, scan and spare-cell targets on the placed database. The spares
 # are compared with the final database, or where the level has not reached
-# it yet, as in CI at the top, with its latest routed one.
+# it yet, with its latest routed one.
 SPARE_FINAL = build/$(LEVEL)/spares_final.txt
 check-floorplan:
 	@rm -f $(SPARE_FINAL)

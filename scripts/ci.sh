@@ -45,8 +45,8 @@ step slice_early signoff run signoff/rop_slice.toml --early build/rop_slice/4_pl
 step slice_equiv make equiv-slice
 step slice_equiv_fault make equiv-fault
 step slice_equiv_scan_fault make equiv-fault-scan
-step cluster_flow make rop_cluster-route
-step cluster_flow_check make check-flow LEVEL=rop_cluster CHECK_STAGE=6_route ROUTED=1
+step cluster_flow make rop_cluster-route rop_cluster-final-report
+step cluster_flow_check make check-flow LEVEL=rop_cluster CHECK_STAGE=6_final ROUTED=1
 step cluster_floorplan_check make check-floorplan LEVEL=rop_cluster
 step cluster_early signoff run signoff/rop_cluster.toml --early build/rop_cluster/4_place.def -j 4 --out build/signoff/ci_cluster_early
 step cluster_equiv make equiv-cluster

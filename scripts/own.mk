@@ -316,3 +316,21 @@ doc/images/rop_slice_spares.png: build/rop_slice/6_final.def scripts/spares_imag
 	python3 scripts/spares_image.py $< $@ - $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
 doc/images/rop_cluster_spares.png: build/rop_cluster/6_final.def build/rop_slice/rop_slice.lef scripts/spares_image.py
 	python3 scripts/spares_image.py $< $@ u_regs. build/rop_slice/rop_slice.lef
+
+# leakage of the spare cells against each level's standard cells, at TT and
+# SS, and its fault run on a database from before placement, which has none
+.PHONY: own-spare-power own-fault-spare-power
+own-spare-power:
+	@mkdir -p $(OWN)/spare_power
+	for level in rop_slice rop_cluster; do \
+	  LEVEL=$$level DB=build/$$level/6_final.odb OUT=$(OWN)/spare_power/$$level.txt \
+	    timeout $(OWN_TIMEOUT) $(PNR_RUN) scripts/spare_power.tcl > $(OWN)/spare_power/$$level.log 2>&1 || \
+	    { tail -n 5 $(OWN)/spare_power/$$level.log; exit 1; }; \
+	  cat $(OWN)/spare_power/$$level.txt; \
+	done
+own-fault-spare-power:
+	@mkdir -p $(OWN)/spare_power
+	! LEVEL=rop_slice DB=build/rop_slice/3_pdn.odb OUT=$(OWN)/spare_power/fault.txt \
+	  timeout $(OWN_TIMEOUT) $(PNR_RUN) scripts/spare_power.tcl > $(OWN)/spare_power/fault.log 2>&1
+	grep -q "spare_power: no spare cells" $(OWN)/spare_power/fault.log
+	@echo "own-fault-spare-power: the leakage report failed on a database without spares, as expected"
