@@ -87,3 +87,5 @@ hold-margin-1-b,2026-12-24,uncommitted,rop_cluster,gds,12.19,0.0,10.27,,,,hold r
 hold-margin-1-c,2026-12-24,uncommitted,rop_cluster,gds,6.72,0.0,10.63,,,,buffers at all four mux inputs; repair removed the A2 buffer; --only slack; runs/hold_margin_1.rst
 hold-margin-1-d,2026-12-24,uncommitted,rop_cluster,gds,7.10,0.0,10.22,,,,mux input buffers and nets held; flow +7.1/+10.2; every correlation end within 0.14 ps; --only slack; runs/hold_margin_1.rst
 hold-margin-1-e,2026-12-24,uncommitted,both,gds,5.80,0.0,10.13,,,,"both levels with spare islands (slice 420, top 305); hold ends that repair leaves get a buffer at their pin (5 at the top); slice sign-off not rerun here; --only slack at the top; runs/hold_margin_1.rst"
+release-1-2-attempt-1,2026-12-24,90323bf,both,gds,5.80,0.0,10.13,0,0,76255.0,"make signoff from a clean clone of 90323bf (07:54Z to 10:38Z): SIGNOFF PASS rop_slice 30 passed; rop_cluster SIGNOFF FAIL on gatesim; own netlist benches fail (res_valid in a core reset, cycle 4); hold correlation passed at both levels; runs/release_1_2_attempt_1.rst"
+drc-coverage-4,2026-12-24,90323bf,both,gds,,,,,0,,"--only drc draws on the release 1.2 layouts: slice 133 of 133 windows with cells read, top 270 of 272 with top cells (seed 18 running at the end); no marker; runs/drc_coverage_4.rst"

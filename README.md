@@ -95,7 +95,7 @@ to GDS with their hand-off folders (`make handoff`, read back by
 `make handoff-check`), the own checks and their fault runs, and the design
 review's hazards as sign-off faults (11 entries, each caught by a bench).
 
-Open: nothing in `signoff/pending`. Release 1.1 misses three targets of its
+Open: release 1.2 (spare cells at both levels, the flow timed as sign-off times it, the top's hold at +10.13 ps) is not made yet. Its first release run from commit 90323bf gave SIGNOFF PASS at the slice but failed the top's gate-level simulation, where the netlist drives `res_valid` in a core reset (run record Chickweed-ROP release 1.2, first release run). Its DRC draws read every slice window with cells and 270 of the top's 272 with top cells (drc-coverage-4). Nothing is in `signoff/pending`. Release 1.1 misses three targets of its
 own (above). The flow still reads three of the top's hold ends at SS about
 2.7 ps better than sign-off after the correlation fix (run record
 hold-correlation-1). The top's DRC draws have read 1,263 of its 1,443 windows, every one with
