@@ -74,7 +74,8 @@
       "+test=axi",
       "+test=idle",
       "+test=rules",
-      "+test=scan_clock"
+      "+test=scan_clock",
+      "+test=credit_overrun"
     ]
   },
   "spec": "doc/interface.rst",

@@ -464,7 +464,9 @@ module rop_cluster_tb;
     bench_tile t;
     string     why;
     s = slot_decode(raw);
-    if (!slot_reserved_clear(raw)) fail($sformatf("request slot 0x%016h has reserved bits set or a field out of range", raw));
+    if (s.kind == SLOT_CREDIT && (s.count < 6'd1 || s.count > 6'(TILE_CREDITS)))
+      fail($sformatf("credit message 0x%016h carries %0d credits, outside 1 to %0d", raw, s.count, TILE_CREDITS));
+    else if (!slot_reserved_clear(raw)) fail($sformatf("request slot 0x%016h has reserved bits set or a field out of range", raw));
     if (expect_new_epoch) begin
       expect_new_epoch = 0;
       if (!(s.kind == SLOT_CONTROL && s.control == CONTROL_NEW_EPOCH)) begin
@@ -504,6 +506,7 @@ module rop_cluster_tb;
       end
       SLOT_CREDIT: begin
         credits_seen++;
+        t.credit_counts.push_back(int'(s.count));
         t.returned += int'(s.count);
         t.credits += int'(s.count);
         if (t.returned > t.due)
@@ -2373,6 +2376,107 @@ module rop_cluster_tb;
     check_counters("scan clock");
   endtask
 
+  // A source past its credits with req_ready low. Four tiles on port 1 fill the request port with their
+  // credit messages, then a tile on port 0 is sent a number of full-coverage coarse beats, those past its
+  // 32 credits breaking rule 4. No quad is flagged, so every beat returns a credit. The cluster may hold
+  // the tile's beats while its credits wait, so req_ready rises once the port has taken nothing for
+  // OVERRUN_QUIET cycles. The tile's credit messages must add up to its beats before its end of tile.
+  localparam int OVERRUN_QUIET = 100;
+
+  task automatic credit_overrun_round(int beats, logic [6:0] y);
+    int          holders [4];
+    int          id;
+    int          start;
+    int          last_take;
+    int          taken;
+    int          taken_low;
+    int          moved;
+    int          outstanding;
+    bench_tile   t;
+    rop_frag_t   f;
+    string       counts;
+
+    // credit messages waiting in the request port
+    req_ready_percent = 0;
+    for (int k = 0; k < 4; k++) begin
+      holders[k] = new_tile(7'(20 + k), y, 1);
+      for (int q = 0; q < 4; q++)
+        push_coarse(1, holders[k], coarse_for(holders[k], q, 0, 16'hFFFF, 24'h400000, PLANE_FLAT));
+    end
+    wait_taken();
+    wait_cycles(40);
+
+    // the overrunning tile
+    id = new_tile(7'd24, y, 0);
+    t = tiles[id];
+    for (int q = 0; q < beats; q++)
+      push_coarse(0, id, coarse_for(id, q % 8, (q / 8) % 8, 16'hFFFF, 24'h400000 - 24'(q), PLANE_FLAT),
+                  q >= TILE_CREDITS ? BREACH_CREDIT : BREACH_NONE);
+    start = cycle;
+    last_take = cycle;
+    taken = 0;
+    while (cycle - last_take <= OVERRUN_QUIET && cycle - start < 4 * beats + 1000) begin
+      @(posedge clk);
+      if (t.coarse_taken != taken) begin
+        taken = t.coarse_taken;
+        last_take = cycle;
+      end
+    end
+    taken_low = t.coarse_taken;
+
+    // the rest of the beats and every credit message of the five tiles, until nothing has moved for
+    // OVERRUN_QUIET cycles
+    req_ready_percent = 100;
+    last_take = cycle;
+    moved = -1;
+    forever begin
+      outstanding = beats - t.coarse_taken + t.due - t.returned;
+      foreach (holders[k]) outstanding += tiles[holders[k]].due - tiles[holders[k]].returned;
+      if (outstanding == 0 || cycle - last_take > OVERRUN_QUIET) break;
+      if (outstanding != moved) begin
+        moved = outstanding;
+        last_take = cycle;
+      end
+      @(posedge clk);
+    end
+    counts = t.credit_counts.size() == 0 ? " none" : "";
+    foreach (t.credit_counts[k]) counts = {counts, $sformatf(" %0d", t.credit_counts[k])};
+    note($sformatf("tile (%0d,%0d): %0d of %0d beats taken with req_ready low, credit messages:%s",
+                   t.x, t.y, taken_low, beats, counts));
+    if (t.coarse_taken != beats)
+      fail($sformatf("tile (%0d,%0d): %0d of %0d coarse beats taken", t.x, t.y, t.coarse_taken, beats));
+    if (t.returned != beats)
+      fail($sformatf("tile (%0d,%0d): credit messages carry %0d credits for %0d unflagged beats, before its end of tile",
+                     t.x, t.y, t.returned, beats));
+    foreach (holders[k])
+      if (tiles[holders[k]].returned != 4)
+        fail($sformatf("tile (%0d,%0d): credit messages carry %0d credits for 4 unflagged beats",
+                       tiles[holders[k]].x, tiles[holders[k]].y, tiles[holders[k]].returned));
+
+    // End of tile for all five. A tile whose credits did not all come back may hold none, and its source
+    // then breaks rule 4 once more to close it.
+    foreach (holders[k]) begin
+      f = coarse_for(holders[k], 7, 7, 16'hFFFF, 24'h300000, PLANE_FLAT);
+      f.end_of_tile = 1;
+      push_coarse(1, holders[k], f);
+    end
+    f = coarse_for(id, 7, 7, 16'hFFFF, 24'h300000, PLANE_FLAT);
+    f.end_of_tile = 1;
+    push_coarse(0, id, f, t.credits > 0 ? BREACH_NONE : BREACH_CREDIT);
+    wait_idle();
+  endtask
+
+  task automatic test_credit_overrun();
+    int          beats [4] = '{33, 60, 64, 80};
+    rop_config_t cfg;
+    cfg = config_basic();
+    cfg.edge_threshold = 32'hFFFFFF;
+    configure(cfg);
+    foreach (beats[k]) credit_overrun_round(beats[k], 7'(60 + k));
+    if (requests_seen != 0) fail("refinement requests with EDGE_THRESHOLD at its maximum");
+    check_counters("credit overrun");
+  endtask
+
   task automatic test_rules();
     int          id;
     int          six [6];
@@ -2615,6 +2719,7 @@ module rop_cluster_tb;
       "idle":         test_idle();
       "rules":        test_rules();
       "scan_clock":   test_scan_clock();
+      "credit_overrun": test_credit_overrun();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     if (!bench_idle()) fail("traffic left at the end of the run");

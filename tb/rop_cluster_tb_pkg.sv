@@ -51,6 +51,7 @@ package rop_cluster_tb_pkg;
     int          credits;
     int          due;
     int          returned;
+    int          credit_counts [$];
     int          coarse_taken;
     int          res_beats;
     int          requests;

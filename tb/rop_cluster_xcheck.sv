@@ -117,6 +117,23 @@ module rop_cluster_xcheck;
     end
   endfunction
 
+  // From edge 3 of a core reset to its end, fragment readies and both output valids are exactly 0.
+  // Edges count from the fall of the pins.
+  function automatic void check_low(string name, logic value, int edge_number);
+    if (value !== 1'b0 && !reported.exists({name, " in reset"})) begin
+      reported[{name, " in reset"}] = 1'b1;
+      failures++;
+      $display("XCHECK FAIL %s is %b in reset after edge %0d", name, value, edge_number);
+    end
+  endfunction
+
+  function automatic void check_reset_outputs(int edge_number);
+    check_low("frag0_ready", frag0_ready, edge_number);
+    check_low("frag1_ready", frag1_ready, edge_number);
+    check_low("req_valid", req_valid, edge_number);
+    check_low("res_valid", res_valid, edge_number);
+  endfunction
+
   function automatic void check_outputs(int cycle);
     check("frag0_ready", 512'(frag0_ready), cycle);
     check("frag1_ready", 512'(frag1_ready), cycle);
@@ -138,8 +155,73 @@ module rop_cluster_xcheck;
     if (axi_rvalid === 1'b1) check("axi_rresp", 512'(axi_rresp), cycle);
   endfunction
 
+  // Forced start, under +forced_start: both synchronizers released, every spine group's gate
+  // closed with its enable register low, no tile closed, and both output buffers showing a beat.
+  // Only a gate that the core reset opens directly passes edge 3, so this start shows a group
+  // whose first reset edge comes late. Everything else still starts unknown.
+  bit forced_start;
+
+  task automatic force_start();
+    force dut.u_resets.u_core_sync.first_stage = 1'b1;
+    force dut.u_resets.u_core_sync.data_out    = 1'b1;
+    force dut.u_resets.u_ctl_sync.first_stage  = 1'b1;
+    force dut.u_resets.u_ctl_sync.data_out     = 1'b1;
+    force dut.u_resets.core_hold               = 1'b0;
+    force dut.u_resets.ctl_hold                = 1'b0;
+    force dut.u_clocks.lane_enable             = 1'b0;
+    force dut.u_clocks.req_enable              = 1'b0;
+    force dut.u_clocks.res_enable              = 1'b0;
+    force dut.u_router.tile_valid              = 6'd0;
+    force dut.u_router.tile_closed             = 6'd0;
+    force dut.u_router.stage_valid             = 2'd0;
+    force dut.u_frag_port0.count               = 2'd0;
+    force dut.u_frag_port1.count               = 2'd0;
+    force dut.u_frag_port0.frag_ready          = 1'b1;
+    force dut.u_frag_port1.frag_ready          = 1'b1;
+    force dut.u_stop0.lane_busy                = 1'b0;
+    force dut.u_stop1.lane_busy                = 1'b0;
+    force dut.u_stop2.lane_busy                = 1'b0;
+    force dut.u_req_merge.epoch_pending        = 1'b0;
+    force dut.u_req_merge.retire_pending       = 6'd0;
+    force dut.u_req_merge.entry_valid          = 2'b11;
+    force dut.u_req_merge.req_valid            = 1'b1;
+    force dut.u_res_merge.entry_valid          = 2'b11;
+    force dut.u_res_merge.res_valid            = 1'b1;
+  endtask
+
+  // released before the first edge, so each register keeps its value until it is next clocked
+  task automatic release_start();
+    release dut.u_resets.u_core_sync.first_stage;
+    release dut.u_resets.u_core_sync.data_out;
+    release dut.u_resets.u_ctl_sync.first_stage;
+    release dut.u_resets.u_ctl_sync.data_out;
+    release dut.u_resets.core_hold;
+    release dut.u_resets.ctl_hold;
+    release dut.u_clocks.lane_enable;
+    release dut.u_clocks.req_enable;
+    release dut.u_clocks.res_enable;
+    release dut.u_router.tile_valid;
+    release dut.u_router.tile_closed;
+    release dut.u_router.stage_valid;
+    release dut.u_frag_port0.count;
+    release dut.u_frag_port1.count;
+    release dut.u_frag_port0.frag_ready;
+    release dut.u_frag_port1.frag_ready;
+    release dut.u_stop0.lane_busy;
+    release dut.u_stop1.lane_busy;
+    release dut.u_stop2.lane_busy;
+    release dut.u_req_merge.epoch_pending;
+    release dut.u_req_merge.retire_pending;
+    release dut.u_req_merge.entry_valid;
+    release dut.u_req_merge.req_valid;
+    release dut.u_res_merge.entry_valid;
+    release dut.u_res_merge.res_valid;
+  endtask
+
   initial begin
     failures = 0;
+    forced_start = $test$plusargs("forced_start");
+    if (forced_start) force_start();
 
     // Registers must start unknown, or the check proves nothing. The ports' handshake
     // registers also clear from the reset pins, so we look before the pins go low.
@@ -149,22 +231,35 @@ module rop_cluster_xcheck;
       $display("XCHECK FAIL start_state 0");
       $fatal(1, "outputs were known before any clock edge, so registers did not start unknown");
     end
+    if (forced_start) begin
+      if (dut.u_res_merge.res_valid !== 1'b1 || dut.u_clocks.res_enable !== 1'b0 ||
+          dut.u_resets.core_reset !== 1'b0) begin
+        $display("XCHECK FAIL forced_start 0");
+        $fatal(1, "the forced start state did not take");
+      end
+      release_start();
+      $display("note: forced start: synchronizers released, spine group gates closed, req_valid and res_valid high");
+    end
 
     // both resets for the interface's minimum, then released together with the inputs quiet
     rst_n = 1'b0;
     ctl_rst_n = 1'b0;
-    repeat (RESET_CYCLES) @(posedge clk);
-    @(negedge clk);
+    for (int edge_number = 1; edge_number <= RESET_CYCLES; edge_number++) begin
+      @(negedge clk);
+      if (edge_number >= 3) check_reset_outputs(edge_number);
+    end
     rst_n = 1'b1;
     ctl_rst_n = 1'b1;
 
+    // the reset ends at edge 3 after the pins rise
     for (int cycle = 1; cycle <= CHECK_CYCLES; cycle++) begin
       @(negedge clk);
+      if (cycle <= 2) check_reset_outputs(RESET_CYCLES + cycle);
       check_outputs(cycle);
     end
 
     if (failures > 0) begin
-      $fatal(1, "%0d outputs unknown after reset", failures);
+      $fatal(1, "%0d outputs unknown after reset or not low in it", failures);
     end
     $display("XCHECK PASS");
     $finish;
