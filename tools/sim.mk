@@ -22,7 +22,8 @@ cluster_TOP     := rop_cluster_tb
 cluster_FILES    = -f tb/rop_cluster_tb.f
 cluster_DESIGN  := design.json
 
-.PHONY: sim-slice sim-cluster sim-slice-all sim-cluster-all xcheck xcheck-slice xcheck-cluster xcheck-fault
+.PHONY: sim-slice sim-cluster sim-slice-all sim-cluster-all xcheck xcheck-slice xcheck-cluster xcheck-cluster-forced \
+        xcheck-fault
 
 # One run of bench $(1), plusargs in $$args, named $$name. A run passes when it exits 0 and
 # its last line is BENCH PASS, with no BENCH FAIL and no error or fatal message.
@@ -87,6 +88,22 @@ xcheck-slice xcheck-cluster: xcheck-%:
 	  echo "xcheck $*: pass"; \
 	else \
 	  echo "xcheck $*: fail (exit $$rc, log $$log)"; \
+	  grep -h -e 'XCHECK FAIL' -e '^ERROR' -e '^FATAL' -e 'error' $$log $$log.err | head -n 10 | sed 's/^/  /' || true; \
+	  exit 1; \
+	fi
+
+# The top once more from the failing start state that its bench deposits under +forced_start
+xcheck-cluster: xcheck-cluster-forced
+
+xcheck-cluster-forced:
+	@mkdir -p $(SIM_DIR)/xcheck
+	@log=$(SIM_DIR)/xcheck/cluster_forced.log; \
+	if timeout $(SIM_TIMEOUT) $(SIM) $(SIM_OPTIONS) --cache $(SIM_DIR)/xcheck/cache_forced --top rop_cluster_xcheck --seed $(SEED) \
+	     $(SIM_MODELS) -f rtl/rop_cluster.f tb/rop_cluster_xcheck.sv $(SIM_PERIOD) +forced_start > $$log 2> $$log.err; then rc=0; else rc=$$?; fi; \
+	if [ $$rc -eq 0 ] && grep -q -x 'XCHECK PASS' $$log && ! grep -q 'XCHECK FAIL' $$log; then \
+	  echo "xcheck cluster forced start: pass"; \
+	else \
+	  echo "xcheck cluster forced start: fail (exit $$rc, log $$log)"; \
 	  grep -h -e 'XCHECK FAIL' -e '^ERROR' -e '^FATAL' -e 'error' $$log $$log.err | head -n 10 | sed 's/^/  /' || true; \
 	  exit 1; \
 	fi
