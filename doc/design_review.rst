@@ -73,9 +73,12 @@ the Chickweed-ROP protocol models, section Counterexamples.
        an unknown state.
      - serious
      - Reset is ORed into every root and group clock-gate enable, with the
-       enable register on the ungated root.
-     - four-state simulation after reset; cluster ``core_reset`` and ``idle``
-       with an idle slice; slice ``reset``
+       enable register on the ungated root. At the top the core reset also
+       enters each spine group's gate directly, since a group gate closed at
+       power-up would pass its first reset edge one edge after the logic.
+     - four-state simulation after reset, with its outputs checked from edge
+       3; cluster ``core_reset`` and ``idle`` with an idle slice; slice
+       ``reset``
    * - 6
      - Entry 5 of slice 2 is requested, a core reset clears the tracker,
        entry 5 is taken again by a new tile, and the old fine fragment
@@ -134,7 +137,9 @@ the Chickweed-ROP protocol models, section Counterexamples.
        when a quad is found unflagged or its refinement completes.
      - cluster ``workload`` (no dropped flag with every quad refined);
        cluster ``rules`` and slice ``tracker`` (a source past its credits,
-       the drop counted); model run messages-tile-credits
+       the drop counted); cluster ``credit_overrun`` (credit messages of 1
+       to 32 that add up to the beats taken, with ``req_ready`` low); model
+       run messages-tile-credits
    * - 12
      - The source draws a tile's coordinates again after its end of tile and
        before its tile-retired message. The new beats meet a closing slice,

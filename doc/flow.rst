@@ -949,7 +949,10 @@ time-out) fails.
        must fail shift-mode hold at the fast corner alone
    * - ``xcheck``
      - four-state simulation of each level's RTL: no control output unknown
-       after reset
+       after reset, and at the top the fragment readies, ``req_valid`` and
+       ``res_valid`` low from edge 3 of the power-up reset, once from an
+       unknown start and once from a forced start with the group clock
+       gates closed and both port buffers full
      - ``xcheck-fault``, a copy in which the tracker's request valid has no
        reset
    * - ``equiv-slice``, ``equiv-cluster``

@@ -428,7 +428,8 @@ Registers).
      - ``STAT_PORT_VIOLATIONS``
    * - more coarse beats than credits
      - a flag that finds the tracker full is dropped, and the quad keeps its
-       coarse color
+       coarse color. While more than 32 of the tile's credits wait at the
+       request port, the tile's coarse beats wait at their port
      - ``STAT_DROPPED_FLAGS``
    * - a beat of an old epoch
      - discarded

@@ -405,7 +405,10 @@ rule 3 (the beat is discarded) in ``STAT_TILE_VIOLATIONS``, and a breach of
 rule 2 (the beat is processed) in ``STAT_PORT_VIOLATIONS``, each once per
 beat. A new tile that waits under rule 1 has already been taken by its port.
 A discarded coarse beat returns no credit of its own; the tile-retired
-message returns it. Beats with an old
+message returns it. A credit message returns 1 to 32 credits, and any beyond 32
+wait for the next message. While more than 32 of a tile's credits wait at the
+request port, which a source that keeps rule 4 never causes, the tile's coarse
+beats wait at their port. Beats with an old
 epoch are discarded and counted (``STAT_STALE_FINE`` for fine fragments,
 ``STAT_TILE_VIOLATIONS`` for coarse ones).
 

@@ -264,8 +264,10 @@ traffic running.
 Clock gating is at two levels. Each slice has a root clock gate at its clock
 entry, enabled by its own activity (a beat arriving, an open tile, a flush, a
 configuration write) and by its reset. The enable's register sits on the
-ungated root. The spine groups have their own root gates, built the same way.
-Below that, register groups are gated by their enables. Standard-cell idle
+ungated root. The spine groups have their own root gates, each enabled by a
+register of the group's activity on the ungated root and by the core reset
+itself, so that a group closed at power-up still takes its first reset edge at
+edge 3 with the ungated logic. Below that, register groups are gated by their enables. Standard-cell idle
 power, with clocks running and no traffic, must stay under 15% of full load.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` selects

@@ -2,7 +2,7 @@
 // ctl_clk is the core root through a gate whose enable register alternates every cycle and is held
 // high by the control reset. ctl_phase is a second register with the same input, so it equals the
 // enable that the gate latches in every cycle, reset included. Each spine group has its own gate,
-// enabled from a register on the ungated root by the group's activity or by the core reset.
+// enabled by the core reset and by a register on the ungated root that holds the group's activity.
 module rop_clocks (
   input  logic clk,
   input  logic scan_clk,
@@ -58,7 +58,8 @@ module rop_clocks (
     @(posedge root_clk) disable iff (test_mode) 1'b1 |=> ctl_phase === ctl_enable
   );
 
-  // spine group gates; reset keeps them open so that synchronous resets take effect
+  // Spine group gates. The core reset opens each gate directly as well as through its register,
+  // so the groups take their first reset edge together with the ungated logic, at edge 3.
   always_ff @(posedge root_clk) begin
     lane_enable <= core_reset | lane_active;
     req_enable  <= core_reset | req_active;
@@ -67,21 +68,21 @@ module rop_clocks (
 
   rop_clock_gate u_lane_gate (
     .clk         (root_clk),
-    .enable      (lane_enable),
+    .enable      (lane_enable | core_reset),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
   );
 
   rop_clock_gate u_req_gate (
     .clk         (root_clk),
-    .enable      (req_enable),
+    .enable      (req_enable | core_reset),
     .test_enable (scan_en),
     .gated_clk   (req_clk)
   );
 
   rop_clock_gate u_res_gate (
     .clk         (root_clk),
-    .enable      (res_enable),
+    .enable      (res_enable | core_reset),
     .test_enable (scan_en),
     .gated_clk   (res_clk)
   );

@@ -78,6 +78,7 @@ module rop_cluster (
   logic [5:0]          tile_closed;
   logic [5:0][13:0]    tile_coord;
   logic [5:0]          retire;
+  logic [5:0]          credit_hold;
   logic [1:0]          stale_fine;
   logic [1:0]          bad_fine;
   logic [1:0]          port_violation;
@@ -210,6 +211,7 @@ module rop_cluster (
     .lane_beat      (lane_beat[0]),
     .credit_return  (pulse[0][0]),
     .retire         (retire),
+    .credit_hold    (credit_hold),
     .tile_valid     (tile_valid),
     .tile_closed    (tile_closed),
     .tile_coord     (tile_coord),
@@ -442,6 +444,7 @@ module rop_cluster (
     .notice          (notice[0]),
     .tile_coord      (tile_coord),
     .retire          (retire),
+    .credit_hold     (credit_hold),
     .busy            (req_busy),
     .req_valid       (req_valid),
     .req_ready       (req_ready),

@@ -4,8 +4,11 @@
 // reset, a tile-retired message, or a credit return from the per-slice accumulators, in turn.
 // The beat goes to a two-entry output buffer, and the stage takes traffic only while an entry is
 // free, so req_ready drives nothing but the buffer's flags and read pointer.
-// A tile-retired message carries the tile's outstanding credits, so it clears the accumulator and
-// the router frees the tile's slice in the next cycle.
+// A credit message carries at most 32 credits and the accumulator keeps the rest. While a slice's
+// accumulator holds more than 32, the router holds that tile's coarse beats, so the accumulator
+// stays within its seven bits however long req_ready stays low. A tile-retired message carries the
+// tile's outstanding credits, so it clears the accumulator and the router frees the tile's slice in
+// the next cycle.
 module rop_req_merge (
   input  logic               clk,
   input  logic               reset,
@@ -27,6 +30,7 @@ module rop_req_merge (
   input  logic [5:0]         notice,
   input  logic [5:0][13:0]   tile_coord,
   output logic [5:0]         retire,
+  output logic [5:0]         credit_hold,
   output logic               busy,
 
   // port
@@ -55,7 +59,7 @@ module rop_req_merge (
   logic [1:0]        hold_valid;
   logic [1:0][42:0]  hold_slot;
   logic [1:0]        local_ready;
-  logic [5:0][5:0]   credit;
+  logic [5:0][6:0]   credit;
   logic [5:0]        retire_pending;
   logic              epoch_pending;
   logic [2:0]        credit_turn;
@@ -72,6 +76,7 @@ module rop_req_merge (
   logic [1:0]        taken;
   logic [1:0]        local_valid;
   logic [1:0][45:0]  local_slot;
+  logic [5:0][6:0]   credit_next;
   logic [5:0]        credit_pending;
   logic [5:0]        retire_pick;
   logic [5:0]        credit_pick;
@@ -102,8 +107,8 @@ module rop_req_merge (
 
   // message choice: new epoch, then the lowest retiring slice, then credits in turn
   assign credit_pending = {
-    credit[5] != 6'd0, credit[4] != 6'd0, credit[3] != 6'd0,
-    credit[2] != 6'd0, credit[1] != 6'd0, credit[0] != 6'd0
+    credit[5] != 7'd0, credit[4] != 7'd0, credit[3] != 7'd0,
+    credit[2] != 7'd0, credit[1] != 7'd0, credit[0] != 7'd0
   } & ~retire_pending;
 
   function automatic logic [5:0] lowest(input logic [5:0] bits);
@@ -134,11 +139,12 @@ module rop_req_merge (
   assign credit_pick  = |credit_after ? lowest(credit_after) : lowest(credit_pending);
   assign credit_index = index_of(credit_pick);
 
+  // a message carries 32 credits at most
   always_comb begin
     credit_count = 6'd0;
     for (int s = 0; s < 6; s++) begin
       if (credit_pick[s]) begin
-        credit_count = credit[s];
+        credit_count = credit[s][6:5] != 2'd0 ? 6'd32 : credit[s][5:0];
       end
     end
   end
@@ -299,20 +305,32 @@ module rop_req_merge (
   end
 
   // credit accumulators, retire and new-epoch messages
+  always_comb begin
+    for (int s = 0; s < 6; s++) begin
+      if (retire_placed[s]) begin
+        credit_next[s] = 7'(done[s]);
+      end else if (credit_placed[s] & credit[s][6:5] != 2'd0) begin
+        credit_next[s] = credit[s] - 7'd32 + 7'(done[s]);
+      end else if (credit_placed[s]) begin
+        credit_next[s] = 7'(done[s]);
+      end else begin
+        credit_next[s] = credit[s] + 7'(done[s]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       credit         <= '0;
+      credit_hold    <= '0;
       retire_pending <= '0;
       epoch_pending  <= 1'b1;
       credit_turn    <= 3'd0;
       retire         <= '0;
     end else begin
       for (int s = 0; s < 6; s++) begin
-        if (retire_placed[s] | credit_placed[s]) begin
-          credit[s] <= 6'(done[s]);
-        end else begin
-          credit[s] <= credit[s] + 6'(done[s]);
-        end
+        credit[s]      <= credit_next[s];
+        credit_hold[s] <= credit_next[s] > 7'd32;
         if (retire_placed[s]) begin
           retire_pending[s] <= 1'b0;
         end else if (notice[s]) begin

@@ -3,6 +3,8 @@
 // free slice (the ports take alternate cycles), marks the end of tile, checks epoch, port binding
 // and tile count, and loads the beat into a pipeline register. Stage two sends it when its slice
 // has a credit for its eight-beat input FIFO; two beats never go to one slice in the same cycle.
+// A coarse beat for an open tile waits at its port head while the request port holds more than 32
+// of that tile's credits.
 module rop_router (
   input  logic                 clk,
   input  logic                 reset,
@@ -21,6 +23,7 @@ module rop_router (
   // credit pulses from the slices and retired tiles
   input  logic [5:0]           credit_return,
   input  logic [5:0]           retire,
+  input  logic [5:0]           credit_hold,
 
   // tile table
   output logic [5:0]           tile_valid,
@@ -66,6 +69,7 @@ module rop_router (
   logic [1:0]        fine_bad;
   logic [1:0][5:0]   fine_target;
   logic [1:0]        new_tile;
+  logic [1:0]        held;
   logic [1:0]        discard;
   logic [1:0][5:0]   target;
   logic [1:0]        want_open;
@@ -117,6 +121,7 @@ module rop_router (
     assign new_tile[p] = !head_fine[p] & !head_stale[p] & !hit_any[p];
     assign discard[p]  = head_stale[p] | (head_fine[p] & fine_bad[p]) | (!head_fine[p] & hit_closed[p]);
     assign want_open[p] = head_valid[p] & new_tile[p] & free_any;
+    assign held[p]      = !head_fine[p] & |(head_hit[p] & credit_hold);
 
     always_comb begin
       if (head_fine[p]) begin
@@ -128,7 +133,7 @@ module rop_router (
       end
     end
 
-    assign proceed[p]  = head_valid[p] & !discard[p] & (!new_tile[p] | grant_open[p]);
+    assign proceed[p]  = head_valid[p] & !discard[p] & !held[p] & (!new_tile[p] | grant_open[p]);
     assign stage_free[p] = !stage_valid[p] | send[p];
     assign load[p]     = proceed[p] & stage_free[p];
     assign head_pop[p] = (head_valid[p] & discard[p]) | load[p];

@@ -136,3 +136,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/ctl_phase_late.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/credit_uncapped.patch"
+fails = "bench"
