@@ -436,7 +436,8 @@ Registers).
      - ``STAT_STALE_FINE`` (fine), ``STAT_TILE_VIOLATIONS`` (coarse)
 
 We suggest that chip-level tests read these counters, and
-``STAT_FINE_DISCARDED``, at the end of every run and expect zero.
+``STAT_FINE_DISCARDED``, at the end of every run and expect zero in runs
+without a core reset.
 
 Scan
 ----

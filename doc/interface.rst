@@ -314,9 +314,9 @@ if its remaining coverage was already empty. A fine
 fragment is discarded, and counted in ``STAT_FINE_DISCARDED``, if its entry is
 free, if its pixel is not in the entry's quad, or if that pixel is already
 settled. A fine fragment whose epoch is not the current one is discarded at
-the router and counted in ``STAT_STALE_FINE``. One that names slice 6 or 7,
-or a slice with no tile, is discarded and counted in
-``STAT_FINE_DISCARDED``. The tile coordinates of a fine fragment are not
+the router and counted in ``STAT_STALE_FINE`` alone, whatever slice it
+names. One that names slice 6 or 7, or a slice with no tile, is discarded and
+counted in ``STAT_FINE_DISCARDED``. The tile coordinates of a fine fragment are not
 checked.
 
 The tracker takes the lowest free entry. A request carries the coverage of
@@ -465,9 +465,9 @@ row by row and left half first. Beats of different tiles may interleave.
 
 Each channel of a resolved pixel is the exact mean of the channel's four
 samples, rounded once to the nearest FP16 value, ties to even. A sample that
-was not written in the tile counts as the clear color. If any of the four is a
-NaN, or they hold both infinities, the result is 0x7E00. Otherwise an infinity
-among them gives that infinity. Subnormal inputs and results are kept. An exact zero is +0 unless all four
+was not written in the tile counts as the clear color held when its pixel is
+resolved. If any of the four is a NaN, or they hold both infinities, the
+result is 0x7E00. Otherwise an infinity among them gives that infinity. Subnormal inputs and results are kept. An exact zero is +0 unless all four
 samples are -0, and a negative mean that rounds to zero gives -0 (0x8000).
 
 Registers
@@ -476,9 +476,12 @@ Registers
 The registers are on ``ctl_clk`` behind the AXI4-Lite port. Addresses are
 byte addresses and only bits 11:2 are decoded. Writes honour ``axi_wstrb``.
 A read of an unlisted address returns zero, and a write there is ignored;
-both answer OKAY. The slave serves one transaction at a time. When a write
-and a read are both waiting, the write is served first, so a read issued with
-or after a write returns the written value.
+both answer OKAY. The slave performs one register access at a time. A
+write's response can still wait on B while a read is served, so
+``axi_bvalid`` and ``axi_rvalid`` can be high together. When a write and a
+read are both waiting, the write is served first, so a read issued with or
+after a write returns the written value. A write is waiting from the transfer
+of its address or of its data.
 
 .. list-table::
    :header-rows: 1
@@ -567,11 +570,14 @@ event in the same core cycle as the clear is lost. Counters saturate at 0xFFFF.
 
 A configuration write reaches every slice within 16 core cycles after its
 write response, and the defaults reach every slice within 16 core cycles
-after a control reset ends. ``STATUS`` shows a slice busy from the opening of
-its tile until its tile-retired message is sent, and bit 16 is low from the
-start of a core reset until the rewrite after it is done. Fragments taken at the ports after that see the new value.
-For fragments already inside, either value may apply, so software changes
-configuration between tiles.
+after a control reset ends. Fragments taken at the ports after that see the
+new value. For fragments already inside, either value may apply, and one
+fragment may see both, so software changes configuration between tiles.
+
+``STATUS`` shows a slice busy from the opening of its tile until its
+tile-retired message is queued for ``req_*``, which can be before
+``req_valid`` presents it. Bit 16 of ``STATUS`` is low from the start of a
+core reset until the rewrite after it is done.
 
 Resets
 ------
@@ -596,9 +602,10 @@ both are asserted together.
        at or before edge 3 is discarded with the rest of the traffic.
    * - after ``rst_n`` rises
      - the core leaves reset at edge 3, and the epoch advances by one
-       (modulo 4) unless the control reset was asserted during the core
-       reset. Every register value is written to the slices again. The
-       fragment ports stay not ready until that is done. The seven values
+       (modulo 4) unless the two resets act at a common edge (each acts from
+       edge 3 after its pin falls through edge 3 after it rises). Every
+       register value is written to the slices again. The fragment ports
+       stay not ready until that is done. The seven values
        leave one a cycle from edge 3 and pass three column stops, so the
        ports are never ready within 13 core cycles of ``rst_n`` rising, and
        are ready at most 40 core cycles after it. The first ``req_*``
