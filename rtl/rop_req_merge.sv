@@ -76,7 +76,10 @@ module rop_req_merge (
   logic [1:0]        taken;
   logic [1:0]        local_valid;
   logic [1:0][45:0]  local_slot;
+  logic [5:0][6:0]   credit_kept;
+  logic [5:0][6:0]   credit_taken;
   logic [5:0][6:0]   credit_next;
+  logic [5:0]        hold_next;
   logic [5:0]        credit_pending;
   logic [5:0]        retire_pick;
   logic [5:0]        credit_pick;
@@ -304,21 +307,18 @@ module rop_req_merge (
     assign req_data[32*i +: 32] = read_select[i] ? entry_data[1][32*i +: 32] : entry_data[0][32*i +: 32];
   end
 
-  // credit accumulators, retire and new-epoch messages
-  always_comb begin
-    for (int s = 0; s < 6; s++) begin
-      if (retire_placed[s]) begin
-        credit_next[s] = 7'(done[s]);
-      end else if (credit_placed[s] & credit[s][6:5] != 2'd0) begin
-        credit_next[s] = credit[s] - 7'd32 + 7'(done[s]);
-      end else if (credit_placed[s]) begin
-        credit_next[s] = 7'(done[s]);
-      end else begin
-        credit_next[s] = credit[s] + 7'(done[s]);
-      end
-    end
+  // Credit accumulators. Both outcomes are prepared from registers, since whether a message is
+  // placed is known late, after the requests have taken their slots.
+  for (genvar s = 0; s < 6; s++) begin : gen_credit
+    assign credit_kept[s]  = credit[s] + 7'(done[s]);
+    assign credit_taken[s] = !retire_pending[s] & credit[s][6:5] != 2'd0 ? credit[s] - 7'd32 + 7'(done[s])
+                                                                         : 7'(done[s]);
+    assign credit_next[s]  = retire_placed[s] | credit_placed[s] ? credit_taken[s] : credit_kept[s];
+    assign hold_next[s]    = retire_placed[s] | credit_placed[s] ? credit_taken[s] > 7'd32
+                                                                 : credit_kept[s] > 7'd32;
   end
 
+  // accumulators, retire and new-epoch messages
   always_ff @(posedge clk) begin
     if (reset) begin
       credit         <= '0;
@@ -330,7 +330,7 @@ module rop_req_merge (
     end else begin
       for (int s = 0; s < 6; s++) begin
         credit[s]      <= credit_next[s];
-        credit_hold[s] <= credit_next[s] > 7'd32;
+        credit_hold[s] <= hold_next[s];
         if (retire_placed[s]) begin
           retire_pending[s] <= 1'b0;
         end else if (notice[s]) begin
