@@ -5,18 +5,18 @@ Chickweed-ROP integration notes
 GPU's render backend, and the GPU die carries six of them. Each copy goes to
 the die as one hard block of 366.066 x 384.480 um in ASAP7, clocked at
 1.35 GHz. It holds six hardened ``rop_slice`` partitions, 48 SRAMs and about
-276,500 standard cells (6 x 41,084 and 30,032 in release 1.1). Shader export sends it coarse fragments on two 256-bit
-ports, and it retires 1.5 of them a cycle (1.50 in the bench run of
+282,800 standard cells (6 x 42,007 and 30,722 in release 1.2, spare cells
+included). Shader export sends it coarse fragments on two 256-bit ports, and it retires 1.5 of them a cycle (1.50 in the bench run of
 cluster-record-1). It asks the shader for fine fragments where a quad
 straddles a depth edge, and it sends every finished 16x16 tile to the memory
 crossbar as averaged pixels. The Chickweed-ROP plan describes the design,
 and the Chickweed-ROP interface specifies what is seen at its ports and
 registers.
 
-Release 1.1 (``make signoff`` from a clean clone of commit f43c3b3 with
+Release 1.2 (``make signoff`` from a clean clone of commit 669cf74 with
 ``--release`` at both levels) gave SIGNOFF PASS at both levels and passed
-every own check and fault run, as release 1.0 did before it. Section Open
-items and weaknesses below lists what stays open.
+every own check and fault run, as releases 1.0 and 1.1 did before it.
+Section Open items and weaknesses below lists what stays open.
 
 The block on the die
 --------------------
@@ -934,35 +934,45 @@ removes them:
   without parasitics in the flat design.
 - The scan shift simulation has no cell delays, and capture has no timed
   mode of its own.
-- Release 1.1 misses three targets of its own, which are not limits of the
-  requirements, on its layouts (cluster-route-44 and slice-power-4), each
-  after three or more attempts (run records rop_cluster clock insertion,
-  entry registers and repair buffers, and Chickweed-ROP release 1.1):
+- Release 1.2 misses two targets of its own, which are not limits of the
+  requirements, each after three or more attempts in release 1.1 (run
+  records rop_cluster clock insertion, entry registers and repair buffers,
+  and Chickweed-ROP release 1.1):
 
-  - The top has 30,032 cells against 30,000, with 4,617 repair buffers from
-    timing-driven placement on the spine's long nets and 928 port hold
-    cells.
-  - The top has 1,090 hold delay cells against 500. The fragment inputs'
+  - The top has 30,722 cells against 30,000 (30,417 without its 305 spare
+    cells), with 4,793 repair buffers from timing-driven placement on the
+    spine's long nets and 900 port hold cells.
+  - The top has 1,071 hold delay cells against 500. The fragment inputs'
     padding comes from the budget, not from late registers: the least input
     delay of 0 counts from the reference register's early arrival while the
     entry register is checked at its late arrival, so a register at the
     mean still needs about 45 ps at FF. The entry registers lead the mean by
     about 8 ps at SS; more lead moves the mean itself.
-  - Sign-off reads the top's worst hold at +6.0 ps at FF in shift mode,
-    positive but under the release's +10 ps floor, on ends that repair
-    brought 2 ps past the flow's 10 ps margin on its own extraction. The
-    flow reads that end 5.3 ps better than sign-off: 1.9 ps from its
-    extraction and 2.85 ps from the port budgets' reference register, which
-    the layout tool's helper chooses over both corners before the
-    parasitics are read (run record hold-correlation-1). Timed one corner
-    a session on sign-off's extraction and on constraints that the sign-off
-    timer resolved, 39 of the 40 FF ends agree within 0.71 ps. Three port
-    ends at SS still read 2.7 ps better than sign-off, from the two timers'
-    output slew at the test clock mux.
 
-  The levels' gap met its 5 ps only once the slice trunk's buffers were
-  made RVT (cluster-route-44), since the slices' trunk of long wire into
-  LVT buffers slowed less from FF to SS than the spine's gates and mux.
+  The top's registers sit at a mean insertion of about 474 ps at SS, above
+  the aim of 400 ps. The levels' gap met its 5 ps only once the slice
+  trunk's buffers were made RVT (cluster-route-44), since the slices' trunk
+  of long wire into LVT buffers slowed less from FF to SS than the spine's
+  gates and mux.
+
+- The top's margins are thin: sign-off reads +7.95 ps of setup at SS on
+  ``req_ready`` to ``u_req_merge.req_valid`` and +10.18 ps of hold at FF,
+  and flat timing reads that port path at +4.0 ps, since it counts from the
+  hand-off constraints' reference register. The flow's ECO rounds and final
+  report time each corner on sign-off's extraction and on constraints that
+  the sign-off timer resolved, and agree with sign-off within 2 ps on the
+  worst FF hold ends of both levels (``make own-hold-correlation``; 0.09 ps
+  at the top in the release run). The SS ends are listed, not judged, and
+  agreed within 0.38 ps.
+- The top's power-up reset test shows the late first edge only for the
+  resolved-beat group. The request group's gate is open by edge 2 whenever
+  its output buffer is full, and the lane group has no output at the ports,
+  so their part of the mend has no test that fails without it (run record
+  top-mends-1).
+- The credit run ``credit_overrun`` fills one slice's accumulator, with no
+  flagged or dropped quad. The accumulator's 7 bits rest on a count of the
+  beats that can be past the router when it holds a tile (about 50), worked
+  out by hand and not proved.
 
 - The row clock gates of the slice's written bits add a mutant that
   survives: the clock pin of one row gate inverted, which moves that row's

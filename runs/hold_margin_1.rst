@@ -1,5 +1,5 @@
 Top: hold margin restored with sign-off's timing in the flow (hold-margin-1)
-===========================================================================
+============================================================================
 
 Release 1.1's top met hold at sign-off by +6.0 ps at FF in shift mode,
 although the flow had repaired every end to 10 ps (run record

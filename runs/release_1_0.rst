@@ -47,12 +47,12 @@ own draws, ``--only drc`` ran on the same layouts with further seeds, each
 with its own output folder; ``scripts/drc_windows.py`` locates every window
 from the clip that the run leaves.
 
-========== ============================== ================== ===========
-level      draws                          windows read        markers
-========== ============================== ================== ===========
-rop_slice  default (twice), seeds 2 to 8  129 of 192          none
+=========== ============================== =================== ===========
+level       draws                          windows read        markers
+=========== ============================== =================== ===========
+rop_slice   default (twice), seeds 2 to 8  129 of 192          none
 rop_cluster default, seed 2                410 of 1,443        none
-========== ============================== ================== ===========
+=========== ============================== =================== ===========
 
 What was not read: 63 of the slice's 192 windows and 1,033 of the top's
 1,443. The SRAMs have no layout, so no draw reads inside

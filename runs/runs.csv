@@ -89,3 +89,6 @@ hold-margin-1-d,2026-12-24,uncommitted,rop_cluster,gds,7.10,0.0,10.22,,,,mux inp
 hold-margin-1-e,2026-12-24,uncommitted,both,gds,5.80,0.0,10.13,,,,"both levels with spare islands (slice 420, top 305); hold ends that repair leaves get a buffer at their pin (5 at the top); slice sign-off not rerun here; --only slack at the top; runs/hold_margin_1.rst"
 release-1-2-attempt-1,2026-12-24,90323bf,both,gds,5.80,0.0,10.13,0,0,76255.0,"make signoff from a clean clone of 90323bf (07:54Z to 10:38Z): SIGNOFF PASS rop_slice 30 passed; rop_cluster SIGNOFF FAIL on gatesim; own netlist benches fail (res_valid in a core reset, cycle 4); hold correlation passed at both levels; runs/release_1_2_attempt_1.rst"
 drc-coverage-4,2026-12-24,90323bf,both,gds,,,,,0,,"--only drc draws on the release 1.2 layouts: slice 133 of 133 windows with cells read, top 270 of 272 with top cells (seed 18 running at the end); no marker; runs/drc_coverage_4.rst"
+top-mends-1-a,2026-12-24,6a335eb,rop_cluster,gds,7.3,0.0,10.2,0,,76255.0,"top from the mended RTL (spine group gates take the core reset directly; credit messages capped at 32 with the router's hold): sign-off up to DRC passed, gatesim 22 of 22; flat +8.57 ps between registers at u_slice0 req_valid to u_req_merge.credit[14]; 30943 cells, 1164 hold cells; runs/top_mends_1.rst"
+top-mends-1-b,2026-12-24,669cf74,rop_cluster,gds,7.95,0.0,10.18,0,,76255.0,"credit accumulator's outcomes prepared ahead of the placement select: --only slack; flat +24.29 ps between registers, port +4.02 ps at req_ready; 30722 cells, 1071 hold cells; runs/top_mends_1.rst"
+release-1-2,2026-12-25,669cf74,both,gds,7.95,0.0,10.18,0,0,76255.0,"make signoff from a clean clone of 669cf74 (22:36Z to 00:45Z): SIGNOFF PASS rop_slice 30 passed and rop_cluster 31 passed with --release; every own check and fault run passed; signoff lock LOCK PASS; slice setup +27.3 ps hold +12.3 ps; top 30722 cells (305 spare), 1071 hold cells; flat +24.29/+10.09 ps; power 84.58 mW at TT, idle 5.70%; runs/release_1_2.rst"
