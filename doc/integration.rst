@@ -916,10 +916,10 @@ removes them:
   costs idle power (the Chickweed-ROP interface, section Idle clocks).
 - The DRC deck reads a sample of windows in each run, and a draw picks a
   window without the level's own cells about once in twelve draws at the
-  top and once in seventy at the slice. On release 1.1, draws chosen
-  greedily read 1,263 of the top's 1,443 windows (run record
-  drc-coverage-3), all 273 with top cells, and 141 of the
-  slice's 192, every one with cells (drc-coverage-2). No draw found a
+  top and once in seventy at the slice. On release 1.2's layouts, draws
+  chosen greedily read 830 of the top's 1,443 windows (run record
+  drc-coverage-5), 268 of the 269 with top cells, and 138 of the slice's
+  192, every one of the 133 with cells (drc-coverage-4). No draw found a
   marker. LVS is
   traced metal, since ASAP7 has no LVS deck, and the antenna check did not
   apply.

@@ -182,7 +182,9 @@ DRC coverage
 
 Each level's release draw (seed 0) found no marker. The slice's layout is
 that of drc-coverage-4, whose draws read every one of its 133 windows with
-cells.
+cells. On the top, the release draw and six more (drc-coverage-5) read 268
+of its 269 windows with top cells and 830 of 1,443 in all, with no marker;
+window 19,22 is not read.
 
 Hand-off folders
 ----------------
@@ -233,7 +235,8 @@ file):
 Not checked
 -----------
 
-- The top's DRC windows beyond the release draw.
+- The top's DRC windows that drc-coverage-5 did not read (613, one of them
+  with top cells).
 - Crosstalk, as in every release (the Chickweed-ROP integration notes,
   section Open items and weaknesses).
 - ``own-spare-power`` and ``own-net-lengths`` were not run on these layouts.

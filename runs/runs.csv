@@ -92,3 +92,4 @@ drc-coverage-4,2026-12-24,90323bf,both,gds,,,,,0,,"--only drc draws on the relea
 top-mends-1-a,2026-12-24,6a335eb,rop_cluster,gds,7.3,0.0,10.2,0,,76255.0,"top from the mended RTL (spine group gates take the core reset directly; credit messages capped at 32 with the router's hold): sign-off up to DRC passed, gatesim 22 of 22; flat +8.57 ps between registers at u_slice0 req_valid to u_req_merge.credit[14]; 30943 cells, 1164 hold cells; runs/top_mends_1.rst"
 top-mends-1-b,2026-12-24,669cf74,rop_cluster,gds,7.95,0.0,10.18,0,,76255.0,"credit accumulator's outcomes prepared ahead of the placement select: --only slack; flat +24.29 ps between registers, port +4.02 ps at req_ready; 30722 cells, 1071 hold cells; runs/top_mends_1.rst"
 release-1-2,2026-12-25,669cf74,both,gds,7.95,0.0,10.18,0,0,76255.0,"make signoff from a clean clone of 669cf74 (22:36Z to 00:45Z): SIGNOFF PASS rop_slice 30 passed and rop_cluster 31 passed with --release; every own check and fault run passed; signoff lock LOCK PASS; slice setup +27.3 ps hold +12.3 ps; top 30722 cells (305 spare), 1071 hold cells; flat +24.29/+10.09 ps; power 84.58 mW at TT, idle 5.70%; runs/release_1_2.rst"
+drc-coverage-5,2026-12-25,669cf74,rop_cluster,gds,,,,,0,,"--only drc on the new top layout (DEF f1fa0349..., GDS d87d4d38...): seeds 2 17 10 11 45 58 chosen from 72 stopped draws (seeds 0 to 71); all pass with no marker; 20 to 35 minutes and at most 4.54 GB each; 268 of 269 windows with top cells and 830 of 1443 in all read with seed 0, the release run's own draw, checked by drc-kinds; 19,22 not read (seed 24 reads it); slice layout unchanged (DEF cf8d30dc...), not drawn again; runs/drc_coverage_5.rst"

@@ -59,8 +59,8 @@ top's own sign-off, since it counts from the hand-off constraints' reference
 register. The missed rows had three or more attempts each in release 1.1
 (run records rop_cluster clock insertion, entry registers and repair
 buffers, and Chickweed-ROP release 1.1), and the integration notes say what
-limits each. The DRC windows read on the slice's layout are in run record
-drc-coverage-4.
+limits each. The DRC windows read on the release's layouts are in run
+records drc-coverage-4 (slice) and drc-coverage-5 (top).
 
 ## Targets and results of release 1.2
 
@@ -100,9 +100,11 @@ checks and their fault runs, and the sign-off faults (12 entries, the design
 review's hazards and the uncapped credit count, each caught by a bench).
 
 Open: nothing is in `signoff/pending`. Release 1.2 misses two targets of its
-own (above). The DRC deck reads a sample of windows in each run. Each
-level's release draw found no marker, and on the same slice layout the
-draws of drc-coverage-4 read all 133 of its windows with cells. The weaknesses below stay listed.
+own (above). The DRC deck reads a sample of windows in each run. On the
+release's layouts, draws with no marker read all 133 of the slice's windows
+with cells (drc-coverage-4, the same slice layout) and 268 of the top's 269
+with top cells, 830 of its 1,443 in all (drc-coverage-5); window 19,22 of
+the top is not read. The weaknesses below stay listed.
 
 The known weaknesses are listed, with their runs, in the Chickweed-ROP
 integration notes, section Open items and weaknesses, and the design
